@@ -1,0 +1,88 @@
+# DENC, revision A and B: the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 100000              # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3             # per rail, with the macro powers below
+
+[routing]
+top_layer = "M7"            # signal routing on M1 to M7
+
+[power]
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram7_256x32 = 1.0
+
+# Clocks, by mode. The first entry that matches binds.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25            # 800 MHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.01, 0.04]
+
+[[timing.clock]]
+name = "lite_clk"
+modes = ["func"]
+period_ns = 2.5             # 400 MHz, same source as clk
+uncertainty_ns = [0.01, 0.04]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0            # scan shift at 100 MHz
+uncertainty_ns = [0.01, 0.04]
+
+# Port budgets in functional mode, by interface
+[[timing.port]]
+name = "base_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "target_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ops_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lite_*"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Port budgets in scan shift: 40% of the shift period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Throughput: the workload run prints FIGURE job_cycles N
+[[goal]]
+figure = "bench_job_cycles"
+max = 5500
