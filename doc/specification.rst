@@ -1,0 +1,403 @@
+DENC specification
+==================
+
+DENC is one delta-encoding engine of the deduplication accelerator. For each
+job it loads four 4 KB bases, streams a 4 KB target past them, looks for a
+copy at every target byte, picks the cheapest mix of copies and literals by
+an optimal parse, and sends the operations to the entropy coder. It is one
+flat ASAP7 block with 14 fakeram macros, timed at 800 MHz at SS. The ports,
+operation format and registers are in the DENC interface description.
+
+This page fixes the encoding rules bit for bit, the units and their
+pipeline, the memories, clocks, resets, scan and the floorplan. The main
+parameter is ``MATCH_LEN``, the number of bytes compared per candidate,
+which is 32 in this build. We write ML for it below.
+
+Job flow
+--------
+
+A job moves through three owners of the 12 data macros:
+
+1. The loader takes the 512 base beats, one every two cycles. It writes
+   each base into its even-row and odd-row bank and inserts an anchor for
+   every beat into that base's index. It then hands the macros over.
+2. The lookup and the four lanes own the banks and indices from then until
+   the last bank read of the job. The window takes the target only in this
+   span. Every target position is looked up, compared in the lanes and
+   retired by the parse, one position a cycle.
+3. The parse writes its choices into the trace, segment by segment, and the
+   emitter sends each finished segment. The emitter is not an owner of the
+   banks, so the emitter of the last segment overlaps the next job's load.
+
+Encoding rules
+--------------
+
+These rules define the operation stream exactly. The reference model in
+``model/`` implements them, and the bench compares the block's stream with
+it bit for bit.
+
+Hash
+~~~~
+
+Four bytes b0 to b3 (b0 at the lowest address) form w = b0 + 256 b1 +
+65536 b2 + 16777216 b3. Then h = (w x 2654435761) mod 2^32, the bucket is
+h bits 31 to 24 and the tag is h bits 23 to 18.
+
+Index
+~~~~~
+
+Base j has one index of 256 buckets. A bucket is a 32-bit word of two
+16-bit slots, slot 0 in bits 15 to 0. A slot holds a valid bit (15), an
+anchor number k (14 to 6, 0 to 511) and a tag (5 to 0).
+
+For every base beat k the loader hashes bytes 8k to 8k+3 of each base and
+inserts anchor k into that base's bucket: into slot 0 if the bucket is
+empty in this job, into slot 1 if only slot 0 is used, and nowhere if both
+are used. A dropped anchor adds one to ``DROPPED``. So each bucket keeps its
+first two anchors.
+
+Each bucket has a valid flag, cleared when a job's load starts and set by
+its first insert. The first insert writes slot 1 as empty. A bucket whose
+flag is clear is read as empty, whatever the macro holds.
+
+Candidates
+~~~~~~~~~~
+
+Positions i = 0 to 4092 are hashed from target bytes i to i+3; positions
+4093 to 4095 have no candidates. In the bucket of base j, each used slot
+whose tag equals the position's tag gives a candidate with anchor k and
+source offset p = 8k, slot 0 first. A base can thus give a position two
+candidates.
+
+For each candidate the lane counts the equal leading bytes of base j from p
+and the target from i, up to a limit of min(ML, 4096 - p, e - i), where e
+is the end of i's segment (the next multiple of 256). A count of 4 or more
+is a copy of that length; a smaller count gives nothing.
+
+Parse
+~~~~~
+
+The target is parsed in 16 segments of 256 positions, each on its own. A
+boundary b (0 to 256) lies before segment position b. The cost at boundary 0
+is 0. An arrival at boundary b holds a cost and the copy that reaches it
+(base, offset, length), or is empty.
+
+For b = 0 to 255 in turn, with c(b) the cost at b, L the literal weight and
+C the copy weight of the job:
+
+1. The first candidates of position b are folded: for each length d from 4
+   up to the largest count of a first candidate, if some first candidate's
+   count is at least d and c(b) + C is below the cost of the arrival at
+   b + d (or that arrival is empty), the arrival becomes that copy, from the
+   lowest-numbered such base, with length d.
+2. Second candidates, where any, are folded the same way afterwards.
+3. The position retires: if the arrival at b + 1 is not empty and its cost
+   is at most c(b) + L, then c(b+1) is that cost and b + 1 is reached by that
+   copy. Otherwise c(b+1) = c(b) + L and b + 1 is reached by a literal of
+   target byte b. A literal's run length is one more than that of b if b
+   was also reached by a literal, else 1.
+
+Costs fit 16 bits: a segment costs at most 256 x 255.
+
+Operations
+~~~~~~~~~~
+
+Each segment's path is found by walking back from boundary 256: a boundary
+reached by a copy of length d steps back by d, and one reached by a literal
+run of n steps back by n, every boundary of the run being a literal of its
+own. The segment's operations are then sent in target order, a copy at the
+position of its first byte and a literal at its byte's position. Segments go
+out in order, and the last operation of segment 15 carries ``ops_tlast``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - state and memories
+   * - loader
+     - ``denc_loader``
+     - beat and row registers, index read-modify-write pipeline, 4 x 256
+       bucket flags
+   * - window
+     - ``denc_window``
+     - target bytes from the next position to admit, ML + 8 bytes
+   * - lookup
+     - ``denc_lookup``
+     - prefetch pipeline and queue, admission, the four index macros
+   * - lane 0 to 3
+     - ``denc_lane``
+     - its base's bank pair, target and anchor registers, count
+   * - parse
+     - ``denc_parse``
+     - transport registers, cost, arrival window of ML entries
+   * - trace
+     - ``denc_trace``
+     - write buffer, the two trace macros
+   * - emitter
+     - ``denc_emitter``
+     - mark vector, walk-back and forward read, operation register
+   * - regs
+     - ``denc_regs``
+     - AXI4-Lite slave and fields in the ``lite_clk`` domain; counters and
+       status in the ``clk`` domain
+
+Wrappers: ``denc_ram_64x256`` (banks), ``denc_ram_256x32`` (indices and
+trace) and ``denc_clock_gate`` (the kit's ICG, test enable on ``scan_en``).
+Instance names are ``u_loader``, ``u_window``, ``u_lookup``, ``u_lane0`` to
+``u_lane3``, ``u_parse``, ``u_trace``, ``u_emitter`` and ``u_regs``; the
+macros are ``u_laneJ/u_bank_even/u_ram``, ``u_laneJ/u_bank_odd/u_ram``,
+``u_lookup/u_index0`` to ``u_index3`` ``/u_ram`` and ``u_trace/u_trace0``,
+``u_trace/u_trace1`` ``/u_ram``.
+
+Pipeline
+--------
+
+Cycle n below is the clock period that ends with rising edge n. A value
+"registered in cycle n" is written at edge n and seen in cycle n + 1.
+
+Loader
+~~~~~~
+
+``base_tready`` is high on alternate cycles while a load runs. Beat k,
+accepted at edge A, is hashed in the next cycle and its four bucket words
+are read at edge A + 3 (an odd load edge). The words are captured at
+A + 4, the inserts are decided in the next cycle, and the writes happen at
+edge A + 6 (an even load edge). Reads and writes of the single-port index
+macros thus alternate. Beat k + 1 reads at A + 5, before beat k writes, so
+when both use the same bucket of a base, the insert of beat k + 1 takes
+beat k's new word and flag in place of the macro's stale one. Beat k + 2
+reads after that write.
+
+Rows are gathered in the row register: after beat 4r + 3 the loader writes
+row r of every base at once, to the even bank at address r / 2 when r is
+even and to the odd bank at address (r - 1) / 2 when r is odd. Bank word
+bits 8m + 7 to 8m hold byte m of the row.
+
+The load ends when the last row and the last index words are written; the
+loader then pulses ``load_done``. It starts the next load only after the
+lookup's ``release`` pulse, while ``enable`` is set.
+
+Window
+~~~~~~
+
+The window holds the target bytes from the next position to admit, A,
+onwards, and shifts by one byte whenever a position is admitted. It takes a
+beat in a cycle in which it holds fewer than ML bytes, or exactly ML bytes
+while the lookup admits a position in that same cycle. Both conditions come
+from registers, so ``target_tready`` is a short path. After the 512th beat it
+goes on taking virtual beats by the same rule, without a handshake, until
+position 4095 has its ML bytes; their contents never count, since every
+limit stops at the segment end.
+
+Lookup
+~~~~~~
+
+The prefetch hashes position P from window bytes P to P+3, reads the four
+indices at the bucket, captures the words, checks the bucket flags and
+selects matching slots into a queue of 8 entries. It issues a position only
+while the queue has room for every position in its pipeline, and it is the
+only part that holds. It starts a job on ``load_done``.
+
+Position i is admitted when the queue holds it, the window holds ML bytes
+from i (or all bytes to the end of the target, counting virtual ones), and
+fewer than 16 admitted positions are still unwritten to the trace macros
+(the trace condition below). In the admission cycle the lanes get the
+anchors, present their bank addresses, and capture target bytes i to
+i+ML-1 from the window. A position with a second candidate in any base takes
+a second cycle, in which only the lanes with a second candidate read, and
+the queue does not advance.
+
+After the last position of a job is admitted the lookup pulses ``release``.
+
+Lanes
+~~~~~
+
+Lane j reads rows r = p / 32 and r + 1 of base j: the even bank at
+(r + 1) / 2 and the odd bank at r / 2, both rounded down. In the next cycle
+it puts the two rows in order by the parity of r, aligns byte p mod 32 with
+target byte i, counts equal leading bytes, applies the limit and registers
+the length and offset. Row 128 does not exist; the even bank's address
+wraps to 0 there, and the limit 4096 - p drops those bytes.
+
+Parse
+~~~~~
+
+The lanes' results and the position's sideband (retire flag, position,
+target byte) are registered again at the parse inputs, a pure transport
+stage, and folded and retired in the next cycle. The recurrence
+c(b+1) = min(arrival, c(b) + L) closes in that one cycle and is not
+retimed. The fold of position b writes only arrivals b + 4 and beyond, so it
+never meets the retire of b in the same cycle.
+
+Latency
+~~~~~~~
+
+The requirements bound the time from a target byte entering the block to
+its candidate reaching the parse at 12 cycles. We take "its byte" to be
+byte i + ML - 1, the last one that position i needs, and count from the edge
+that accepts the beat holding it to the edge at which i is folded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after acceptance
+     - position i, the last that the beat completes
+   * - 0
+     - beat accepted
+   * - 1 to 7
+     - the beat's earlier positions admitted
+   * - 8
+     - i admitted, bank addresses presented
+   * - 9
+     - rows read, counted, registered in the lane
+   * - 10
+     - transport register at the parse
+   * - 11
+     - folded
+
+The window's rule takes a beat exactly when the position before the
+beat's first completed one is admitted, so the beat's eight positions follow
+it at edges 1 to 8 and the last is folded at edge 11, a cycle inside the
+bound. Without the second part of the rule, the first beats of a job would
+be taken while the prefetch is still filling, and the last position of the
+fifth beat would be folded 13 cycles after it. Only a second candidate or a
+trace hold after the beat is taken can push a position later; both are
+excused. For the tail, virtual beats are taken at the same pace, and each
+tail position is timed from the virtual beat holding its byte i + ML - 1. An
+assertion in the RTL checks every position of every run.
+
+Window depth
+~~~~~~~~~~~~
+
+A beat is taken while the window holds at most ML bytes, so it holds at
+most ML + 8 = 40 bytes. A deeper window would let beats in before their
+positions can be admitted and lengthen the latency.
+
+Trace and emitter
+~~~~~~~~~~~~~~~~~
+
+The parse writes one trace entry per retired boundary into the write
+buffer, and the buffer writes it into the trace macro of the segment's
+parity as soon as the emitter no longer reads that macro. The lookup counts
+admitted positions whose entries are not yet in a macro and admits only
+while that count is below 16, the buffer's depth, so no entry is ever lost
+however long the sink stalls. The pipeline from admission to the buffer
+holds four positions, which leaves 12 entries for a stall.
+
+The parse hands each segment's last entry to the emitter in a register.
+The emitter starts a segment only when all its entries are in the macro. It
+walks back one step a cycle, using the macro's read data combinationally to
+form the next address (the one such path), and then reads forward only the
+marked boundaries, one a cycle, and sends their operations. A segment of
+literals takes 256 cycles; a segment with c copies takes at most 256 - c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - bit 31
+     - fields
+   * - literal
+     - 0
+     - byte in bits 7 to 0, run length (1 to 256) in bits 16 to 8
+   * - copy
+     - 1
+     - length in bits 7 to 0, offset in bits 19 to 8, base in bits 21 to 20
+
+Job cycle budget
+~~~~~~~~~~~~~~~~
+
+The load takes 1,024 cycles (512 beats, one every two cycles) and about six
+more to write its last words. The target then takes about six cycles to
+fill the prefetch and 4,096 admission cycles, and the next load starts two
+cycles after ``release``. The job interval is therefore about 5,135 cycles
+against 5,500, a margin of 7%. Second candidates and trace holds add to it;
+the workload run measures it as ``job_cycles``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - accesses
+   * - ``fakeram7_64x256``
+     - 8
+     - bank pair of base j, even and odd rows
+     - one write every 8 cycles while loading; up to one read a cycle
+       while parsing
+   * - ``fakeram7_256x32``
+     - 4
+     - index of base j
+     - reads and writes on alternate cycles while loading; up to one read a
+       cycle while parsing
+   * - ``fakeram7_256x32``
+     - 2
+     - trace, segment parity 0 and 1
+     - up to one write or one read a cycle
+
+Each macro's read data is valid in the cycle after the read and is
+registered there; the emitter's walk-back step is the one path that uses it
+combinationally. The models in ``rtl/sim/`` drive X on ``rd_out`` after a
+clock edge with ``ce_in`` low, as the kit's do, and return the old word on
+a write. The macros have a typical Liberty view only, so their timing
+carries a 10% derate and the figures that depend on it are estimates.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.25 ns and ``lite_clk`` at 2.5 ns from the same source,
+rising together on every other ``clk`` edge. The paths between them are
+timed and have no synchronizers. A register-domain command reaches the core
+as a level one ``lite_clk`` cycle long, from which the core makes a single
+``clk`` pulse on its rising edge. Counters and sticky bits live in the
+``clk`` domain and are read over the timed path.
+
+Both resets are synchronous, because the kit's scan flops have no reset
+pin. Each reset input is registered once in its domain and the registered
+copy resets every unit and is ORed into every clock gate's enable, so that a
+closed gate cannot hide it. A reset therefore acts at the second edge at
+which it is low. Every unit's reset clears all of its control state in that
+one edge; data registers that control never reads before writing have no
+reset. The minimum length is 4 cycles of each reset's clock: two for the
+register and the gated clocks, and two of margin for the source's own
+register. The ready and valid outputs of a domain are gated by the
+registered reset, so they are low from the cycle after the edge at which
+the reset is first seen.
+
+Modes and scan
+--------------
+
+In ``func`` both clocks run at speed with ``scan_en`` at 0. In ``shift``
+both run at 10 ns with ``scan_en`` at 1. Every flip-flop is a muxed scan
+flop. The chains are stitched by placement, one set for each clock domain,
+16 in all with none over 600 flops, and never mix ``clk`` and ``lite_clk``.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of 1.6:1, wider than tall, sized from the
+synthesized cell area and the macro area for a starting utilization of 41%.
+Data flows from west to east. Each lane sits in a channel between its two
+banks, the even bank mirrored (MY, pins east) and the odd one unmirrored
+(R0, pins west), so that both pin edges face the lane. The four lane cells
+form a 2 x 2 block in the west and middle, with the index macros in two
+columns of two between the left and right pairs. The window and lookup sit
+north of the index macros, near the target pins, and the parse, trace and
+emitter lie east of the lanes, toward the operation pins.
+
+The clock enters at the southwest corner. A trunk on the upper layers takes
+it to the middle of the registers and macros, and the tree is built from
+there. Insertion delay is at most 350 ps and skew at most 80 ps at SS over
+every sink, macro clock pins included.
+
+Revision B keeps the netlist and moves the east edge 10% of the die width
+west. The west, north and south pins keep their coordinates, and in
+revision A every north and south pin lies in the western 85% of its edge.
