@@ -1,0 +1,436 @@
+#!/usr/bin/env python3
+"""Holds the placed design and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+UTILIZATION = 41.0          # starting utilization in percent, cells and macros over the core
+UTILIZATION_TOLERANCE = 1.0  # percentage points
+ASPECT = 1.6                # die width over height
+ASPECT_TOLERANCE = 0.01     # relative
+KEEP_OUT_UM = 2.0           # least space between a macro and any standard cell
+SIDE_SHARE = 0.85           # north and south pins lie in this western share of their edge
+CORNER_UM = 10.0            # clock and core reset pins lie this close to the southwest corner
+CHAIN_COUNT = 16
+CHAIN_LIMIT = 600
+DOMAINS = ("clk", "lite_clk")
+TOP_SIGNAL_LAYER = "M7"
+
+# Orientations that keep a macro's pins on M4 tracks
+UNROTATED = {"N", "FN", "S", "FS"}
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def report(self, name, faults, detail=""):
+        if faults:
+            self.failed += 1
+            for fault in faults[:10]:
+                print(f"FAIL {name}: {fault}")
+            if len(faults) > 10:
+                print(f"FAIL {name}: {len(faults) - 10} more")
+        else:
+            self.passed += 1
+            print(f"PASS {name}" + (f": {detail}" if detail else ""))
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def transform(box, x, y, orientation):
+    """Absolute box of a shape given relative to a pin's origin."""
+    x1, y1, x2, y2 = box
+    corners = [(x1, y1), (x2, y2)]
+    turn = {
+        "N": lambda a, b: (a, b),
+        "S": lambda a, b: (-a, -b),
+        "W": lambda a, b: (-b, a),
+        "E": lambda a, b: (b, -a),
+        "FN": lambda a, b: (-a, b),
+        "FS": lambda a, b: (a, -b),
+        "FW": lambda a, b: (b, a),
+        "FE": lambda a, b: (-b, -a),
+    }[orientation]
+    points = [turn(a, b) for a, b in corners]
+    xs = [x + p[0] for p in points]
+    ys = [y + p[1] for p in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def read_def(path):
+    """Die, rows, components, pins and the nets of the pins that scan uses."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.M):
+        x, y, _, count, _, step, _ = match.groups()
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+
+    components = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if placed:
+            location = (float(placed.group(2)) / units, float(placed.group(3)) / units, placed.group(4))
+        else:
+            location = None
+        components[name.replace("\\", "")] = (master, location)
+
+    pins = {}
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section, re.M | re.S):
+        name, _, rest = match.groups()
+        if "+ SPECIAL" in rest or "USE POWER" in rest or "USE GROUND" in rest:
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not layer or not placed:
+            pins[name.replace("\\", "")] = None
+            continue
+        box = [float(v) / units for v in layer.groups()[1:]]
+        absolute = transform(box, float(placed.group(2)) / units, float(placed.group(3)) / units,
+                             placed.group(4))
+        pins[name.replace("\\", "")] = (layer.group(1), absolute)
+
+    connections = {}
+    upper_wires = []
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        net, rest = match.groups()
+        net = net.replace("\\", "")
+        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", rest):
+            connections[(instance.replace("\\", ""), pin)] = net
+        if re.search(r"(ROUTED|NEW) (M8|M9|Pad)\b", rest):
+            upper_wires.append(net)
+    return die, rows, components, pins, connections, upper_wires
+
+
+def macro_boxes(components, sizes):
+    boxes = {}
+    for name, (master, location) in components.items():
+        if master.startswith("fakeram") and location:
+            width, height = sizes[master]
+            x, y, orientation = location
+            if orientation in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            boxes[name] = (x, y, x + width, y + height, orientation)
+    return boxes
+
+
+def edge_of(box, die):
+    x1, y1, x2, y2 = box
+    _, _, width, height = die
+    if x1 <= 1e-3:
+        return "west"
+    if x2 >= width - 1e-3:
+        return "east"
+    if y1 <= 1e-3:
+        return "south"
+    if y2 >= height - 1e-3:
+        return "north"
+    return "inside"
+
+
+def expected_edge(port):
+    if port.startswith("base_"):
+        return "west"
+    if port.startswith("target_"):
+        return "north"
+    if port.startswith("ops_"):
+        return "east"
+    return "south"
+
+
+def check_outline(results, floorplan, sizes):
+    die, rows, components, *_ = floorplan
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    faults = []
+    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+        faults.append(f"die {width:.2f} x {height:.2f} um is {aspect:.3f}:1, "
+                      f"target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}")
+    results.report("aspect", faults, f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1")
+
+    core_x1 = min(r[0] for r in rows)
+    core_y1 = min(r[1] for r in rows)
+    core_x2 = max(r[0] + r[2] for r in rows)
+    core_y2 = max(r[1] for r in rows) + 0.27
+    core_area = (core_x2 - core_x1) * (core_y2 - core_y1)
+    cells = 0.0
+    unknown = set()
+    for master, _ in components.values():
+        if master.startswith("TAPCELL"):
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        cells += sizes[master][0] * sizes[master][1]
+    utilization = 100 * cells / core_area
+    faults = [f"no LEF size for {master}" for master in sorted(unknown)]
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"starting utilization {utilization:.1f}%, target {UTILIZATION}% "
+                      f"within {UTILIZATION_TOLERANCE} points")
+    results.report("utilization", faults,
+                   f"{utilization:.1f}% of a {core_x2 - core_x1:.2f} x {core_y2 - core_y1:.2f} um core")
+
+
+def check_macros(results, placed, sizes):
+    die, rows, components, *_ = placed
+    boxes = macro_boxes(components, sizes)
+    faults = []
+    if len(boxes) != 14:
+        faults.append(f"{len(boxes)} placed macros, 14 expected")
+    for name, box in sorted(boxes.items()):
+        orientation = box[4]
+        bank = re.match(r"u_lane(\d)\W+u_bank_(even|odd)\W+u_ram$", name)
+        if orientation not in UNROTATED:
+            faults.append(f"{name} is turned ({orientation})")
+        elif bank and bank.group(2) == "even" and orientation != "FN":
+            faults.append(f"{name} is {orientation}, even banks are MY (FN)")
+        elif bank and bank.group(2) == "odd" and orientation != "N":
+            faults.append(f"{name} is {orientation}, odd banks are R0 (N)")
+    results.report("orientation", faults, "even banks MY, odd banks R0, none turned")
+
+    faults = []
+    for name, (master, location) in components.items():
+        if master.startswith("fakeram") or not location or master not in sizes:
+            continue
+        x, y, _ = location
+        width, height = sizes[master]
+        for macro, (mx1, my1, mx2, my2, _) in boxes.items():
+            if (x < mx2 + KEEP_OUT_UM - 1e-3 and x + width > mx1 - KEEP_OUT_UM + 1e-3
+                    and y < my2 + KEEP_OUT_UM - 1e-3 and y + height > my1 - KEEP_OUT_UM + 1e-3):
+                faults.append(f"{name} at ({x:.3f}, {y:.3f}) is within {KEEP_OUT_UM} um of {macro}")
+    results.report("keep-out", faults, f"no cell within {KEEP_OUT_UM} um of a macro")
+    return boxes
+
+
+def check_pins(results, placed, boxes):
+    die, _, _, pins, *_ = placed
+    width = die[2] - die[0]
+    faults = []
+    for port, pin in sorted(pins.items()):
+        if pin is None:
+            faults.append(f"{port} has no placed pin")
+            continue
+        layer, box = pin
+        edge = edge_of(box, die)
+        if port in ("clk", "lite_clk", "rst_n"):
+            if edge != "south" or box[0] > CORNER_UM:
+                faults.append(f"{port} is on the {edge} edge at x {box[0]:.2f} um, "
+                              f"not within {CORNER_UM} um of the southwest corner")
+            continue
+        wanted = expected_edge(port)
+        if edge != wanted:
+            faults.append(f"{port} is on the {edge} edge, not the {wanted}")
+        elif edge in ("north", "south") and box[2] > SIDE_SHARE * width + 1e-3:
+            faults.append(f"{port} at x {box[2]:.2f} um is east of {SIDE_SHARE:.0%} of the "
+                          f"{width:.2f} um edge")
+    results.report("pin sides", faults, f"{len(pins)} pins on their edges")
+
+    faults = []
+    for base in range(4):
+        lane = [b for n, b in boxes.items() if re.match(rf"u_lane{base}\W+u_bank_", n)]
+        if not lane:
+            faults.append(f"lane {base} has no banks")
+            continue
+        low = min(b[1] for b in lane)
+        high = max(b[3] for b in lane)
+        for bit in range(64 * base, 64 * base + 64):
+            pin = pins.get(f"base_tdata[{bit}]")
+            if pin and not low <= (pin[1][1] + pin[1][3]) / 2 <= high:
+                faults.append(f"base_tdata[{bit}] is not level with lane {base} "
+                              f"({low:.2f} to {high:.2f} um)")
+    results.report("base pins", faults, "each base level with its lane cell")
+
+
+def clock_port(net, drivers, connections, port_nets):
+    for _ in range(16):
+        if net in port_nets:
+            return port_nets[net]
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        instance, master = driver
+        if master.startswith("ICG"):
+            net = connections.get((instance, "CLK"))
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = connections.get((instance, "A"))
+        else:
+            return None
+    return None
+
+
+def reaches(net, source, drivers, connections):
+    """Whether net is source, or is driven from it through buffers that repair added."""
+    for _ in range(16):
+        if net is None:
+            return False
+        if net == source:
+            return True
+        driver = drivers.get(net)
+        if driver is None or not re.match(r"(BUF|HB)", driver[1]):
+            return False
+        net = connections.get((driver[0], "A"))
+    return False
+
+
+def check_chains(results, placed, chain_file):
+    _, _, components, _, connections, _ = placed
+    faults = []
+    if not chain_file.exists():
+        results.report("chains", [f"{chain_file} is missing"])
+        return
+    chains = defaultdict(list)
+    domains = defaultdict(set)
+    for line in chain_file.read_text().splitlines():
+        if line.startswith("#") or line.startswith("chain\t") or not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            faults.append(f"unreadable line in {chain_file.name}: {line}")
+            continue
+        chain, position, domain, instance = fields
+        chains[int(chain)].append((int(position), instance.replace("\\", "")))
+        domains[int(chain)].add(domain)
+
+    # Clock of each flop, traced through gates and buffers to its port
+    port_nets = {net: pin for (instance, pin), net in connections.items()
+                 if instance == "PIN" and pin in DOMAINS}
+    drivers = {}
+    for (instance, pin), net in connections.items():
+        if pin in ("GCLK", "Y") and instance in components:
+            drivers[net] = (instance, components[instance][0])
+
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    plain = [name for name, (master, _) in components.items()
+             if re.match(r"(DFF|DHL|DLL)", master)]
+    if plain:
+        faults.append(f"{len(plain)} registers are not scan flops, such as {plain[0]}")
+    if sorted(chains) != list(range(CHAIN_COUNT)):
+        faults.append(f"chains {sorted(chains)}, {CHAIN_COUNT} expected")
+
+    seen = set()
+    lengths = []
+    for chain, members in sorted(chains.items()):
+        members.sort()
+        lengths.append(len(members))
+        if len(members) > CHAIN_LIMIT:
+            faults.append(f"chain {chain} has {len(members)} flops, over {CHAIN_LIMIT}")
+        clocks = set()
+        previous = connections.get(("PIN", f"scan_in[{chain}]"))
+        for position, instance in members:
+            if instance in seen:
+                faults.append(f"{instance} is in two chains")
+            seen.add(instance)
+            if instance not in flops:
+                faults.append(f"chain {chain} position {position}: {instance} is not a scan flop")
+                continue
+            clocks.add(clock_port(connections.get((instance, "CLK")), drivers, connections,
+                                  port_nets))
+            if previous is None or not reaches(connections.get((instance, "SI")), previous,
+                                               drivers, connections):
+                faults.append(f"chain {chain} position {position}: {instance} SI is not driven "
+                              f"from the previous stage")
+            previous = connections.get((instance, "QN"))
+        if not reaches(connections.get(("PIN", f"scan_out[{chain}]")), previous, drivers,
+                       connections):
+            faults.append(f"scan_out[{chain}] is not driven from the last flop of chain {chain}")
+        if len(clocks) != 1 or None in clocks or clocks != domains[chain]:
+            faults.append(f"chain {chain} is clocked from {sorted(map(str, clocks))}, "
+                          f"listed as {sorted(domains[chain])}")
+    missing = flops - seen
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    detail = f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+    results.report("chains", faults, detail)
+
+
+def check_layers(results, placed):
+    faults = []
+    limits = tomllib.loads((ROOT / "signoff/denc.limits.toml").read_text())
+    limit = limits.get("routing", {}).get("top_layer")
+    if limit != TOP_SIGNAL_LAYER:
+        faults.append(f"the limits give top_layer {limit}, the targets {TOP_SIGNAL_LAYER}")
+    settings = re.findall(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)",
+                          (ROOT / "flow/rc.tcl").read_text())
+    if not settings:
+        faults.append("flow/rc.tcl sets no signal routing layers")
+    for low, high in settings:
+        if high != TOP_SIGNAL_LAYER:
+            faults.append(f"flow/rc.tcl routes signals on {low} to {high}")
+    _, _, _, pins, _, upper_wires = placed
+    for port, pin in sorted(pins.items()):
+        if pin and int(pin[0][1:]) > int(TOP_SIGNAL_LAYER[1:]):
+            faults.append(f"pin {port} is on {pin[0]}")
+    for net in upper_wires:
+        faults.append(f"net {net} is routed above {TOP_SIGNAL_LAYER}")
+    results.report("routing layers", faults, f"signals on M2 to {TOP_SIGNAL_LAYER}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", default="build/denc", help="folder of the layout stages")
+    parser.add_argument("--def", dest="placed", help="placed DEF (default RESULTS/place.def)")
+    parser.add_argument("--floorplan", help="floorplan DEF (default RESULTS/floorplan.def)")
+    parser.add_argument("--chains", help="chain list (default RESULTS/scan_chains.tsv)")
+    args = parser.parse_args()
+
+    results_dir = Path(args.results)
+    placed_def = Path(args.placed or results_dir / "place.def")
+    floorplan_def = Path(args.floorplan or results_dir / "floorplan.def")
+    chain_file = Path(args.chains or results_dir / "scan_chains.tsv")
+    platform = Path(os.environ.get("PLATFORM_DIR",
+                                  Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+                                  / "platforms/asap7"))
+
+    results = Results()
+    missing = [str(p) for p in (placed_def, floorplan_def) if not p.exists()]
+    if missing:
+        results.report("inputs", [f"{path} is missing" for path in missing])
+        print(f"{results.passed} passed, {results.failed} failed")
+        return 1
+    sizes = read_lef_sizes(sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
+                           + [platform / "lef/fakeram7_64x256.lef",
+                              platform / "lef/fakeram7_256x32.lef"])
+
+    floorplan = read_def(floorplan_def)
+    placed = read_def(placed_def)
+    check_outline(results, floorplan, sizes)
+    boxes = check_macros(results, placed, sizes)
+    check_pins(results, placed, boxes)
+    check_chains(results, placed, chain_file)
+    check_layers(results, placed)
+
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 1 if results.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
