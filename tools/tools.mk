@@ -1,0 +1,38 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools,
+# included by the Makefile, which sets the folders and file lists they use
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# The flow scripts of OpenROAD, which hold the ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Slow-corner libraries, as synthesis reads them
+ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
+    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+    $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(ASAP7_LIBS)/fakeram7_64x256.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
+
+# Synthesis
+SYNTHESIZE = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(MATCH_LEN) $(FUNC_SDC) $(RTL)
+
+# Layout stages: $(call LAYOUT_STAGE,script,log)
+LAYOUT_STAGE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(BUILD) \
+    NETLIST=$(SYNTH_DIR)/synth.v FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Simulation of the bench, four-state: $(call FOUR_STATE,file list,top,plusargs)
+FOUR_STATE = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3)
+
+# Equivalence of a netlist with the RTL, scan held off and scan_out left out.
+# The checker refuses paths through links, so it runs in the real folder.
+REFERENCE = $(GATESYN) ref --top denc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+    --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL)
+EQ_NETLIST = python3 tools/eqcheck_netlist.py $(1) $(EQ_DIR)/in/net.v --top denc --remove-port scan_out
+EQ_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+EQUIVALENCE = (cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml)
