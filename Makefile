@@ -1,0 +1,190 @@
+# DENC: test cases, bench, synthesis, layout, checks and sign-off
+
+THREADS ?= 8
+MATCH_LEN ?= 32
+BUILD = build/denc
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: cases bench synth floorplan place cts route final eqcheck early check-floorplan ci-signoff ci signoff FORCE
+
+# Content keys
+# A stage reruns only when the content of its inputs or its settings change,
+# whatever the files' dates. Its key file holds their sums and is rewritten,
+# and so dated anew, only when that text changes. Arguments: the input files,
+# the settings, and a command that prints the versions of the tools it runs.
+quote = '$(subst ','\'',$(1))'
+
+define content_key
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$(1)) && printf '%s\n' $(call quote,$(2)) && { $(or $(3),true); } 2>&1; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Test cases
+cases: $(BUILD)/cases.done
+
+$(BUILD)/cases.key: FORCE
+	$(call content_key,$(wildcard model/*.py),MATCH_LEN=$(MATCH_LEN))
+
+$(BUILD)/cases.done: $(BUILD)/cases.key
+	python3 model/make_cases.py --match-len $(MATCH_LEN) --out tests/cases
+	touch $@
+
+# Bench on the RTL, in Verilator and in four states
+# The file list and the runs come from design.json, with the project's own
+# models of the macros and the clock gate. A run passes when its last line,
+# Verilator's closing report aside, is BENCH PASS.
+BENCH_DIR = $(BUILD)/bench
+
+define BENCH_LISTS
+import json, sys
+folder = sys.argv[1]
+design = json.load(open("design.json"))
+bench = design["bench"]
+models = ["rtl/sim/fakeram7_64x256.v", "rtl/sim/fakeram7_256x32.v", "rtl/sim/ICGx1_ASAP7_75t_R.v"]
+files = [name for name in design["files"] + models if name not in bench["files"]]
+with open(folder + "/bench.f", "w") as listing:
+    for path in design["inc"] + bench["inc"]:
+        listing.write("-I" + path + "\n")
+    listing.write("\n".join(dict.fromkeys(files + bench["files"])) + "\n")
+with open(folder + "/runs.txt", "w") as runs:
+    period = design["clocks"][0]["period_ns"]
+    for words in bench["plusargs"]:
+        runs.write("%s +period_ns=%s\n" % (words, period))
+with open(folder + "/top.txt", "w") as top:
+    top.write(bench["top"] + "\n")
+with open(folder + "/inputs.txt", "w") as inputs:
+    inputs.write("\n".join(["design.json"] + files + bench["files"] + bench["data"]) + "\n")
+endef
+export BENCH_LISTS
+
+bench: $(BENCH_DIR)/bench.done
+
+$(BENCH_DIR)/inputs.txt: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c "$$BENCH_LISTS" $(BENCH_DIR)
+
+$(BENCH_DIR)/bench.key: $(BENCH_DIR)/inputs.txt $(BUILD)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(POPPY) --version)
+
+$(BENCH_DIR)/bench.done: $(BENCH_DIR)/bench.key
+	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module $$(cat $(BENCH_DIR)/top.txt) -Mdir $(BENCH_DIR)/obj -f $(BENCH_DIR)/bench.f \
+	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+	@run=0; failed=0; while read -r words; do \
+	    run=$$((run + 1)); \
+	    for simulator in verilator poppy; do \
+	        log=$(BENCH_DIR)/$$simulator.$$run.log; \
+	        if [ $$simulator = verilator ]; then \
+	            $(BENCH_DIR)/obj/V$$(cat $(BENCH_DIR)/top.txt) $$words > $$log 2>&1; \
+	        else \
+	            $(call FOUR_STATE,$(BENCH_DIR)/bench.f,$$(cat $(BENCH_DIR)/top.txt),$$words) > $$log 2>&1; \
+	        fi; \
+	        status=$$?; \
+	        last=$$(grep -v '^- ' $$log | tail -n 1); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	            echo "bench: $$simulator $$words: pass"; \
+	        else \
+	            echo "bench: $$simulator $$words: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done < $(BENCH_DIR)/runs.txt; \
+	[ $$run -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Synthesis
+SYNTH_DIR = $(BUILD)
+RTL = $(sort $(wildcard rtl/*.v))
+FUNC_SDC = constraints/denc_func.sdc
+
+synth: $(SYNTH_DIR)/synth.v
+
+$(BUILD)/synth.key: FORCE
+	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTHESIZE),$(GATESYN) --version)
+
+$(SYNTH_DIR)/synth.v: $(BUILD)/synth.key
+	$(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	@grep "FLOW-040" $(BUILD)/synth.log
+	@cat $(SYNTH_DIR)/synth_figures.txt
+
+# Layout
+# Each stage reads the database of the one before from $(BUILD) and writes
+# its own. A stage's inputs are its script, the scripts that it sources, the
+# constraints and the database that it reads.
+stage_scripts = $(1) $(addprefix flow/,$(notdir $(shell grep -oE 'flow_dir/[A-Za-z_]+\.(tcl|py)' $(1))))
+
+define layout_stage
+$(BUILD)/$(1).key: $(3) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(3),$$(call LAYOUT_STAGE,$(2),$(BUILD)/$(1).log),$(LAYPNR) --version)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).key
+	$$(call LAYOUT_STAGE,$(2),$(BUILD)/$(1).log) > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/synth.v))
+$(eval $(call layout_stage,scan,flow/scan_insert.tcl,$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/scan.odb))
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place.odb))
+$(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,final,flow/final.tcl,$(BUILD)/route.odb))
+
+floorplan: $(BUILD)/floorplan.odb
+
+place: $(BUILD)/place.odb
+
+cts: $(BUILD)/cts.odb
+
+route: $(BUILD)/route.odb
+
+final: $(BUILD)/final.odb
+
+check-floorplan: $(BUILD)/place.odb
+	python3 scripts/check_floorplan.py --results $(BUILD)
+
+# Equivalence of the placed netlist with the RTL
+EQ_DIR = $(BUILD)/eqcheck
+
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/eqcheck.key: $(BUILD)/place.odb FORCE
+	$(call content_key,$(BUILD)/place.v $(SYNTH_DIR)/synth.v $(RTL) tools/eqcheck.yaml.in tools/eqcheck_netlist.py,$(REFERENCE),$(GATESYN) --version; $(EQCHECK) --version)
+
+$(EQ_DIR)/passed: $(EQ_DIR)/eqcheck.key
+	rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
+	$(REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
+	$(call EQ_NETLIST,$(BUILD)/place.v)
+	cp -r $(SYNTH_DIR)/synth_stages $(EQ_DIR)/in/stages
+	$(EQ_JOB)
+	$(EQUIVALENCE) > $(EQ_DIR)/eqcheck.out 2>&1 || { tail -5 $(EQ_DIR)/eqcheck.out; exit 1; }
+	@tail -1 $(EQ_DIR)/eqcheck.out
+	touch $@
+
+# Sign-off checks
+SIGNOFF_CONFIG = signoff/denc.toml
+
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+
+# The steps of every landing, each run even when one before it fails
+CI_STEPS = ci-signoff place eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff: $(BUILD)/final.odb check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
