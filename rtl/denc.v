@@ -144,7 +144,7 @@ module denc #(
     wire         literal_sent;
     wire         emitter_busy;
 
-    wire busy = loading | window_running | lookup_busy | trace_busy | emitter_busy;
+    wire busy = loading | window_running | lookup_busy | retired | trace_busy | emitter_busy;
 
     denc_loader u_loader (
         .clk                (clk),

@@ -1,9 +1,9 @@
-// Optimal parse of each 256-position segment. The lanes' results and the
-// position's sideband are registered once more at the parse inputs, and in the
-// next cycle the candidates are folded into an arrival window of MATCH_LEN
-// entries while the position retires: boundary b+1 is reached by its arrival
-// when that costs at most c(b)+L, else by a literal. All lanes of a beat share
-// the copy cost c(b)+C, so each window entry needs a single 16-bit compare.
+// The parse retires one target position a cycle and picks the cheapest mix of
+// copies and literals, each 256-position segment on its own. The lanes'
+// results are registered once more at the inputs, and in the next cycle they
+// are folded into an arrival window of MATCH_LEN entries while the position
+// retires, taking the arrival at b+1 when it costs at most c(b)+L. All lanes
+// of a beat share the copy cost c(b)+C, so a window entry needs one compare.
 
 module denc_parse #(
     parameter MATCH_LEN = 32
@@ -45,6 +45,8 @@ module denc_parse #(
     reg [7:0]  copy_weight;
 
     // Cost and literal run state
+    // We keep c(b)+L and c(b)+C of the next position rather than c(b), so the
+    // retire compare and the fold compares start from registers.
     reg [15:0] cost_plus_lit;
     reg [15:0] cost_plus_copy;
     reg        last_literal;
@@ -178,10 +180,9 @@ module denc_parse #(
     // Retire
     // The arrival at b+1 is never written by this cycle's fold, so the compare
     // and the cost adders all start from registers.
-    wire [15:0] arrival_next  = arrival_cost;
-    wire        take_arrival  = arrival_next <= lit_cost;
-    wire [15:0] arrival_lit   = arrival_next + {8'd0, lit_weight};
-    wire [15:0] arrival_copy  = arrival_next + {8'd0, copy_weight};
+    wire        take_arrival  = arrival_cost <= lit_cost;
+    wire [15:0] arrival_lit   = arrival_cost + {8'd0, lit_weight};
+    wire [15:0] arrival_copy  = arrival_cost + {8'd0, copy_weight};
     wire [15:0] literal_lit   = lit_cost + {8'd0, lit_weight};
     wire [15:0] literal_copy  = lit_cost + {8'd0, copy_weight};
     wire [8:0]  run_next      = (transport_seg_start | ~last_literal) ? 9'd1 : run + 9'd1;

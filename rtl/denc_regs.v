@@ -87,6 +87,7 @@ module denc_regs #(
     reg [31:0] dropped;
     reg [31:0] copies;
     reg [31:0] literals;
+    reg [2:0]  drop_count;
     reg        base_framing;
     reg        target_framing;
 
@@ -109,7 +110,7 @@ module denc_regs #(
 
     denc_clock_gate u_core_clock_gate (
         .clk       (clk),
-        .enable    (job_sent | copy_sent | literal_sent | (|drop_inc) | base_framing_error | target_framing_error
+        .enable    (job_sent | copy_sent | literal_sent | (|drop_inc) | (|drop_count) | base_framing_error | target_framing_error
                     | clear_command | clear_seen | (|w1c_command) | (|w1c_seen) | core_reset),
         .scan_en   (scan_en),
         .gated_clk (core_gated_clk)
@@ -265,6 +266,16 @@ module denc_regs #(
     end
 
     // Counters
+    // The dropped-anchor count is registered first, because it comes from the
+    // loader at the west edge and feeds a 32-bit adder.
+    always @(posedge core_gated_clk) begin
+        if (core_reset) begin
+            drop_count <= 3'd0;
+        end else begin
+            drop_count <= drop_inc;
+        end
+    end
+
     always @(posedge core_gated_clk) begin
         if (core_reset || clear_pulse) begin
             jobs     <= 32'd0;
@@ -273,7 +284,7 @@ module denc_regs #(
             literals <= 32'd0;
         end else begin
             jobs     <= jobs + {31'd0, job_sent};
-            dropped  <= dropped + {29'd0, drop_inc};
+            dropped  <= dropped + {29'd0, drop_count};
             copies   <= copies + {31'd0, copy_sent};
             literals <= literals + {31'd0, literal_sent};
         end

@@ -1,4 +1,4 @@
-// Trace store: two macros, one per segment parity. Parse entries pass through
+// Trace store of two macros, one per segment parity. Parse entries pass through
 // a write buffer of 16 entries, and the oldest is written into its segment's
 // macro once that macro no longer holds an unreleased older segment. A macro
 // whose segment is complete belongs to the emitter until it is released.
@@ -29,11 +29,11 @@ module denc_trace (
     wire gated_clk;
 
     // Write buffer, entries kept as {copy flag, bits 21 to 0}
-    reg [11:0] buffer_pos   [0:15];
     reg [22:0] buffer_entry [0:15];
     reg [3:0]  buffer_head;
     reg [3:0]  buffer_tail;
     reg [4:0]  buffer_count;
+    reg [11:0] write_pos;
 
     // Segment state per macro
     reg [1:0]  full;
@@ -56,10 +56,10 @@ module denc_trace (
     );
 
     // Write source
-    // An entry goes straight from the parse to its macro when the buffer is
-    // empty, so the buffer only fills while a macro is held by the emitter.
+    // Entries arrive in position order, so the position of the next write is
+    // a counter and the write decision comes from registers only. An entry
+    // goes straight from the parse to its macro when the buffer is empty.
     wire        buffered     = buffer_count != 5'd0;
-    wire [11:0] write_pos    = buffered ? buffer_pos[buffer_head] : tr_pos;
     wire [22:0] write_entry  = buffered ? buffer_entry[buffer_head] : {tr_entry[31], tr_entry[21:0]};
     wire        write_parity = write_pos[8];
     wire        write_go     = (buffered | tr_valid) & ~full[write_parity];
@@ -75,7 +75,11 @@ module denc_trace (
             buffer_head  <= 4'd0;
             buffer_tail  <= 4'd0;
             buffer_count <= 5'd0;
+            write_pos    <= 12'd0;
         end else begin
+            if (write_go) begin
+                write_pos <= write_pos + 12'd1;
+            end
             if (push) begin
                 buffer_tail <= buffer_tail + 4'd1;
             end
@@ -88,7 +92,6 @@ module denc_trace (
 
     always @(posedge gated_clk) begin
         if (push) begin
-            buffer_pos[buffer_tail]   <= tr_pos;
             buffer_entry[buffer_tail] <= {tr_entry[31], tr_entry[21:0]};
         end
     end
@@ -128,8 +131,8 @@ module denc_trace (
     assign em_data = read_sel ? rdata1 : rdata0;
 
     // Segment hand-over
-    wire [1:0] completed  = {write1 & write_last, write0 & write_last};
-    wire [1:0] released   = taken & {2{seg_release}};
+    wire [1:0] completed   = {write1 & write_last, write0 & write_last};
+    wire [1:0] released    = taken & {2{seg_release}};
     wire [1:0] newly_taken = {seg_take & take_parity, seg_take & ~take_parity};
 
     always @(posedge gated_clk) begin
@@ -170,6 +173,8 @@ module denc_trace (
         if (!reset) begin
             assert (!(push && !pop && buffer_count == 5'd16))
             else $error("trace write buffer overflow");
+            assert (!(tr_valid && tr_pos != write_pos + {7'd0, buffer_count}))
+            else $error("trace entry of position %0d out of order", tr_pos);
             assert (!(tr_valid && tr_entry[30:22] != 9'd0))
             else $error("trace entry with bits 30 to 22 set");
             assert (!(read0 && !full[0]) && !(read1 && !full[1]))
