@@ -28,6 +28,10 @@ LAYOUT_STAGE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(BUILD) \
 # Simulation of the bench, four-state: $(call FOUR_STATE,file list,top,plusargs)
 FOUR_STATE = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3)
 
+# Four-state simulation of a netlist with the kit's cell models and no timing:
+# $(call GATE_SIM,file list,top). The gate-level scripts put in {files} and {top}.
+GATE_SIM = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS)
+
 # Equivalence of a netlist with the RTL, scan held off and scan_out left out.
 # The checker refuses paths through links, so it runs in the real folder.
 REFERENCE = $(GATESYN) ref --top denc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
