@@ -147,7 +147,8 @@ Operations
 
 An operation stream carries, for each target, the copies and literals that
 rebuild it, in target order and without gaps or overlaps. ``ops_tlast``
-marks the last operation of a target.
+marks the last operation of a target and is low whenever ``ops_tvalid`` is
+low. ``ops_tdata`` is undefined while ``ops_tvalid`` is low.
 
 .. list-table::
    :header-rows: 1

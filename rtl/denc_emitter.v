@@ -365,7 +365,7 @@ module denc_emitter (
     end
 
     assign ops_tvalid = out_valid & ~reset;
-    assign ops_tlast  = out_op[34];
+    assign ops_tlast  = out_op[34] & ops_tvalid;
     assign ops_tdata  = {out_op[35], 19'd0, out_op[33:22], 10'd0, out_op[21:0]};
 
     // Sent operations
