@@ -41,7 +41,8 @@
       "+test=reset_core",
       "+test=reset_lite +seed=2",
       "+test=reset_both",
-      "+test=order"
+      "+test=order",
+      "+test=segment_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -389,6 +389,7 @@ module denc_tb;
     int      slot_last_op        [MaxSlots];
     bit      slot_done           [MaxSlots];
     bit      slot_dropped        [MaxSlots];
+    bit [4095:0] slot_pause_at   [MaxSlots];
     int      slot_count = 0;
     int      base_release = 0;
     int      target_release = 0;
@@ -419,6 +420,7 @@ module denc_tb;
         slot_last_op[s] = -1;
         slot_done[s] = 0;
         slot_dropped[s] = 0;
+        slot_pause_at[s] = '0;
         slot_count = s + 1;
         return s;
     endfunction
@@ -551,6 +553,7 @@ module denc_tb;
 
     bit target_hold = 0;
     int target_low_edges = 0;
+    int target_beats_total = 0;
 
     always @(posedge clk) begin : target_source
         bit accepted;
@@ -573,6 +576,7 @@ module denc_tb;
                                    s, job_label[slot_job[s]], beat));
                 if (beat == 0) slot_first_target[s] = edge_count;
                 slot_target_beats[s] = beat + 1;
+                target_beats_total++;
                 progress_edge = edge_count;
                 if (beat == 511) target_slot = s + 1;
             end
@@ -603,6 +607,13 @@ module denc_tb;
     // Operation sink: compares with the case file and rebuilds the target
 
     bit          sink_hold = 0;
+    int          sink_pause = 0;
+    int          pause_length = 100;
+    int          pause_count = 0;
+    int          pause_start [64];
+    int          pause_position [64];
+    int          pause_target_from [64];
+    int          pause_target [64];
     int          ops_low_edges = 0;
     bit          ops_waiting = 0;
     logic [64:0] ops_waiting_value;
@@ -636,6 +647,7 @@ module denc_tb;
         if (armed && ops_low_edges == 0) begin
             if ($isunknown(ops_tvalid)) fail("ops_tvalid unknown");
             if (ops_tvalid === 1'b1 && $isunknown(got)) fail("ops_tdata or ops_tlast unknown while ops_tvalid");
+            if (ops_tvalid === 1'b0 && ops_tlast !== 1'b0) fail("ops_tlast not low while ops_tvalid is low");
             if (ops_waiting && (ops_tvalid !== 1'b1 || got !== ops_waiting_value))
                 fail("operation dropped or changed before ops_tready");
         end
@@ -672,6 +684,14 @@ module denc_tb;
                     slot_position[s] = next;
                 end
                 slot_ops[s] = index + 1;
+                if (slot_pause_at[s][got[43:32]] && pause_count < 64) begin
+                    sink_pause = pause_length;
+                    pause_start[pause_count] = edge_count;
+                    pause_position[pause_count] = int'(got[43:32]);
+                    pause_target_from[pause_count] = target_beats_total;
+                    pause_target[pause_count] = -1;
+                    pause_count++;
+                end
                 if (got[63]) begin
                     slot_copies[s]++;
                     total_count[CountCopies]++;
@@ -703,7 +723,13 @@ module denc_tb;
         end
         for (int c = 0; c < 3; c++) count_history[c][edge_count % History] = total_count[c];
 
-        ops_tready <= !sink_hold && go[ChannelSink];
+        if (sink_pause > 0) begin
+            sink_pause--;
+            ops_tready <= 1'b0;
+            if (sink_pause == 0) pause_target[pause_count - 1] = target_beats_total - pause_target_from[pause_count - 1];
+        end else begin
+            ops_tready <= !sink_hold && go[ChannelSink];
+        end
     end
 
     // ------------------------------------------------------------------
@@ -1087,6 +1113,73 @@ module denc_tb;
         end
         cycles(40);
         check_counters("shapes end");
+    endtask
+
+    // Sink stalls of 100 cycles near segment ends of an all-literal target. Each starts just after
+    // the operation at position 256k - d is taken, when the parse has run into segment k + 1 and
+    // its entries wait behind segment k - 1 in the same trace macro. Job 1 takes d = k, job 2
+    // d = 17 - k, and job 0 gives the job cycles without stalls.
+    task automatic run_segment_stall();
+        int shape_first;
+        int work_first;
+        int slots [4];
+        int start;
+        int finish;
+        int overlap;
+        int paused;
+        int growth;
+        int held [3];
+        load_case("shapes", shape_first);
+        load_case("workload", work_first);
+        watchdog_limit = 4 * JobLimit + 32 * pause_length + 6000;
+        set_job_weights(shape_first);
+        if (job_literals[shape_first] != 4096) fail_now("shapes job 0 is not all literals");
+        for (int j = 0; j < 3; j++) slots[j] = add_slot(shape_first);
+        slots[3] = add_slot(work_first);
+        slot_base_limit[slots[3]] = 1;
+        for (int k = 1; k <= 16; k++) begin
+            slot_pause_at[slots[1]][256 * k - k] = 1;
+            slot_pause_at[slots[2]][256 * k - (17 - k)] = 1;
+        end
+        for (int j = 0; j < 3; j++) release_slot(slots[j]);
+        base_release = slots[3] + 1;
+        wait_done(slots[2]);
+        wait_base_beats(slots[3], 1);
+
+        // A stall that leaves the target stream stopped shows that admission held on the full trace buffer
+        if (pause_count != 32) fail($sformatf("%0d sink stalls made, expected 32", pause_count));
+        held = '{0, 0, 0};
+        for (int p = 0; p < pause_count; p++) begin
+            if (pause_target[p] >= 0)
+                $display("stall after position %0d (segment %0d, d = %0d) on edge %0d: %0d target beats taken during it",
+                         pause_position[p], pause_position[p] / 256, 256 - pause_position[p] % 256, pause_start[p],
+                         pause_target[p]);
+            else
+                $display("stall after position %0d (segment %0d, d = %0d) on edge %0d: runs past the end",
+                         pause_position[p], pause_position[p] / 256, 256 - pause_position[p] % 256, pause_start[p]);
+            if (pause_target[p] >= 0 && pause_target[p] <= 1) held[p < 16 ? 1 : 2]++;
+        end
+        for (int j = 1; j < 3; j++)
+            if (held[j] == 0) fail($sformatf("job %0d: no stall held the target stream", j));
+
+        // Job cycles grow by no more than the stall cycles inside the job's interval
+        for (int j = 1; j < 3; j++) begin
+            start = slot_first_base[slots[j]];
+            finish = slot_first_base[slots[j] + 1];
+            paused = 0;
+            for (int p = 0; p < pause_count; p++) begin
+                overlap = (finish < pause_start[p] + pause_length ? finish : pause_start[p] + pause_length) -
+                          (start > pause_start[p] ? start : pause_start[p]);
+                if (overlap > 0) paused += overlap;
+            end
+            growth = interval(slots[j]) - interval(slots[0]);
+            $display("segment_stall job %0d: %0d cycles against %0d without stalls, %0d stall cycles inside",
+                     j, interval(slots[j]), interval(slots[0]), paused);
+            if (growth > paused)
+                fail($sformatf("job %0d: job cycles grew by %0d with %0d cycles of sink stall", j, growth, paused));
+        end
+        cycles(40);
+        check_counters("segment_stall end");
     endtask
 
     // Copies from odd and even rows at every row offset, the base end and a full bucket
@@ -1550,6 +1643,7 @@ module denc_tb;
             "reset_lite": run_reset_lite();
             "reset_both": run_reset_both();
             "order":      run_order();
+            "segment_stall": run_segment_stall();
             default:      fail_now({"unknown test ", test_name});
         endcase
         for (int k = 0; k < slot_count; k++) begin
