@@ -8,6 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: cases bench synth floorplan place cts route final eqcheck early check-floorplan ci-signoff ci signoff FORCE
+.PHONY: scan-flush scan-flush-fault xcheck xcheck-fault eco check-floorplan-fault clock-check vt-share
 
 # Content keys
 # A stage reruns only when the content of its inputs or its settings change,
@@ -129,7 +130,8 @@ $(eval $(call layout_stage,scan,flow/scan_insert.tcl,$(BUILD)/floorplan.odb))
 $(eval $(call layout_stage,place,flow/place.tcl,$(BUILD)/scan.odb))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(BUILD)/place.odb))
 $(eval $(call layout_stage,route,flow/route.tcl,$(BUILD)/cts.odb))
-$(eval $(call layout_stage,final,flow/final.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(BUILD)/route.odb))
+$(eval $(call layout_stage,final,flow/final.tcl,$(BUILD)/eco.odb))
 
 floorplan: $(BUILD)/floorplan.odb
 
@@ -139,10 +141,60 @@ cts: $(BUILD)/cts.odb
 
 route: $(BUILD)/route.odb
 
+eco: $(BUILD)/eco.odb
+
 final: $(BUILD)/final.odb
+
+# Floorplan and scan targets of the placed design; the fault target moves one
+# operation pin to the west edge in a copy and passes only when the check fails
+FLOORPLAN_FAULT_DIR = $(BUILD)/check_floorplan_fault
 
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --results $(BUILD)
+
+check-floorplan-fault: $(BUILD)/place.odb
+	mkdir -p $(FLOORPLAN_FAULT_DIR)
+	sed -f tests/cases/place_pin_west.sed $(BUILD)/place.def > $(FLOORPLAN_FAULT_DIR)/place.def
+	! python3 scripts/check_floorplan.py --def $(FLOORPLAN_FAULT_DIR)/place.def > $(FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL pin sides: ops_tdata\[0\]' $(FLOORPLAN_FAULT_DIR)/check.out
+
+# Clock insertion delay and skew at SS, TT and FF over every sink, and the
+# SLVT share of cells, on the final layout
+clock-check: $(BUILD)/final.odb
+	scripts/clock_tree_check $(BUILD)/final.def > $(BUILD)/clock_tree.rpt; status=$$?; cat $(BUILD)/clock_tree.rpt; exit $$status
+
+vt-share: $(BUILD)/final.odb
+	scripts/vt_share $(BUILD)/final.v > $(BUILD)/vt_share.rpt; status=$$?; cat $(BUILD)/vt_share.rpt; exit $$status
+
+# Scan shift through every chain of the final netlist; the fault target cuts
+# chain 5 in a copy and passes only when the check fails on it
+SCAN_FLUSH = python3 scripts/scan_flush --chains $(BUILD)/scan_chains.tsv --simulator '$(call GATE_SIM,{files},{top})'
+SCAN_FAULT_DIR = $(BUILD)/scan_flush_fault
+
+scan-flush: $(BUILD)/final.odb
+	$(SCAN_FLUSH) $(BUILD)/final.v --work $(BUILD)/scan_flush --report $(BUILD)/scan_flush.rpt
+
+scan-flush-fault: $(BUILD)/final.odb
+	mkdir -p $(SCAN_FAULT_DIR)
+	sed -f tests/cases/scan_chain_cut.sed $(BUILD)/final.v > $(SCAN_FAULT_DIR)/final.v
+	! $(SCAN_FLUSH) $(SCAN_FAULT_DIR)/final.v --work $(SCAN_FAULT_DIR) --report $(SCAN_FAULT_DIR)/scan_flush.rpt > /dev/null
+	grep "^FAIL chain 5:" $(SCAN_FAULT_DIR)/scan_flush.rpt
+
+# Control outputs after both resets, from an all-X start, on the final netlist
+# (XCHECK_NETLIST=$(BUILD)/synth.v takes the synthesized one); the fault target
+# cuts rst_n in a copy and passes only when the check fails on it
+XCHECK_NETLIST = $(BUILD)/final.v
+XCHECK = python3 scripts/xcheck --simulator '$(call GATE_SIM,{files},{top})'
+XCHECK_FAULT_DIR = $(BUILD)/xcheck_fault
+
+xcheck: $(if $(filter $(BUILD)/final.v,$(XCHECK_NETLIST)),$(BUILD)/final.odb,$(XCHECK_NETLIST))
+	$(XCHECK) $(XCHECK_NETLIST) --work $(BUILD)/xcheck --report $(BUILD)/xcheck.rpt
+
+xcheck-fault: $(if $(filter $(BUILD)/final.v,$(XCHECK_NETLIST)),$(BUILD)/final.odb,$(XCHECK_NETLIST))
+	mkdir -p $(XCHECK_FAULT_DIR)
+	sed -f tests/cases/xcheck_reset_cut.sed $(XCHECK_NETLIST) > $(XCHECK_FAULT_DIR)/netlist.v
+	! $(XCHECK) $(XCHECK_FAULT_DIR)/netlist.v --work $(XCHECK_FAULT_DIR) --report $(XCHECK_FAULT_DIR)/xcheck.rpt > /dev/null
+	grep "^FAIL base_tready is X" $(XCHECK_FAULT_DIR)/xcheck.rpt
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR = $(BUILD)/eqcheck
@@ -172,7 +224,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
 
 # The steps of every landing, each run even when one before it fails
-CI_STEPS = ci-signoff place eqcheck early check-floorplan
+CI_STEPS = ci-signoff place eqcheck early check-floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -186,5 +238,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff: $(BUILD)/final.odb check-floorplan
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The whole sign-off run, then the project's own checks, each run even when
+# one before it fails
+OWN_CHECKS = check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault clock-check vt-share
+
+signoff: $(BUILD)/final.odb
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc || failed=$$((failed + 1)); \
+	for step in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,27 +1,179 @@
-# Clock trees of clk and lite_clk, first cut
+# Clock trees of clk and lite_clk: trunks from the southwest corner, the
+# register tree below them, and timing repair with propagated clocks
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
-
-foreach lib $lib_files {
-    read_liberty $lib
-}
+source $flow_dir/corners.tcl
 read_db $results_dir/place.odb
-
-# The constraints count port delays from the mean clock arrival once the tree
-# is built.
-set ::clock_tree_built 1
 read_sdc $func_sdc
 source $flow_dir/rc.tcl
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_location {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Nearest point in a row, in database units
+proc row_point {x y} {
+    set best {}
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin] + 1000), [$box xMax] - 1000)}]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $row_x $row_y]
+        }
+    }
+    return $best
+}
+
+proc port_location {port} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc microns {point} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value $point {expr {double($value) / $dbu}}]
+}
+
+proc mean_sink_arrival {clock} {
+    set total 0.0
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Cells
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tree_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set macro_clock_cell BUFx8_ASAP7_75t_SL
+set delay_cell BUFx4_ASAP7_75t_SL
+
+# SRAM clock pins
+# The tree builder would put the 14 macros on a tree of their own, whose
+# arrivals spread far from the registers'. Each macro clock pin is driven
+# instead by a buffer of its own at the pin, which the builder clusters and
+# balances with the registers near it.
+set macro_clock_buffers {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set location [microns [pin_location $pin]]
+    lappend macro_clock_buffers [insert_buffer -buffer_cell $macro_clock_cell -load_pins $pin \
+        -location $location -buffer_name macro_clock -net_name macro_clock]
+}
+set_dont_touch $macro_clock_buffers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $macro_clock_buffers -filter "direction == output"]]
+puts "cts: [llength $macro_clock_buffers] macro clock pins behind their own buffers"
+
+# Trunks
+# Each clock runs from its port to the middle of the box around its registers
+# and macros, with a buffer about every 120 um of the way. Points that fall on
+# a macro or a halo move to the nearest row. Buffers are inserted from the far
+# end back, each one right behind the port.
+set trunk_spacing 120.0
+set trunk_buffers {}
+set trunk_ends {}
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set port [lindex [get_property $clock sources] 0]
+    lassign [port_location $port] port_x port_y
+
+    set xs {}
+    set ys {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lassign [pin_location $pin] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set length [expr {(abs($middle_x - $port_x) + abs($middle_y - $port_y)) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+
+    set port_net [get_nets -of_objects $port]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set share [expr {double($stage) / $stages}]
+        set point [row_point [expr {$port_x + $share * ($middle_x - $port_x)}] \
+            [expr {$port_y + $share * ($middle_y - $port_y)}]]
+        set buffer [insert_buffer -buffer_cell $trunk_cell -net $port_net -location [microns $point] \
+            -buffer_name ${name}_trunk_$stage -net_name ${name}_trunk_$stage]
+        lappend trunk_buffers $buffer
+        if {$stage == $stages} {
+            dict set trunk_ends $name $buffer
+        }
+    }
+    puts [format "cts: %s trunk of %.0f um in %d stages, ends at %.1f %.1f" $name $length $stages \
+        {*}[microns [row_point $middle_x $middle_y]]]
+}
+set_dont_touch $trunk_buffers
+
 # Tree
-# Both clocks enter at the southwest corner, about 345 um of wire from the
-# farthest registers. The tree is built of the fastest flavour, which kept the
-# insertion of clk under the specification's 350 ps where RVT buffers did not.
-set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40
+# The builder keeps the trunks and grows one tree from the end of each. Gated
+# branches are balanced with the rest. The skew limit leaves the tree's own
+# reserve for routing inside the specification's 80 ps.
+clock_tree_synthesis -root_buf $trunk_cell -buf_list $tree_cells \
+    -sink_clustering_size 16 -sink_clustering_max_diameter 30 -max_skew 50
 set_propagated_clock [all_clocks]
+
+# lite_clk delay
+# Paths between the clocks are timed, so lite_clk, whose 76 registers lie near
+# its port, is delayed at the end of its trunk, one buffer at a time, while
+# its mean arrival trails that of clk by more than half a buffer.
+estimate_parasitics -placement
+set lite_trunk_end [dict get $trunk_ends lite_clk]
+set lite_input [get_pins -of_objects $lite_trunk_end -filter "direction == input"]
+set lite_location [microns [pin_location $lite_input]]
+unset_dont_touch $trunk_buffers
+set delay_buffers {}
+set lag [expr {[mean_sink_arrival clk] - [mean_sink_arrival lite_clk]}]
+set step 0.0
+while {$lag > max(10.0, $step / 2.0) && [llength $delay_buffers] < 12} {
+    lappend delay_buffers [insert_buffer -buffer_cell $delay_cell -load_pins $lite_input \
+        -location $lite_location -buffer_name lite_clk_delay -net_name lite_clk_delay]
+    estimate_parasitics -placement
+    set remaining [expr {[mean_sink_arrival clk] - [mean_sink_arrival lite_clk]}]
+    set step [expr {$lag - $remaining}]
+    set lag $remaining
+}
+set_dont_touch [concat $trunk_buffers $delay_buffers]
+puts [format "cts: lite_clk delayed by %d buffers, %.1f ps behind clk on average" [llength $delay_buffers] \
+    [expr {[mean_sink_arrival lite_clk] - [mean_sink_arrival clk]}]]
+
+# Constraints with the tree
+# The port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+# Hold repair keeps to a transition limit set in the constraints, but not to
+# the libraries' own 320 ps, and left its delay cells up to 395 ps on long
+# wires. The repairs get a limit of their own, with room for the routes. Hold
+# is repaired again on the global routes and once more on the extracted
+# routes, so a small margin serves: at 15 ps the design took 550 more delay
+# cells than at 5 ps, most of them on scan inputs.
+set_max_transition 250 [current_design]
+set hold_margin 5
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
@@ -29,11 +181,13 @@ write_db $results_dir/cts.odb
 write_def $results_dir/cts.def
 
 # Reports
+source $flow_dir/report.tcl
 estimate_parasitics -placement
-report_clock_latency -digits 1 > $results_dir/cts_clock.rpt
-report_clock_skew -digits 1 >> $results_dir/cts_clock.rpt
-report_checks -path_delay max -group_path_count 10 -digits 1 > $results_dir/cts_timing.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $results_dir/cts_timing.rpt
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+report_clock_latency -scenes slow -digits 1 > $results_dir/cts_clock.rpt
+report_clock_skew -scenes slow -digits 1 >> $results_dir/cts_clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $results_dir/cts_clock.rpt
+report_clock_skew -scenes fast -digits 1 >> $results_dir/cts_clock.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $results_dir/cts_timing.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $results_dir/cts_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results_dir/cts_timing.rpt
+stage_report cts

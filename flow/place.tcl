@@ -30,6 +30,9 @@ source $flow_dir/scan_stitch.tcl
 global_placement -incremental -density $density
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# Every switching port gets its own buffer at the pin, which sign-off asks for
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -1,0 +1,86 @@
+# GDS of a routed DEF with the kit's cell layouts, and a small picture of it
+# (klayout -zz -r flow/gds.py -rd design=DEF -rd gds=GDS -rd picture=PNG -rd platform=FOLDER)
+
+import glob
+import os
+
+import pya
+
+platform = os.path.abspath(platform)
+def_path = os.path.abspath(design)
+gds_path = os.path.abspath(gds)
+picture_path = os.path.abspath(picture)
+
+# Technology
+# The platform's .lyt gives the layer map and reader settings. Its LEF paths
+# are relative, so the LEFs are named here in full, and the DEF is read from
+# its own folder.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+lef_folder = os.path.join(platform, "lef")
+technology_lef = os.path.join(lef_folder, "asap7_tech_1x_201209.lef")
+cell_lefs = sorted(glob.glob(os.path.join(lef_folder, "asap7sc7p5t_28_*_1x_220121a.lef")))
+macro_lefs = [os.path.join(lef_folder, name) for name in ("fakeram7_64x256.lef", "fakeram7_256x32.lef")]
+config.lef_files = [technology_lef] + cell_lefs + macro_lefs
+config.read_lef_with_def = False
+config.paths_relative_to_cwd = True
+
+# Cell layouts
+# Standard cells come from the kit's GDS in place of their LEF views. A macro
+# with a GDS in the platform gets it too; the fakeram macros have none and
+# keep their LEF pins and outline.
+cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+cell_layouts += sorted(glob.glob(os.path.join(platform, "gds", "fakeram*.gds")))
+config.macro_layout_files = cell_layouts
+config.macro_resolution_mode = 0
+options.lefdef_config = config
+
+os.chdir(os.path.dirname(def_path))
+layout = pya.Layout()
+layout.read(os.path.basename(def_path), options)
+top = layout.top_cell()
+
+# Macros without a layout
+# Their cells come out empty, so they take the pins and outline of their LEF.
+abstract_options = options.dup()
+abstract_config = abstract_options.lefdef_config
+abstract_config.lef_files = [technology_lef]
+abstract_options.lefdef_config = abstract_config
+for lef in macro_lefs:
+    abstract = pya.Layout()
+    abstract.read(lef, abstract_options)
+    mapping = pya.LayerMapping()
+    mapping.create(layout, abstract)
+    for source in abstract.each_cell():
+        target = layout.cell(source.name)
+        if target is not None and target.is_empty():
+            target.copy_shapes(source, mapping)
+            print(f"gds: {source.name} has no layout in the kit and keeps its LEF pins and outline")
+
+empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
+if empty:
+    print(f"gds: {len(empty)} cells without layout, such as {empty[0]}")
+print(f"gds: top cell {top.name}, {layout.cells()} cells, {len(cell_layouts)} cell libraries")
+
+layout.write(gds_path)
+print(f"gds: wrote {gds_path}")
+
+# Picture
+# Only the drawn metal from M1 to M7 is shown: cell outlines, the M8 and M9
+# mesh and the pin and label layers would cover the rest.
+view = pya.LayoutView()
+view.load_layout(gds_path, False)
+view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+shown = {19, 20, 30, 40, 50, 60, 70}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    properties.visible = properties.source_layer in shown and properties.source_datatype == 0
+    view.set_layer_properties(layers, properties)
+    layers.next()
+view.max_hier()
+view.zoom_fit()
+view.save_image(picture_path, 900, 560)
+print(f"gds: wrote {picture_path}")
