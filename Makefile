@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: cases bench synth floorplan place cts route final eqcheck early check-floorplan ci-signoff ci signoff FORCE
-.PHONY: scan-flush scan-flush-fault xcheck xcheck-fault eco check-floorplan-fault clock-check vt-share
+.PHONY: scan-flush scan-flush-fault xcheck xcheck-fault eco check-floorplan-fault clock-check vt-share views
 
 # Content keys
 # A stage reruns only when the content of its inputs or its settings change,
@@ -240,13 +240,64 @@ ci:
 
 # The whole sign-off run, then the project's own checks, each run even when
 # one before it fails
+SIGNOFF_FLAGS =
 OWN_CHECKS = check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault clock-check vt-share
 
 signoff: $(BUILD)/final.odb
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Hand-off views
+# The timing models come from the functional constraints without their
+# set_driving_cell lines, because the model can count the clock port's
+# driver into every arc. Each corner runs in a session of its own. The views
+# are then read back in a fresh session, which fails on a missing or
+# unreadable view and prints the pins and a few arcs of each corner.
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+SHIFT_SDC = constraints/denc_shift.sdc
+
+define VIEWS_README
+DENC hand-off views, written by make views from the final layout
+
+denc.lef               abstract: pins, supplies VDD and VSS on the M9 straps, every layer in use obstructed
+denc_SS.lib            timing model at SS (0.63 V, 100 C), functional mode
+denc_TT.lib            timing model at TT (0.70 V, 25 C)
+denc_FF.lib            timing model at FF (0.77 V, 0 C)
+denc_SS.spef           parasitics, extracted once a corner; the kit's rules hold one model, so the values agree
+denc_TT.spef
+denc_FF.spef
+denc.v                 netlist, without fill and decap cells
+denc.gds               layout; the fakeram macros are outlines and pins only, and their layouts must be merged at the top
+denc_func.sdc          functional constraints, in ps and fF
+denc_shift.sdc         scan shift constraints
+denc_func_model.sdc    the functional constraints without set_driving_cell, from which the models were written
+
+Both mode constraints source sdc.tcl of the sign-off command for at_mean_arrival.
+The fakeram macros have typical-only Liberty views, so every model is an estimate.
+endef
+export VIEWS_README
+
+views: $(BUILD)/final.odb
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -q '^set_driving_cell' $(FUNC_SDC)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/denc_func_model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner"; \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT_STAGE,flow/views.tcl,$(BUILD)/views_$$corner.log) > /dev/null 2>&1 \
+	        || { tail -30 $(BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.v $(VIEWS_DIR)/denc.v
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/denc.gds
+	cp $(FUNC_SDC) $(VIEWS_DIR)/denc_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/denc_shift.sdc
+	@printf '%s\n' "$$VIEWS_README" > $(VIEWS_DIR)/README.txt
+	VIEWS_DIR=$(VIEWS_DIR) $(call LAYOUT_STAGE,flow/check_views.tcl,$(BUILD)/views_check.log) > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/views_check.log; exit 1; }
+	@{ echo; echo "Read-back of the views"; echo; cat $(BUILD)/views_check.rpt; } >> $(VIEWS_DIR)/README.txt
+	@cat $(BUILD)/views_check.rpt

@@ -33,6 +33,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Ports that the interface description fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = [
+    "lite_bresp[0]", "lite_rresp[0]", "ops_tdata[22]", "ops_tdata[23]", "ops_tdata[24]",
+    "ops_tdata[25]", "ops_tdata[26]", "ops_tdata[27]", "ops_tdata[28]", "ops_tdata[29]",
+    "ops_tdata[30]", "ops_tdata[31]", "ops_tdata[44]", "ops_tdata[45]", "ops_tdata[46]",
+    "ops_tdata[47]", "ops_tdata[48]", "ops_tdata[49]", "ops_tdata[50]", "ops_tdata[51]",
+    "ops_tdata[52]", "ops_tdata[53]", "ops_tdata[54]", "ops_tdata[55]", "ops_tdata[56]",
+    "ops_tdata[57]", "ops_tdata[58]", "ops_tdata[59]", "ops_tdata[60]", "ops_tdata[61]",
+    "ops_tdata[62]"
+]
+reason = "reserved operation bits are 0 by the operation format, and the AXI4-Lite responses are OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_wdata[8]",
+    "lite_wdata[9]", "lite_wdata[10]", "lite_wdata[11]", "lite_wdata[12]", "lite_wdata[13]",
+    "lite_wdata[14]", "lite_wdata[15]", "lite_wdata[16]", "lite_wdata[17]", "lite_wdata[18]",
+    "lite_wdata[19]", "lite_wdata[20]", "lite_wdata[21]", "lite_wdata[22]", "lite_wdata[23]",
+    "lite_wdata[24]", "lite_wdata[25]", "lite_wdata[26]", "lite_wdata[27]", "lite_wdata[28]",
+    "lite_wdata[29]", "lite_wdata[30]", "lite_wdata[31]", "lite_wstrb[1]", "lite_wstrb[2]",
+    "lite_wstrb[3]"
+]
+reason = "the two low address bits are ignored, and no register has a writable bit above bit 7, so byte lanes 1 to 3 of the write data and their strobes are unused"
+
 # The die is fed from above at every M9 strap, every 43.2 um along it.
 [power]
 sources.VDD = [
