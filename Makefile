@@ -221,7 +221,7 @@ early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def -j $(THREADS)
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 # The steps of every landing, each run even when one before it fails
 CI_STEPS = ci-signoff place eqcheck early check-floorplan check-floorplan-fault

@@ -401,3 +401,14 @@ every sink, macro clock pins included.
 Revision B keeps the netlist and moves the east edge 10% of the die width
 west. The west, north and south pins keep their coordinates, and in
 revision A every north and south pin lies in the western 85% of its edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0ae901d, the last one that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, stated in its commit. The freeze also fixes revision A's
+pins: the floorplan stage writes every pin's edge, order and coordinates to
+``build/denc/pins.tsv``, from which revision B takes the west, north and
+south pins unchanged and the east pins' order.
+
