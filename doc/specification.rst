@@ -385,7 +385,13 @@ Floorplan and clocking
 
 The die is a rectangle of 1.6:1, wider than tall, sized from the
 synthesized cell area and the macro area for a starting utilization of 41%.
-Data flows from west to east. Each lane sits in a channel between its two
+With ``MATCH_LEN`` at 32, synthesis gives 38,910 logic cells of 5,029 um2,
+and the 14 macros take 14,555 um2, so the core needs 19,584 / 0.41 = 47,770
+um2: 276 x 173 um at 1.6:1. The floorplan rounds it to the row and track
+grid, 278.64 x 172.53 um (40.9%), inside a die of 282.96 x 176.85 um. Scan,
+the clock tree and repair bring the block to 50,617 placed cells, close to
+the planned 50,000, so ``MATCH_LEN`` stays at 32. Data flows from west to
+east. Each lane sits in a channel between its two
 banks, the even bank mirrored (MY, pins east) and the odd one unmirrored
 (R0, pins west), so that both pin edges face the lane. The four lane cells
 form a 2 x 2 block in the west and middle, with the index macros in two
