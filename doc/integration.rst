@@ -97,4 +97,4 @@ netlist, SPEF for each corner, the constraints and the GDS under
 ``build/denc/views/``. The fakeram macros have typical-only Liberty views,
 so every figure that depends on them, the block's Liberty included, is an
 estimate. The fakeram macros have no GDS in the kit; the block's GDS holds
-their outlines and pins only, and the top must merge their layouts.
+their outlines and pin names only, and the top must merge their layouts.

@@ -19,7 +19,7 @@ write_verilog -remove_cells {FILLER* DECAP*} $results_dir/final.v
 # GDS and picture
 # KLayout streams the DEF from its own folder with the kit's layer map, and
 # puts the kit's cell layouts in place. The fakeram macros have no GDS in the
-# kit and stay as their LEF outlines and pins.
+# kit and keep only their LEF outlines and pin names.
 puts [exec klayout -zz -r $flow_dir/gds.py \
     -rd design=[file normalize $results_dir/final.def] \
     -rd gds=[file normalize $results_dir/final.gds] \

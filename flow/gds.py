@@ -29,8 +29,7 @@ config.paths_relative_to_cwd = True
 
 # Cell layouts
 # Standard cells come from the kit's GDS in place of their LEF views. A macro
-# with a GDS in the platform gets it too; the fakeram macros have none and
-# keep their LEF pins and outline.
+# with a GDS in the platform gets it too; the fakeram macros have none.
 cell_layouts = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 cell_layouts += sorted(glob.glob(os.path.join(platform, "gds", "fakeram*.gds")))
 config.macro_layout_files = cell_layouts
@@ -43,21 +42,29 @@ layout.read(os.path.basename(def_path), options)
 top = layout.top_cell()
 
 # Macros without a layout
-# Their cells come out empty, so they take the pins and outline of their LEF.
+# Their cells come out empty and take only the outline and pin names of their
+# LEF, so that the macros stay black boxes. Drawn as metal, the abstract's pins
+# break the deck's M4 spacing: the 256x32 has four signal pins 24 nm from a
+# supply bar.
 abstract_options = options.dup()
 abstract_config = abstract_options.lefdef_config
 abstract_config.lef_files = [technology_lef]
+outline_layer = abstract_config.cell_outline_layer
 abstract_options.lefdef_config = abstract_config
 for lef in macro_lefs:
     abstract = pya.Layout()
     abstract.read(lef, abstract_options)
-    mapping = pya.LayerMapping()
-    mapping.create(layout, abstract)
     for source in abstract.each_cell():
         target = layout.cell(source.name)
-        if target is not None and target.is_empty():
-            target.copy_shapes(source, mapping)
-            print(f"gds: {source.name} has no layout in the kit and keeps its LEF pins and outline")
+        if target is None or not target.is_empty():
+            continue
+        for index in abstract.layer_indexes():
+            info = abstract.get_info(index)
+            outline = info.name == outline_layer
+            for shape in source.shapes(index).each():
+                if outline or shape.is_text():
+                    target.shapes(layout.layer(info)).insert(shape)
+        print(f"gds: {source.name} has no layout in the kit and keeps its LEF outline and pin names")
 
 empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
 if empty:

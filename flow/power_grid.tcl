@@ -1,5 +1,5 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9
-# straps are the block's supply pins. M7 carries signals only.
+# Power grid: M1 and M2 rails, M5 and M6 straps, sparse M7 straps, and an M8
+# and M9 mesh whose M9 straps are the block's supply pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -19,12 +19,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# M7 straps
+# M8 runs parallel to M6, so M7 joins them. A via stack from M8 down to M5
+# would leave M6 and M7 pads as tall as the M8 strap, which break the deck's
+# M6 width and V7 enclosure rules. One pair every 10.8 um meets every M8 strap
+# of its net, keeps M6 within 5.4 um of a feed and takes 12% of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+
 # Mesh
-# M8 runs parallel to M6, so it is joined to the M5 straps by via stacks. At
-# the kit's default cut pitch the V6 and V8 cuts break the deck's spacing.
+# At the kit's default cut pitch the V6, V7 and V8 cuts break the deck's spacing.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros
