@@ -40,3 +40,16 @@ EQ_NETLIST = python3 tools/eqcheck_netlist.py $(1) $(EQ_DIR)/in/net.v --top denc
 EQ_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
     -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 EQUIVALENCE = (cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml)
+
+# Layout stages in a folder of their own, from a netlist of their own:
+# $(call LAYOUT_STAGE_IN,script,log,results folder,netlist)
+LAYOUT_STAGE_IN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(3) \
+    NETLIST=$(4) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Equivalence of two netlists of one design, register by register, scan held
+# off. The folder holds in/golden.v and in/candidate.v: $(call EQ_PAIR_JOB,folder)
+# writes the job and $(call EQ_PAIR,folder) runs it there.
+EQ_PAIR_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_pair.yaml.in > $(1)/job.yaml
+EQ_PAIR = (cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml)
