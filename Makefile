@@ -273,7 +273,7 @@ denc_SS.spef           parasitics, extracted once a corner; the kit's rules hold
 denc_TT.spef
 denc_FF.spef
 denc.v                 netlist, without fill and decap cells
-denc.gds               layout; the fakeram macros are outlines and pins only, and their layouts must be merged at the top
+denc.gds               layout; the fakeram macros are outlines and pin names only, and their layouts must be merged at the top
 denc_func.sdc          functional constraints, in ps and fF
 denc_shift.sdc         scan shift constraints
 denc_func_model.sdc    the functional constraints without set_driving_cell, from which the models were written
@@ -301,3 +301,105 @@ views: $(BUILD)/final.odb
 	    || { tail -30 $(BUILD)/views_check.log; exit 1; }
 	@{ echo; echo "Read-back of the views"; echo; cat $(BUILD)/views_check.rpt; } >> $(VIEWS_DIR)/README.txt
 	@cat $(BUILD)/views_check.rpt
+
+# Revision B
+# The frozen netlist in an outline one tenth narrower, in its own folder. It
+# starts from revision A's final netlist, whose logic it must keep, and takes
+# revision A's die, pins and chains, so its floorplan waits for revision A's
+# final stage. From placement on, revision B runs the same stages without
+# stitching again.
+REVB = build/denc_revb
+REVB_NETLIST = $(BUILD)/final.v
+REVB_FROM_A = $(REVB_NETLIST) $(BUILD)/pins.tsv $(BUILD)/floorplan.def $(BUILD)/scan_chains.tsv $(SYNTH_DIR)/synth.v
+REVB_STAGE = REVISION_A=$(BUILD) $(call LAYOUT_STAGE_IN,$(1),$(REVB)/$(2).log,$(REVB),$(REVB_NETLIST))
+
+.PHONY: revb-floorplan revb-place revb-cts revb-route revb-eco revb-final revb-eqcheck
+.PHONY: revb-pins revb-pins-fault revb-clock-check revb-vt-share revb-scan-flush revb-signoff
+
+define revb_stage
+$(REVB)/$(1).key: $(3) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(4),$$(call REVB_STAGE,$(2),$(1)),$(LAYPNR) --version)
+
+$(REVB)/$(1).odb: $(REVB)/$(1).key
+	$$(call REVB_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(REVB)/$(1).log; exit 1; }
+	$(5)
+endef
+
+# The synthesized netlist and the chain list are revision A's, and are copied
+# beside revision B's layout for its sign-off and checks.
+$(eval $(call revb_stage,floorplan,flow/revb_floorplan.tcl,$(BUILD)/final.odb,$(REVB_FROM_A),cp $(SYNTH_DIR)/synth.v $(BUILD)/scan_chains.tsv $(REVB)/))
+$(eval $(call revb_stage,place,flow/revb_place.tcl,$(REVB)/floorplan.odb,$(REVB)/floorplan.odb))
+$(eval $(call revb_stage,cts,flow/cts.tcl,$(REVB)/place.odb,$(REVB)/place.odb))
+$(eval $(call revb_stage,route,flow/route.tcl,$(REVB)/cts.odb,$(REVB)/cts.odb))
+$(eval $(call revb_stage,eco,flow/eco.tcl,$(REVB)/route.odb,$(REVB)/route.odb))
+$(eval $(call revb_stage,final,flow/final.tcl,$(REVB)/eco.odb,$(REVB)/eco.odb))
+
+revb-floorplan: $(REVB)/floorplan.odb
+
+revb-place: $(REVB)/place.odb
+
+revb-cts: $(REVB)/cts.odb
+
+revb-route: $(REVB)/route.odb
+
+revb-eco: $(REVB)/eco.odb
+
+revb-final: $(REVB)/final.odb
+
+# Revision B's final netlist against revision A's, register by register
+REVB_EQ_DIR = $(REVB)/eqcheck
+
+revb-eqcheck: $(REVB_EQ_DIR)/passed
+
+$(REVB_EQ_DIR)/eqcheck.key: $(REVB)/final.odb FORCE
+	$(call content_key,$(BUILD)/final.v $(REVB)/final.v tools/eqcheck_pair.yaml.in,$(call EQ_PAIR_JOB,$(REVB_EQ_DIR)),$(EQCHECK) --version)
+
+$(REVB_EQ_DIR)/passed: $(REVB_EQ_DIR)/eqcheck.key
+	rm -rf $(REVB_EQ_DIR)/in && mkdir -p $(REVB_EQ_DIR)/in
+	cp $(BUILD)/final.v $(REVB_EQ_DIR)/in/golden.v
+	cp $(REVB)/final.v $(REVB_EQ_DIR)/in/candidate.v
+	$(call EQ_PAIR_JOB,$(REVB_EQ_DIR))
+	$(call EQ_PAIR,$(REVB_EQ_DIR)) > $(REVB_EQ_DIR)/eqcheck.out 2>&1 || { tail -5 $(REVB_EQ_DIR)/eqcheck.out; exit 1; }
+	@tail -1 $(REVB_EQ_DIR)/eqcheck.out
+	touch $@
+
+# Pins of the kept edges and the east pin order against revision A; the fault
+# target moves one target pin in a copy and passes only when the check fails
+REVB_PINS_FAULT_DIR = $(REVB)/check_pins_fault
+
+revb-pins: $(REVB)/final.odb
+	python3 scripts/check_revb_pins.py --reference $(BUILD)/final.def --candidate $(REVB)/final.def \
+	    --east-pins $(REVB)/east_pins.tsv
+
+revb-pins-fault: $(REVB)/final.odb
+	mkdir -p $(REVB_PINS_FAULT_DIR)
+	sed -f tests/cases/revb_pin_moved.sed $(REVB)/final.def > $(REVB_PINS_FAULT_DIR)/final.def
+	! python3 scripts/check_revb_pins.py --reference $(BUILD)/final.def \
+	    --candidate $(REVB_PINS_FAULT_DIR)/final.def --east-pins $(REVB)/east_pins.tsv \
+	    > $(REVB_PINS_FAULT_DIR)/check.out
+	grep -q '^FAIL kept pins: target_tdata\[0\]' $(REVB_PINS_FAULT_DIR)/check.out
+
+# Clock insertion and skew, the SLVT share and the scan shift of revision B
+revb-clock-check: $(REVB)/final.odb
+	scripts/clock_tree_check $(REVB)/final.def > $(REVB)/clock_tree.rpt; status=$$?; cat $(REVB)/clock_tree.rpt; exit $$status
+
+revb-vt-share: $(REVB)/final.odb
+	scripts/vt_share $(REVB)/final.v > $(REVB)/vt_share.rpt; status=$$?; cat $(REVB)/vt_share.rpt; exit $$status
+
+REVB_SCAN_FLUSH = python3 scripts/scan_flush --chains $(REVB)/scan_chains.tsv --simulator '$(call GATE_SIM,{files},{top})'
+
+revb-scan-flush: $(REVB)/final.odb
+	$(REVB_SCAN_FLUSH) $(REVB)/final.v --work $(REVB)/scan_flush --report $(REVB)/scan_flush.rpt
+
+# The whole sign-off run of revision B, then its own checks, each run even
+# when one before it fails
+REVB_CHECKS = revb-eqcheck revb-pins revb-pins-fault revb-scan-flush revb-clock-check revb-vt-share
+
+revb-signoff: $(REVB)/final.odb
+	@failed=0; \
+	signoff run signoff/denc_revb.toml -j $(THREADS) --out build/signoff/denc_revb $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for step in $(REVB_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "revb-signoff: $$step failed"; }; \
+	done; \
+	echo "revb-signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]

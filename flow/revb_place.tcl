@@ -1,0 +1,80 @@
+# Placement of revision B: global placement, repair and legalization of the
+# stitched netlist, whose chains and port buffers stay as revision A made them
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+
+foreach lib $lib_files {
+    read_liberty $lib
+}
+read_db $results_dir/floorplan.odb
+read_sdc $func_sdc
+source $flow_dir/rc.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global placement
+# The density is revision A's. The chains are not stitched again, so one
+# placement serves.
+set density 0.55
+global_placement -timing_driven -density $density
+
+# Repair and legalization
+# scan_en is freed for repair_design alone, as in revision A, so that its
+# buffer tree follows the new placement. The ports keep revision A's buffers.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+write_db $results_dir/place.odb
+write_def $results_dir/place.def
+write_verilog $results_dir/place.v
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+    -digits 1 > $results_dir/place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $results_dir/place_timing.rpt
+
+set cell_area 0.0
+set macro_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+set lines [list \
+    [format "cells            %10.1f um2  %d instances" $cell_area [llength [$block getInsts]]] \
+    [format "taps             %10.1f um2" $tap_area] \
+    [format "macros           %10.1f um2" $macro_area] \
+    [format "core             %10.1f um2" $core_area] \
+    [format "utilization      %10.1f %%  cells, taps and macros over the core" \
+        [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
+    [format "row density      %10.1f %%  cells and taps over the rows" \
+        [expr {100.0 * ($cell_area + $tap_area) / $row_area}]] \
+    [format "worst slack      %10.1f ps" [sta::worst_slack -max]] \
+    [format "total negative   %10.1f ps" [sta::total_negative_slack -max]] \
+    [format "worst hold slack %10.1f ps" [sta::worst_slack -min]]]
+set summary [open $results_dir/place_summary.rpt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
