@@ -238,15 +238,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole sign-off run, then the project's own checks, each run even when
-# one before it fails
+# The whole sign-off run of revision A, its own checks, then revision B's
+# run and checks, each run even when one before it fails
 SIGNOFF_FLAGS =
 OWN_CHECKS = check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault clock-check vt-share
 
 signoff: $(BUILD)/final.odb
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS); do \
+	for step in $(OWN_CHECKS) revb-signoff; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
