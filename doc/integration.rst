@@ -39,6 +39,13 @@ along the edge, its layer and its centre.
 North and south pins lie in the western 85% of their edges, so that the
 narrower revision B keeps them where they are.
 
+Revision B's die is 254.66 x 176.85 um. Its west, north and south pins are
+revision A's, shape for shape; its east pins keep revision A's order and
+heights on the new east edge, 28.30 um further west. ``make revb-final``
+writes the new east pin order with coordinates to
+``build/denc_revb/east_pins.tsv``, and ``make revb-pins`` checks both rules
+against revision A's layout.
+
 Clocks
 ------
 

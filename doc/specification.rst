@@ -408,6 +408,20 @@ Revision B keeps the netlist and moves the east edge 10% of the die width
 west. The west, north and south pins keep their coordinates, and in
 revision A every north and south pin lies in the western 85% of its edge.
 
+Revision B
+----------
+
+Revision B's die is 254.66 x 176.85 um (1.44:1), 28.30 um narrower than
+revision A's, and its starting utilization by the same measure is 45.6%.
+Its netlist is revision A's final netlist without the taps, clock buffers
+and hold buffers, and the layout keeps its logic: no stage rebuilds a cone
+or swaps pins, and the chains stay as revision A stitched them. The lane
+and index macros keep revision A's places. The trace macros no longer fit
+between lane 3 and the operation pins, so they stand stacked in the
+north-east corner with their pins west, toward the parse. The clock tree
+and the grid are built again by the same scripts. The final netlist is
+proved equal to revision A's register by register.
+
 RTL freeze
 ----------
 

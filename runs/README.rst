@@ -63,6 +63,27 @@ timing views, which are typical-only, are estimates.
      - 50,617
      - 6,612
 
+   * - b01
+     - revision A's placed netlist
+     - final (revision B)
+     - +118.9
+     - 0
+     - +37.5 / +9.4
+     - 0
+     - 0
+     - 48,445
+     - -
+   * - b02
+     - revision A's final netlist
+     - final (revision B)
+     - +90.6
+     - 0
+     - +34.7 / +10.0
+     - 0
+     - 0
+     - 50,443
+     - -
+
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
 
@@ -73,3 +94,4 @@ Records
 - ``a03-clock-tree.rst``: the trunk, the macro clock pins, extraction and
   hold repair
 - ``a04-signoff.rst``: the first whole sign-off run
+- ``b02-revision-b.rst``: revision B's start netlist and macro plan
