@@ -161,7 +161,7 @@ check-floorplan-fault: $(BUILD)/place.odb
 # Clock insertion delay and skew at SS, TT and FF over every sink, and the
 # SLVT share of cells, on the final layout
 clock-check: $(BUILD)/final.odb
-	scripts/clock_tree_check $(BUILD)/final.def > $(BUILD)/clock_tree.rpt; status=$$?; cat $(BUILD)/clock_tree.rpt; exit $$status
+	scripts/clock_tree_check $(BUILD)/final.def --report $(BUILD)/clock_tree.rpt
 
 vt-share: $(BUILD)/final.odb
 	scripts/vt_share $(BUILD)/final.v > $(BUILD)/vt_share.rpt; status=$$?; cat $(BUILD)/vt_share.rpt; exit $$status
@@ -381,7 +381,7 @@ revb-pins-fault: $(REVB)/final.odb
 
 # Clock insertion and skew, the SLVT share and the scan shift of revision B
 revb-clock-check: $(REVB)/final.odb
-	scripts/clock_tree_check $(REVB)/final.def > $(REVB)/clock_tree.rpt; status=$$?; cat $(REVB)/clock_tree.rpt; exit $$status
+	scripts/clock_tree_check $(REVB)/final.def --report $(REVB)/clock_tree.rpt
 
 revb-vt-share: $(REVB)/final.odb
 	scripts/vt_share $(REVB)/final.v > $(REVB)/vt_share.rpt; status=$$?; cat $(REVB)/vt_share.rpt; exit $$status
