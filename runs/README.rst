@@ -63,6 +63,16 @@ timing views, which are typical-only, are estimates.
      - 50,617
      - 6,612
 
+   * - a05, a06
+     - commit e4d1ae5
+     - whole sign-off, PASS
+     - +96.4 (sign-off)
+     - 0
+     - +36.9 / +9.4
+     - 0
+     - 0
+     - 49,967
+     - 6,529
    * - b01
      - revision A's placed netlist
      - final (revision B)
@@ -84,6 +94,17 @@ timing views, which are typical-only, are estimates.
      - 50,443
      - -
 
+   * - b03
+     - commit e4d1ae5
+     - whole sign-off, PASS
+     - +105.5 (sign-off)
+     - 0
+     - +34.5 / +5.9
+     - 0
+     - 0
+     - 50,443
+     - 6,552
+
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
 
@@ -95,3 +116,7 @@ Records
   hold repair
 - ``a04-signoff.rst``: the first whole sign-off run
 - ``b02-revision-b.rst``: revision B's start netlist and macro plan
+- ``a05-signoff-pass.rst``: both revisions signed off from an empty build
+
+The pictures are ``place.png`` (revision A after placement),
+``final.png`` and ``final_revb.png`` (both revisions after routing).

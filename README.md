@@ -11,47 +11,56 @@ at SS.
 
 ## Status
 
-DENC revision A is **not signed off yet**. The last whole run of
-`make signoff` (run a04 in [runs/](runs/README.rst), commit 594c1fe)
-passed every timing, layout, function and logic check, and the project's
-own checks, but three items stay open in [signoff/pending](signoff/pending):
+Both revisions are **signed off**: `signoff` gave SIGNOFF PASS for
+revision A (`signoff/denc.toml`) and revision B (`signoff/denc_revb.toml`)
+on one build of commit e4d1ae5 from an empty build folder, and every own
+check passed (runs a05, a06 and b03 in [runs/](runs/README.rst); the
+figures below come from them). Revision B is the same netlist in an outline
+one tenth narrower: its final netlist is proved equal to revision A's, and
+its west, north and south pins equal revision A's.
 
-- `drc`: the kit's DRC deck finds three rule classes that stock blocks don't
-  break: M6 width and V7 enclosure at the grid's via stacks from M8 to M5,
-  and M4 spacing at the pin edge of one trace macro.
-- `record`: no sign-off figures are recorded in `runs/signoff.csv` yet.
-- `lock-cells`: the locked limits give a planned size of 100,000 cells,
-  twice the requirements' 50,000; the design has 50,617 placed cells.
+The RTL is frozen at commit 0ae901d. The design is flat, so sign-off's
+timing is already flat timing. One row stays in
+[signoff/pending](signoff/pending), `lock-cells`: the locked limits give a
+planned size of 100,000 cells, twice the requirements' 50,000, which
+loosens sign-off's size bar; the design has 49,967 placed cells.
 
-The structure check's port list, which that run also left open, is settled
-in the configuration since. The RTL is frozen at commit 0ae901d. Revision B,
-the outline one tenth narrower, has not been started.
+Open, and not checked by any run:
 
-Figures that depend on the fakeram timing views, which exist only for the
-typical corner, are estimates: timing, power and the clock figures.
+- The kit's DRC deck samples the die: three draws covered 169 of revision
+  A's 522 windows of 10 um, and one draw each revision in the last runs.
+- The fakeram macros have no layout in the kit; the GDS holds their
+  outlines and pin names only, so the top must merge their layouts.
+- The floorplan check and the four-state reset check run on revision A
+  only. No landing check holds revision B's outline.
+- Figures that depend on the fakeram timing views, which exist only for the
+  typical corner, are estimates: timing, power and the clock figures.
 
 ## Targets and results
 
-Measured on run a04 (commit 594c1fe) by `signoff` unless noted; the
-design is flat, so sign-off's timing is already flat timing.
+Measured by `signoff` on runs a06 (revision A) and b03 (revision B) unless
+an own check is named.
 
-| target | limit | result |
-| --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | setup slack +158.6 ps (estimate) |
-| hold at SS and FF | 0 ps | +23.8 ps and +7.2 ps (estimate) |
-| AXI4-Lite clock, scan shift | 2.5 ns, 10 ns | met in both modes |
-| `clk` insertion delay at SS | 350 ps | 324 ps (own check; sign-off's mean latency 291 ps) |
-| clock skew | 80 ps | 46.5 ps over both clocks at SS (own check); 19.6 ps by sign-off |
-| SLVT share of cells | 28% | 2.8% (own check) |
-| outline | 1.6:1, 41% starting utilization | 282.96 x 176.85 um, 1.600:1, 40.9% (own check) |
-| signal routing | M1 to M7 | M2 to M7; 0 router violations |
-| static IR drop per rail | 3% | 1.96% (13.7 mV), with 3 mW per bank and 1 mW per index or trace macro |
-| job interval (`job_cycles`) | 5,500 cycles | 5,136 cycles |
-| candidate latency | 12 cycles | RTL assertion on every position of every run |
-| placed cells | about 50,000 | 50,617 (synthesis 38,910 logic cells, `MATCH_LEN` 32) |
-| bench coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 |
-| power on the workload | - | 73.1 mW, 62.1 mW of it the macros' stated powers (estimate) |
-| DRC | no rule beyond a stock block's | 482 markers in three rules (open) |
+| target | limit | revision A | revision B |
+| --- | --- | --- | --- |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | setup +96.4 ps (estimate) | +105.5 ps (estimate) |
+| hold at SS and FF | 0 ps | +36.9 and +9.4 ps | +34.5 and +5.9 ps |
+| AXI4-Lite clock, scan shift | 2.5 ns, 10 ns | met | met |
+| `clk` insertion delay at SS (own check) | 350 ps | 294.8 ps | 294.6 ps |
+| skew, both clocks, SS (own check) | 80 ps | 42.6 ps | 36.1 ps |
+| SLVT share of cells (own check) | 28% | 2.4% | 2.4% |
+| outline | 1.6:1, 41% start | 282.96 x 176.85 um, 1.600:1, 40.9% | 254.66 x 176.85 um, 1.44:1, 45.6% |
+| signal routing | M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations |
+| static IR drop per rail | 3% | 2.08% (14.6 mV) | 2.08% (14.6 mV) |
+| DRC | no rule beyond a stock block's | 0 markers | 0 markers |
+| job interval (`job_cycles`) | 5,500 cycles | 5,136 | 5,136 |
+| candidate latency | 12 cycles | RTL assertion on every position of every run | same netlist |
+| placed cells | about 50,000 | 49,967 (38,910 logic cells at synthesis, `MATCH_LEN` 32) | 50,443 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | same |
+| power on the workload | - | 73.0 mW, 62.1 mW of it the macros' stated powers (estimate) | 72.9 mW (estimate) |
+
+Revision B's new east pin order is written by `make revb-final` to
+`build/denc_revb/east_pins.tsv`.
 
 ## Building
 
@@ -66,7 +75,8 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make ci` | the landing test: sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check |
 | `make bench` | every bench run in both simulators |
 | `make final` | synthesis to GDS in `build/denc/` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions' whole sign-off runs and the project's own checks |
+| `make views` | the hand-off views: LEF, Liberty at three corners, netlist, SPEF, SDC, GDS |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from
 the committed files.
