@@ -53,3 +53,13 @@ LAYOUT_STAGE_IN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(3) \
 EQ_PAIR_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
     -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_pair.yaml.in > $(1)/job.yaml
 EQ_PAIR = (cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml)
+
+# Versions that key the stages
+SYNTHESIS_VERSION = $(GATESYN) --version
+LAYOUT_VERSION = $(LAYPNR) --version
+FOUR_STATE_VERSION = $(POPPY) --version
+EQUIVALENCE_VERSION = $(EQCHECK) --version
+
+# Files that key the equivalence runs
+EQ_INPUTS = tools/eqcheck.yaml.in tools/eqcheck_netlist.py
+EQ_PAIR_INPUTS = tools/eqcheck_pair.yaml.in
