@@ -7,7 +7,7 @@ BUILD = build/denc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: cases bench synth floorplan place cts route final eqcheck early check-floorplan ci-signoff ci signoff FORCE
+.PHONY: cases bench synth floorplan place cts route final equivalence early check-floorplan ci-signoff ci signoff FORCE
 .PHONY: scan-flush scan-flush-fault xcheck xcheck-fault eco check-floorplan-fault clock-check vt-share views
 
 # Content keys
@@ -68,7 +68,7 @@ $(BENCH_DIR)/inputs.txt: FORCE
 	@python3 -c "$$BENCH_LISTS" $(BENCH_DIR)
 
 $(BENCH_DIR)/bench.key: $(BENCH_DIR)/inputs.txt $(BUILD)/cases.done FORCE
-	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(POPPY) --version)
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
 
 $(BENCH_DIR)/bench.done: $(BENCH_DIR)/bench.key
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/*.log
@@ -77,9 +77,9 @@ $(BENCH_DIR)/bench.done: $(BENCH_DIR)/bench.key
 	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 	@run=0; failed=0; while read -r words; do \
 	    run=$$((run + 1)); \
-	    for simulator in verilator poppy; do \
+	    for simulator in two_state four_state; do \
 	        log=$(BENCH_DIR)/$$simulator.$$run.log; \
-	        if [ $$simulator = verilator ]; then \
+	        if [ $$simulator = two_state ]; then \
 	            $(BENCH_DIR)/obj/V$$(cat $(BENCH_DIR)/top.txt) $$words > $$log 2>&1; \
 	        else \
 	            $(call FOUR_STATE,$(BENCH_DIR)/bench.f,$$(cat $(BENCH_DIR)/top.txt),$$words) > $$log 2>&1; \
@@ -104,7 +104,7 @@ FUNC_SDC = constraints/denc_func.sdc
 synth: $(SYNTH_DIR)/synth.v
 
 $(BUILD)/synth.key: FORCE
-	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTHESIZE),$(GATESYN) --version)
+	$(call content_key,$(RTL) $(FUNC_SDC) tools/synth.tcl,$(SYNTHESIZE),$(SYNTHESIS_VERSION))
 
 $(SYNTH_DIR)/synth.v: $(BUILD)/synth.key
 	$(SYNTHESIZE) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
@@ -119,7 +119,7 @@ stage_scripts = $(1) $(addprefix flow/,$(notdir $(shell grep -oE 'flow_dir/[A-Za
 
 define layout_stage
 $(BUILD)/$(1).key: $(3) FORCE
-	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(3),$$(call LAYOUT_STAGE,$(2),$(BUILD)/$(1).log),$(LAYPNR) --version)
+	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(3),$$(call LAYOUT_STAGE,$(2),$(BUILD)/$(1).log),$(LAYOUT_VERSION))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 	$$(call LAYOUT_STAGE,$(2),$(BUILD)/$(1).log) > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }
@@ -197,21 +197,21 @@ xcheck-fault: $(if $(filter $(BUILD)/final.v,$(XCHECK_NETLIST)),$(BUILD)/final.o
 	grep "^FAIL base_tready is X" $(XCHECK_FAULT_DIR)/xcheck.rpt
 
 # Equivalence of the placed netlist with the RTL
-EQ_DIR = $(BUILD)/eqcheck
+EQ_DIR = $(BUILD)/equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
-$(EQ_DIR)/eqcheck.key: $(BUILD)/place.odb FORCE
-	$(call content_key,$(BUILD)/place.v $(SYNTH_DIR)/synth.v $(RTL) tools/eqcheck.yaml.in tools/eqcheck_netlist.py,$(REFERENCE),$(GATESYN) --version; $(EQCHECK) --version)
+$(EQ_DIR)/equivalence.key: $(BUILD)/place.odb FORCE
+	$(call content_key,$(BUILD)/place.v $(SYNTH_DIR)/synth.v $(RTL) $(EQ_INPUTS),$(REFERENCE),$(SYNTHESIS_VERSION); $(EQUIVALENCE_VERSION))
 
-$(EQ_DIR)/passed: $(EQ_DIR)/eqcheck.key
+$(EQ_DIR)/passed: $(EQ_DIR)/equivalence.key
 	rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
 	$(REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -30 $(EQ_DIR)/reference.log; exit 1; }
 	$(call EQ_NETLIST,$(BUILD)/place.v)
 	cp -r $(SYNTH_DIR)/synth_stages $(EQ_DIR)/in/stages
 	$(EQ_JOB)
-	$(EQUIVALENCE) > $(EQ_DIR)/eqcheck.out 2>&1 || { tail -5 $(EQ_DIR)/eqcheck.out; exit 1; }
-	@tail -1 $(EQ_DIR)/eqcheck.out
+	$(EQUIVALENCE) > $(EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(EQ_DIR)/equivalence.out
 	touch $@
 
 # Sign-off checks
@@ -224,7 +224,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 # The steps of every landing, each run even when one before it fails
-CI_STEPS = ci-signoff place eqcheck early check-floorplan check-floorplan-fault
+CI_STEPS = ci-signoff place equivalence early check-floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -313,12 +313,12 @@ REVB_NETLIST = $(BUILD)/final.v
 REVB_FROM_A = $(REVB_NETLIST) $(BUILD)/pins.tsv $(BUILD)/floorplan.def $(BUILD)/scan_chains.tsv $(SYNTH_DIR)/synth.v
 REVB_STAGE = REVISION_A=$(BUILD) $(call LAYOUT_STAGE_IN,$(1),$(REVB)/$(2).log,$(REVB),$(REVB_NETLIST))
 
-.PHONY: revb-floorplan revb-place revb-cts revb-route revb-eco revb-final revb-eqcheck
+.PHONY: revb-floorplan revb-place revb-cts revb-route revb-eco revb-final revb-equivalence
 .PHONY: revb-pins revb-pins-fault revb-clock-check revb-vt-share revb-scan-flush revb-signoff
 
 define revb_stage
 $(REVB)/$(1).key: $(3) FORCE
-	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(4),$$(call REVB_STAGE,$(2),$(1)),$(LAYPNR) --version)
+	$$(call content_key,$(call stage_scripts,$(2)) $(FUNC_SDC) $(4),$$(call REVB_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
 
 $(REVB)/$(1).odb: $(REVB)/$(1).key
 	$$(call REVB_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(REVB)/$(1).log; exit 1; }
@@ -347,20 +347,20 @@ revb-eco: $(REVB)/eco.odb
 revb-final: $(REVB)/final.odb
 
 # Revision B's final netlist against revision A's, register by register
-REVB_EQ_DIR = $(REVB)/eqcheck
+REVB_EQ_DIR = $(REVB)/equivalence
 
-revb-eqcheck: $(REVB_EQ_DIR)/passed
+revb-equivalence: $(REVB_EQ_DIR)/passed
 
-$(REVB_EQ_DIR)/eqcheck.key: $(REVB)/final.odb FORCE
-	$(call content_key,$(BUILD)/final.v $(REVB)/final.v tools/eqcheck_pair.yaml.in,$(call EQ_PAIR_JOB,$(REVB_EQ_DIR)),$(EQCHECK) --version)
+$(REVB_EQ_DIR)/equivalence.key: $(REVB)/final.odb FORCE
+	$(call content_key,$(BUILD)/final.v $(REVB)/final.v $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(REVB_EQ_DIR)),$(EQUIVALENCE_VERSION))
 
-$(REVB_EQ_DIR)/passed: $(REVB_EQ_DIR)/eqcheck.key
+$(REVB_EQ_DIR)/passed: $(REVB_EQ_DIR)/equivalence.key
 	rm -rf $(REVB_EQ_DIR)/in && mkdir -p $(REVB_EQ_DIR)/in
 	cp $(BUILD)/final.v $(REVB_EQ_DIR)/in/golden.v
 	cp $(REVB)/final.v $(REVB_EQ_DIR)/in/candidate.v
 	$(call EQ_PAIR_JOB,$(REVB_EQ_DIR))
-	$(call EQ_PAIR,$(REVB_EQ_DIR)) > $(REVB_EQ_DIR)/eqcheck.out 2>&1 || { tail -5 $(REVB_EQ_DIR)/eqcheck.out; exit 1; }
-	@tail -1 $(REVB_EQ_DIR)/eqcheck.out
+	$(call EQ_PAIR,$(REVB_EQ_DIR)) > $(REVB_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(REVB_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(REVB_EQ_DIR)/equivalence.out
 	touch $@
 
 # Pins of the kept edges and the east pin order against revision A; the fault
@@ -393,7 +393,7 @@ revb-scan-flush: $(REVB)/final.odb
 
 # The whole sign-off run of revision B, then its own checks, each run even
 # when one before it fails
-REVB_CHECKS = revb-eqcheck revb-pins revb-pins-fault revb-scan-flush revb-clock-check revb-vt-share
+REVB_CHECKS = revb-equivalence revb-pins revb-pins-fault revb-scan-flush revb-clock-check revb-vt-share
 
 revb-signoff: $(REVB)/final.odb
 	@failed=0; \
