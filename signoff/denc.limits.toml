@@ -1,7 +1,9 @@
 # DENC, revision A and B: the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 100000              # ceiling: twice the planned 50,000
+# A ceiling, not the plan: the plan is about 50,000 placed cells, and synthesis
+# settings alone move the count by half, so the setting is twice the plan.
+cells = 100000
 
 [limits]
 ir_drop_pct = 3             # per rail, with the macro powers below
@@ -86,3 +88,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_job_cycles"
 max = 5500
+
+# Outline: the synthesized cells and the macros at 41% starting utilization,
+# 1.6:1, give a die of about 50,000 um2 (fixed at RTL freeze). Revision B only
+# narrows it.
+[[goal]]
+figure = "die_area_um2"
+max = 50300

@@ -20,10 +20,7 @@ one tenth narrower: its final netlist is proved equal to revision A's, and
 its west, north and south pins equal revision A's.
 
 The RTL is frozen at commit 0ae901d. The design is flat, so sign-off's
-timing is already flat timing. One row stays in
-[signoff/pending](signoff/pending), `lock-cells`: the locked limits give a
-planned size of 100,000 cells, twice the requirements' 50,000, which
-loosens sign-off's size bar; the design has 49,967 placed cells.
+timing is already flat timing. [signoff/pending](signoff/pending) is empty.
 
 Open, and not checked by any run:
 
