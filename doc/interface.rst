@@ -319,6 +319,19 @@ Counters and status live in the ``clk`` domain and are sampled for a read on
 the ``lite_clk`` edge that accepts the address. ``clear`` acts once, on one
 ``clk`` edge, whatever the phase of the write.
 
+The cases above are defined by edges. A counter counts on the ``clk`` edge
+after the one at which its event is transferred (an operation with
+``ops_tvalid`` and ``ops_tready`` both high, for ``JOBS``, ``COPIES`` and
+``LITERALS``). A framing bit is set on the ``clk`` edge after the one that
+accepts the beat with the wrong ``tlast``. A ``clear`` or a W1C acts on the
+``clk`` edge after the ``lite_clk`` edge at which the write takes effect. The
+two requests meet when those edges coincide, that is, when the write takes
+effect on the same edge at which the operation or the faulty beat is
+transferred. For example, if the beat with a wrong ``base_tlast`` is
+accepted on the edge at which a W1C of ``base_framing`` takes effect,
+``STATUS`` reads the bit set afterwards. One ``clk`` edge later, the write
+would have cleared it.
+
 Resets
 ------
 

@@ -372,6 +372,45 @@ register. The ready and valid outputs of a domain are gated by the
 registered reset, so they are low from the cycle after the edge at which
 the reset is first seen.
 
+Clock gating
+------------
+
+Every unit clocks its registers through its own gate, which is open only in
+the cycles in which the unit has work, and in every cycle of its domain's
+registered reset. The gates make the idle block almost silent. Between jobs,
+and from the end of a reset to the first base beat, no gated clock toggles,
+and while the bases of a job load after such an idle stretch only the
+loader's clock and the counters' clock run. Lane and parse registers have no enable of their own, so their gates
+also decide when they load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - open while
+   * - loader
+     - a load is under way, from the first base beat of a job to its last
+       index write
+   * - window, lookup
+     - the target of a loaded job is being taken and admitted, and in the
+       cycle in which a load ends
+   * - lane 0 to 3
+     - a position is admitted, and the two cycles after it
+   * - parse
+     - candidates or retired positions are in flight between admission and
+       the trace
+   * - trace
+     - an entry arrives or waits in the write buffer, or a trace macro holds
+       a segment that the emitter has not read
+   * - emitter
+     - a segment is handed over, walked back or sent, and in the cycle after
+       an operation is sent
+   * - counters and status (``clk``)
+     - an event is counted, a status bit is set, or a clear or W1C command
+       is pending
+   * - register fields (``lite_clk``)
+     - a register write takes effect, or a command is held
+
 Modes and scan
 --------------
 
