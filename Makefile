@@ -391,9 +391,20 @@ REVB_SCAN_FLUSH = python3 scripts/scan_flush --chains $(REVB)/scan_chains.tsv --
 revb-scan-flush: $(REVB)/final.odb
 	$(REVB_SCAN_FLUSH) $(REVB)/final.v --work $(REVB)/scan_flush --report $(REVB)/scan_flush.rpt
 
+# Floorplan and scan targets of revision B's placed design, and its control
+# outputs after both resets from an all-X start
+.PHONY: revb-check-floorplan revb-xcheck
+
+revb-check-floorplan: $(REVB)/place.odb
+	python3 scripts/check_floorplan.py --results $(REVB) --revision b
+
+revb-xcheck: $(REVB)/final.odb
+	$(XCHECK) $(REVB)/final.v --work $(REVB)/xcheck --report $(REVB)/xcheck.rpt
+
 # The whole sign-off run of revision B, then its own checks, each run even
 # when one before it fails
-REVB_CHECKS = revb-equivalence revb-pins revb-pins-fault revb-scan-flush revb-clock-check revb-vt-share
+REVB_CHECKS = revb-equivalence revb-pins revb-pins-fault revb-check-floorplan revb-xcheck revb-scan-flush \
+    revb-clock-check revb-vt-share
 
 revb-signoff: $(REVB)/final.odb
 	@failed=0; \

@@ -11,12 +11,18 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-UTILIZATION = 41.0          # starting utilization in percent, cells and macros over the core
+# Outline targets of each revision: starting utilization in percent (cells and
+# macros over the core), die width over height, and the western share of the
+# north and south edges that holds their pins. Revision B is revision A made
+# one tenth narrower, so its north and south pins are held to revision A's
+# coordinates by the pin check of revision B instead.
+REVISIONS = {
+    "a": {"utilization": 41.0, "aspect": 1.6, "side_share": 0.85},
+    "b": {"utilization": 48.0, "aspect": 1.6 * 0.9, "side_share": 1.0},
+}
 UTILIZATION_TOLERANCE = 1.0  # percentage points
-ASPECT = 1.6                # die width over height
 ASPECT_TOLERANCE = 0.01     # relative
 KEEP_OUT_UM = 2.0           # least space between a macro and any standard cell
-SIDE_SHARE = 0.85           # north and south pins lie in this western share of their edge
 CORNER_UM = 10.0            # clock and core reset pins lie this close to the southwest corner
 CHAIN_COUNT = 16
 CHAIN_LIMIT = 600
@@ -167,14 +173,14 @@ def expected_edge(port):
     return "south"
 
 
-def check_outline(results, floorplan, sizes):
+def check_outline(results, floorplan, sizes, target):
     die, rows, components, *_ = floorplan
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     faults = []
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+    if abs(aspect / target["aspect"] - 1) > ASPECT_TOLERANCE:
         faults.append(f"die {width:.2f} x {height:.2f} um is {aspect:.3f}:1, "
-                      f"target {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}")
+                      f"target {target['aspect']:.2f}:1 within {ASPECT_TOLERANCE:.0%}")
     results.report("aspect", faults, f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1")
 
     core_x1 = min(r[0] for r in rows)
@@ -193,8 +199,8 @@ def check_outline(results, floorplan, sizes):
         cells += sizes[master][0] * sizes[master][1]
     utilization = 100 * cells / core_area
     faults = [f"no LEF size for {master}" for master in sorted(unknown)]
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {utilization:.1f}%, target {UTILIZATION}% "
+    if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
+        faults.append(f"starting utilization {utilization:.1f}%, target {target['utilization']}% "
                       f"within {UTILIZATION_TOLERANCE} points")
     results.report("utilization", faults,
                    f"{utilization:.1f}% of a {core_x2 - core_x1:.2f} x {core_y2 - core_y1:.2f} um core")
@@ -231,7 +237,7 @@ def check_macros(results, placed, sizes):
     return boxes
 
 
-def check_pins(results, placed, boxes):
+def check_pins(results, placed, boxes, side_share):
     die, _, _, pins, *_ = placed
     width = die[2] - die[0]
     faults = []
@@ -249,8 +255,8 @@ def check_pins(results, placed, boxes):
         wanted = expected_edge(port)
         if edge != wanted:
             faults.append(f"{port} is on the {edge} edge, not the {wanted}")
-        elif edge in ("north", "south") and box[2] > SIDE_SHARE * width + 1e-3:
-            faults.append(f"{port} at x {box[2]:.2f} um is east of {SIDE_SHARE:.0%} of the "
+        elif edge in ("north", "south") and box[2] > side_share * width + 1e-3:
+            faults.append(f"{port} at x {box[2]:.2f} um is east of {side_share:.0%} of the "
                           f"{width:.2f} um edge")
     results.report("pin sides", faults, f"{len(pins)} pins on their edges")
 
@@ -288,15 +294,19 @@ def clock_port(net, drivers, connections, port_nets):
 
 
 def reaches(net, source, drivers, connections):
-    """Whether net is source, or is driven from it through buffers that repair added."""
+    """Whether net is source, or is driven from it through buffers or pairs of
+    inverters that repair added."""
+    inverted = False
     for _ in range(16):
         if net is None:
             return False
         if net == source:
-            return True
+            return not inverted
         driver = drivers.get(net)
-        if driver is None or not re.match(r"(BUF|HB)", driver[1]):
+        if driver is None or not re.match(r"(BUF|HB|INV|CKINV)", driver[1]):
             return False
+        if re.match(r"(INV|CKINV)", driver[1]):
+            inverted = not inverted
         net = connections.get((driver[0], "A"))
     return False
 
@@ -400,6 +410,8 @@ def main():
     parser.add_argument("--def", dest="placed", help="placed DEF (default RESULTS/place.def)")
     parser.add_argument("--floorplan", help="floorplan DEF (default RESULTS/floorplan.def)")
     parser.add_argument("--chains", help="chain list (default RESULTS/scan_chains.tsv)")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="a",
+                        help="revision whose outline targets apply")
     args = parser.parse_args()
 
     results_dir = Path(args.results)
@@ -422,9 +434,11 @@ def main():
 
     floorplan = read_def(floorplan_def)
     placed = read_def(placed_def)
-    check_outline(results, floorplan, sizes)
+    target = REVISIONS[args.revision]
+    print(f"revision {args.revision.upper()}: {placed_def}")
+    check_outline(results, floorplan, sizes, target)
     boxes = check_macros(results, placed, sizes)
-    check_pins(results, placed, boxes)
+    check_pins(results, placed, boxes, target["side_share"])
     check_chains(results, placed, chain_file)
     check_layers(results, placed)
 

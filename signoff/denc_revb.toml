@@ -5,6 +5,14 @@ design = "design.json"
 # The two clocks come from one source, lite_clk rising on every other clk edge.
 related_clocks = [["clk", "lite_clk"]]
 
+# Revision B's own outline: nine tenths of revision A's die, 282.96 x 176.85 um
+# or 50,041.5 um2, is 45,037.3 um2. The width is cut in whole sites of
+# 0.054 um, and one site either way moves the area by 9.6 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 45027.7
+max = 45046.9
+
 # The synthesized netlist is revision A's, copied beside revision B's layout.
 [files]
 synth = "build/denc_revb/synth.v"
