@@ -414,3 +414,16 @@ revb-signoff: $(REVB)/final.odb
 	done; \
 	echo "revb-signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Pictures of the placed and the routed layout of both revisions, for runs/
+PICTURES_DIR = build/pictures
+DRAW = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl
+
+.PHONY: pictures
+
+pictures: $(BUILD)/final.odb $(REVB)/final.odb
+	mkdir -p $(PICTURES_DIR)
+	RESULTS_DIR=$(BUILD) STAGE=place PICTURE=$(PICTURES_DIR)/place.png $(DRAW) > $(PICTURES_DIR)/place.log 2>&1
+	RESULTS_DIR=$(BUILD) STAGE=final PICTURE=$(PICTURES_DIR)/final.png $(DRAW) > $(PICTURES_DIR)/final.log 2>&1
+	RESULTS_DIR=$(REVB) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
+	ls -l $(PICTURES_DIR)/*.png

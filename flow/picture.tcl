@@ -1,6 +1,6 @@
 # Picture of a stage from its DEF, drawn by OpenROAD's GUI without a screen
 # (QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl). STAGE names
-# the DEF in RESULTS_DIR, and the picture is written beside it as STAGE.png.
+# the DEF in RESULTS_DIR, and PICTURE the file to write.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
@@ -11,12 +11,19 @@ foreach lef $lef_files {
 set stage [flow_setting STAGE place]
 read_def $results_dir/$stage.def
 
+# Shown layers
+# The supply mesh and the signal wires would cover the die. The picture keeps
+# the macros, the cells, whose density shows the lane channels, and the
+# clock nets.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
 # Without an explicit area the offscreen window has no size to draw.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 1600 [file normalize $results_dir/$stage.png]
+set picture [flow_setting PICTURE $results_dir/$stage.png]
+save_image -area $area -width 1200 [file normalize $picture]
