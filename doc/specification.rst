@@ -451,10 +451,15 @@ Revision B
 ----------
 
 Revision B's die is 254.66 x 176.85 um (1.44:1), 28.30 um narrower than
-revision A's, and its starting utilization by the same measure is 45.6%.
-Its netlist is revision A's final netlist without the taps, clock buffers
-and hold buffers, and the layout keeps its logic: no stage rebuilds a cone
-or swaps pins, and the chains stay as revision A stitched them. The lane
+revision A's, so its area is nine tenths of revision A's to the placement
+site. Its netlist is revision A's final netlist without the taps, clock
+buffers and hold buffers, scan flops included: 6,131 um2 of cells and the
+same 14,555 um2 of macros in a core of 250.34 x 172.53 um, a starting
+utilization of 47.9% against the requirements' "about 48%". Revision A's
+synthesized netlist, before scan, would start at 45.3% in the same core;
+the scan flops and the repair of revision A's layout make up the
+difference. The layout keeps the logic: no stage rebuilds a cone or swaps
+pins, and the chains stay as revision A stitched them. The lane
 and index macros keep revision A's places. The trace macros no longer fit
 between lane 3 and the operation pins, so they stand stacked in the
 north-east corner with their pins west, toward the parse. The clock tree
