@@ -1,50 +1,118 @@
 DENC integration notes
 ======================
 
-These notes are for the top level that places eight DENC engines. The
-figures come from the layout flow of this repository; where a run gave them,
-the run is named in ``runs/``.
+These notes are for the top level that places eight DENC engines. DENC is
+delivered in two revisions with the same logic and the same ports:
+revision A, and revision B, whose outline is one tenth narrower because the
+entropy coder east of it has grown. The figures come from the layout flow of
+this repository; where a run gave them, the run is named in ``runs/``.
 
-Outline and pins
-----------------
+Outline
+-------
 
-Revision A's die is 282.10 x 176.31 um (1.6:1), with the core 2.16 um
-inside it. Every pin is placed by script. ``make floorplan`` writes
-``build/denc/pins.tsv``, which lists each pin with its edge, its order
-along the edge, its layer and its centre.
+Both dies have their origin at the southwest corner, and the core lies
+2.16 um inside the die on every side. Revision B keeps revision A's west,
+south and north edges and moves the east edge 28.296 um west, a tenth of
+revision A's width rounded to whole placement sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - core (um)
+     - aspect
+   * - A
+     - 282.96 x 176.85
+     - 278.64 x 172.53
+     - 1.6:1
+   * - B
+     - 254.664 x 176.85
+     - 250.344 x 172.53
+     - 1.44:1
+
+Pins
+----
+
+Every pin is placed by script, as a rectangle 0.084 um deep from the die
+edge and as wide as its layer's wires (0.024 um). ``make floorplan`` writes
+``build/denc/pins.tsv``, which lists each of revision A's pins with its
+edge, its order along the edge, its layer and its centre. Revision B's
+floorplan reads the west, north and south pins back from that file and
+places them at the same coordinates.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - count
      - layer
+     - centres, in both revisions
    * - west
      - ``base_*``; each base's 64 data bits lie level with its lane row
+     - 259
      - M4
+     - y from 2.364 to 111.420 um
    * - north
      - ``target_*``, above the index channel
+     - 67
      - M5
+     - x from 97.884 to 129.564 um
    * - east
-     - ``ops_*``, level with the trace macros
+     - ``ops_*``, level with revision A's trace macros
+     - 67
      - M4
+     - y from 40.812 to 72.492 um, 0.042 um inside each revision's east
+       edge
    * - south
      - AXI4-Lite, ``lite_rst_n``, ``scan_*``
+     - 132
      - M5
+     - x from 15.852 to 239.004 um
    * - southwest corner
      - ``clk``, ``lite_clk``, ``rst_n``, the first three pins of the south
        edge, within 5 um of the corner
+     - 3
      - M5
+     - x 2.652, 3.660 and 4.668 um
 
 North and south pins lie in the western 85% of their edges, so that the
-narrower revision B keeps them where they are.
+narrower revision B keeps them where they are. Its east pins keep revision
+A's order and heights and move west with the edge. ``make revb-pins``
+checks both rules against revision A's layout.
 
-Revision B's die is 254.66 x 176.85 um. Its west, north and south pins are
-revision A's, shape for shape; its east pins keep revision A's order and
-heights on the new east edge, 28.30 um further west. ``make revb-final``
-writes the new east pin order with coordinates to
-``build/denc_revb/east_pins.tsv``, and ``make revb-pins`` checks both rules
-against revision A's layout.
+East pin order of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level takes revision B's east pins from
+``handoff/denc_revb_east_pins.tsv``, which is committed. The first line is
+a comment that names the make target writing the file, the second names
+the columns, and each further line is one pin, from south to north, with
+tab-separated columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``pin``
+     - port name
+   * - ``order``
+     - position along the east edge, 0 at the south end
+   * - ``layer``
+     - layer of the pin
+   * - ``x_um``, ``y_um``
+     - centre of the pin in revision B's die, from its southwest corner
+   * - ``revision_a_y_um``
+     - height of the same pin's centre in revision A, which ``y_um`` equals
+
+For example, the line ``ops_tdata[0]  0  M4  254.622  40.812  40.812``
+(tabs shown as spaces) says
+that ``ops_tdata[0]`` is the southernmost east pin, on M4, centred 0.042 um
+inside the east edge and 40.812 um above the south edge, as high as in
+revision A. The operation data bits follow upward at a 0.48 um pitch, from
+bit 0 to bit 63, and then ``ops_tvalid``, ``ops_tlast`` and ``ops_tready``.
 
 Clocks
 ------
@@ -53,31 +121,61 @@ Clocks
 ``lite_clk`` aligned with every other rising edge of ``clk``, because the
 paths between the two domains are timed and have no synchronizers. Both
 ports are at the southwest corner. The insertion delay of ``clk`` is at most
-350 ps at SS, to match the other engines, and the block's own check
-(``make clock-check``) measures it at SS, TT and FF over every sink,
-macro clock pins included. ``lite_clk``'s tree is delayed at its trunk so
-that its mean arrival matches ``clk``'s.
+350 ps at SS, to match the other engines. ``lite_clk``'s tree is delayed at
+its trunk so that its mean arrival matches ``clk``'s.
+
+Revision B's trees are built again for its floorplan by the same script and
+to the same limits. The block's own check measures each revision at SS, TT
+and FF over every sink, macro clock pins included: ``make clock-check`` for
+revision A and ``make revb-clock-check`` for revision B. The timing models
+of each revision carry its own clock latency.
 
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the block's registers:
-500 ps outside the block on the base stream and ``rst_n``, 560 ps on the
-target stream, 625 ps on the operation stream and 1.25 ns each way on
-AXI4-Lite, ready signals included. In shift mode every scan port has 40% of
-the 10 ns period outside. Every port has its own buffer at the pin.
+Both revisions are timed with the same constraints, so their port budgets
+are the same. The budgets count from the mean clock arrival at the block's
+registers: 500 ps outside the block on the base stream and ``rst_n``,
+560 ps on the target stream, 625 ps on the operation stream and 1.25 ns each
+way on AXI4-Lite, ready signals included. In shift mode every scan port has
+40% of the 10 ns period outside. Every port has its own buffer at the pin.
 
 Power
 -----
 
-The M9 straps are the block's supply pins: 1.6 um wide at a 21.6 um pitch,
-VDD and VSS alternating, 4.0 um from the core's west edge for the first.
-Sign-off feeds each strap at points 43.2 um apart along it; the top level
-must feed the straps at least that densely. The block's IR-drop limit of 3%
-per rail counts from its M9 pins and is the block's share only: the top's
-own grid drop comes on top of it, so the die's budget must be split between
-the two levels. Sign-off's drop figure takes 3 mW per bank macro and 1 mW per
-index or trace macro, on top of the cells' power on the workload run.
+The M9 straps are the block's supply pins. They are 1.6 um wide at a
+21.6 um pitch, VDD and VSS alternating, and the first is a VDD strap
+centred 4.0 um from the core's west edge. Each runs from y 2.151 to
+174.699 um. Revision B keeps revision A's straps up to its narrower east
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - VDD straps, centres
+     - VSS straps, centres
+     - feed points (VDD, VSS)
+   * - A
+     - 13, x 6.16 to 265.36 um
+     - 13, x 16.96 to 276.16 um
+     - 52, 52
+   * - B
+     - 12, x 6.16 to 243.76 um
+     - 11, x 16.96 to 232.96 um
+     - 48, 44
+
+Sign-off feeds each strap at y 23.76, 66.96, 110.16 and 153.36 um, points
+43.2 um apart, as listed under ``[power] sources`` in each revision's
+sign-off configuration (``signoff/denc.toml``, ``signoff/denc_revb.toml``).
+The top level must feed the straps at least that densely. Revision B has 23
+straps where revision A has 26.
+
+The block's IR-drop limit of 3% per rail holds for both revisions. It counts
+from the block's M9 pins and is the block's share only: the top's own grid
+drop comes on top of it, so the die's budget must be split between the two
+levels. Sign-off's drop figure takes 3 mW per bank macro and 1 mW per index
+or trace macro, on top of the cells' power on the workload run.
 
 Scan
 ----
@@ -86,8 +184,10 @@ There are 16 chains, stitched by placement: chains 0 to 14 on ``clk``, of
 550 or 551 flops, and chain 15 on ``lite_clk``, of 76 flops. Every scan flop
 drives its chain from QN, so a chain inverts once per flop; a chain of n
 flops shifts a bit out inverted when n is odd. ``make final`` writes the
-chains to ``build/denc/scan_chains.tsv``. In shift mode both clocks run at
-100 MHz and ``scan_en`` is 1. ``scan_en`` has a buffer tree of its own.
+chains to ``build/denc/scan_chains.tsv``. Revision B keeps revision A's
+chains, and its floorplan copies that file beside its layout. In shift mode
+both clocks run at 100 MHz and ``scan_en`` is 1. ``scan_en`` has a buffer
+tree of its own.
 
 Resets
 ------
@@ -99,9 +199,55 @@ same 500 ps budget as the base stream.
 Hand-off views
 --------------
 
-``make views`` writes the abstract LEF, Liberty at SS, TT and FF, the
-netlist, SPEF for each corner, the constraints and the GDS under
-``build/denc/views/``. The fakeram macros have typical-only Liberty views,
-so every figure that depends on them, the block's Liberty included, is an
-estimate. The fakeram macros have no GDS in the kit; the block's GDS holds
-their outlines and pin names only, and the top must merge their layouts.
+``make views`` writes the views of each revision from its final layout into
+a folder of its own, ``build/views/denc/`` for revision A and
+``build/views/denc_revb/`` for revision B (``make views-a`` and
+``make views-b`` write one each). A folder holds the abstract LEF, Liberty
+at SS, TT and FF, the final netlist, SPEF for each corner, the constraints
+of both modes and the GDS, with a ``README.txt`` that lists them. The files
+take the folder's name, so revision B's slow model is
+``denc_revb_SS.lib`` with the library ``denc_revb_SS``. The cell and the
+module are named ``denc`` in both revisions, so the top level reads the
+views of one revision only.
+
+The abstract holds every signal pin as placed, the M9 straps as the ``VDD``
+and ``VSS`` pins, and the drawn shapes of every layer as obstructions, so
+that the top can reach the straps from above. The timing models are of
+functional mode. These ports have no arcs in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reason
+   * - ``scan_en``
+     - held at 0 in functional mode
+   * - ``lite_araddr[1:0]``, ``lite_awaddr[1:0]``, ``lite_wdata[31:8]``,
+       ``lite_wstrb[3:1]``
+     - read by no cell
+   * - ``lite_bresp[0]``, ``lite_rresp[0]``, ``ops_tdata[31:22]``,
+       ``ops_tdata[62:44]``
+     - driven by a tie cell
+
+The fakeram macros have typical-only Liberty views, so every figure that
+depends on them, the block's Liberty included, is an estimate. The fakeram
+macros have no GDS in the kit; the block's GDS holds their outlines and pin
+names only, and the top must merge their layouts.
+
+Before ``make views`` ends, it reads the views back. A fresh session reads
+the abstract and the three models and times a few arcs through them.
+``scripts/check_views.py`` then checks that every signal pin of the
+abstract equals the pin of the final DEF in name, layer and rectangle, that
+the supply pins are the layout's M9 straps, and that every model gives each
+input setup and hold arcs and each output a clock-to-output arc, except the
+ports in the table above. ``make views-fault`` shows the check failing on a
+copy of the abstract with a pin moved and on a copy of a model with an
+output's arcs dropped.
+
+Both abstracts and revision B's east pin order are committed in
+``handoff/`` (``denc.lef``, ``denc_revb.lef`` and
+``denc_revb_east_pins.tsv``), so that the top level can start without a
+build. Each begins with a comment that names the make target writing it,
+and none is edited by hand. ``make handoff`` copies the ones just built over
+them, and sign-off's ``rebuilt`` check fails when a committed file differs
+from the one built.

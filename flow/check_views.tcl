@@ -4,16 +4,18 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
 
+set name [flow_setting VIEW_NAME denc]
 set views_dir [flow_setting VIEWS_DIR $results_dir/views]
+set check_dir [flow_setting VIEWS_CHECK_DIR $results_dir]
 set corners {SS TT FF}
 set lines {}
 
 # Abstract
 read_lef [lindex $lef_files 0]
-read_lef $views_dir/denc.lef
+read_lef $views_dir/$name.lef
 set master [[ord::get_db] findMaster denc]
 if {$master eq "NULL"} {
-    error "$views_dir/denc.lef holds no block denc"
+    error "$views_dir/$name.lef holds no block denc"
 }
 set signals {}
 set supplies {}
@@ -41,11 +43,11 @@ if {[lsort $supplies] ne [list "VDD on M9" "VSS on M9"]} {
 # Timing models
 define_corners {*}$corners
 foreach corner $corners {
-    read_liberty -corner $corner $views_dir/denc_$corner.lib
-    set cell [get_lib_cells denc_$corner/denc]
+    read_liberty -corner $corner $views_dir/${name}_$corner.lib
+    set cell [get_lib_cells ${name}_$corner/denc]
     set found 0
-    foreach name $signals {
-        if {[llength [get_lib_pins -quiet denc_$corner/denc/$name]] == 1} {
+    foreach signal $signals {
+        if {[llength [get_lib_pins -quiet ${name}_$corner/denc/$signal]] == 1} {
             incr found
         }
     }
@@ -59,7 +61,7 @@ foreach corner $corners {
 # Arcs
 # A wrapper around one instance times a clock-to-output arc and an input's
 # setup and hold at the block's pins, with no delay outside the block.
-set wrapper [file normalize $results_dir/views_check.v]
+set wrapper [file normalize $check_dir/views_check.v]
 set file [open $wrapper w]
 puts $file "module check_views (clk, base_tdata, ops_tdata);"
 puts $file "  input clk;"
@@ -101,7 +103,7 @@ foreach corner $corners {
     lappend clock_to_output $late
 }
 
-set report [open $results_dir/views_check.rpt w]
+set report [open $check_dir/views_check.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]

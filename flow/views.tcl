@@ -4,8 +4,9 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
 
 set corner [flow_setting VIEW_CORNER SS]
+set name [flow_setting VIEW_NAME denc]
 set views_dir [flow_setting VIEWS_DIR $results_dir/views]
-set view_sdc [flow_setting VIEW_SDC $views_dir/denc_func_model.sdc]
+set view_sdc [flow_setting VIEW_SDC $views_dir/${name}_func_model.sdc]
 file mkdir $views_dir
 
 # Libraries of the corner
@@ -28,13 +29,15 @@ read_sdc $view_sdc
 source $flow_dir/extract.tcl
 
 # Parasitics and timing model
-extract_for_timing $views_dir/denc_$corner.spef {}
-write_timing_model -library_name denc_$corner $views_dir/denc_$corner.lib
+# The files and the library take VIEW_NAME, while the cell keeps the
+# design's name, denc, in both revisions.
+extract_for_timing $views_dir/${name}_$corner.spef {}
+write_timing_model -library_name ${name}_$corner $views_dir/${name}_$corner.lib
 
 # Abstract
 # The abstract does not depend on the corner, so only the slow session
 # writes it. Obstructions follow the drawn shapes, because a blanket one
 # would cover the M9 supply pins and bar the top from M8 and M9.
 if {$corner eq "SS"} {
-    write_abstract_lef $views_dir/denc.lef
+    write_abstract_lef $views_dir/$name.lef
 }

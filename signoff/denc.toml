@@ -92,3 +92,8 @@ sources.VSS = [
     ["M9", 254.56, 23.76], ["M9", 254.56, 66.96], ["M9", 254.56, 110.16], ["M9", 254.56, 153.36],
     ["M9", 276.16, 23.76], ["M9", 276.16, 66.96], ["M9", 276.16, 110.16], ["M9", 276.16, 153.36],
 ]
+
+# The abstract committed for chip integration, against the one make views builds
+[[rebuilt]]
+committed = "handoff/denc.lef"
+built = "build/views/denc/denc.lef"

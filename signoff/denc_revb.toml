@@ -108,3 +108,13 @@ sources.VSS = [
     ["M9", 211.36, 23.76], ["M9", 211.36, 66.96], ["M9", 211.36, 110.16], ["M9", 211.36, 153.36],
     ["M9", 232.96, 23.76], ["M9", 232.96, 66.96], ["M9", 232.96, 110.16], ["M9", 232.96, 153.36],
 ]
+
+# The abstract and the east pin order committed for chip integration, against
+# the ones make views builds
+[[rebuilt]]
+committed = "handoff/denc_revb.lef"
+built = "build/views/denc_revb/denc_revb.lef"
+
+[[rebuilt]]
+committed = "handoff/denc_revb_east_pins.tsv"
+built = "build/views/denc_revb/denc_revb_east_pins.tsv"
