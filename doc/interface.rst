@@ -125,7 +125,8 @@ Beat k of the target stream carries target bytes 8k to 8k+7. The block counts
 beats: the 512th beat of each stream ends it, whatever ``tlast`` says.
 
 ``base_tready`` is high on every other cycle while a job's bases are loading,
-so the load takes at least 1,024 cycles. ``target_tready`` stays low until
+so the load takes at least 1,024 cycles. It also toggles so while the block
+waits for a job's first base beat. Its phase against ``lite_clk`` is free. ``target_tready`` stays low until
 the job's bases are loaded, so a target offered early waits. Once the last
 target position of a job has been looked up, the next job's bases may start,
 while the operations of the previous job are still being sent.

@@ -377,6 +377,8 @@ module denc_tb;
     int      slot_base_limit     [MaxSlots];
     bit      slot_bad_base_last  [MaxSlots];
     bit      slot_bad_target_last[MaxSlots];
+    bit [511:0] slot_base_flip   [MaxSlots];
+    bit [511:0] slot_target_flip [MaxSlots];
     int      slot_base_beats     [MaxSlots];
     int      slot_target_beats   [MaxSlots];
     int      slot_ops            [MaxSlots];
@@ -408,6 +410,8 @@ module denc_tb;
         slot_base_limit[s] = 512;
         slot_bad_base_last[s] = 0;
         slot_bad_target_last[s] = 0;
+        slot_base_flip[s] = '0;
+        slot_target_flip[s] = '0;
         slot_base_beats[s] = 0;
         slot_target_beats[s] = 0;
         slot_ops[s] = 0;
@@ -539,10 +543,7 @@ module denc_tb;
             beat = slot_base_beats[s];
             base_tvalid <= 1'b1;
             base_tdata  <= base_mem[slot_job[s] * 512 + beat];
-            if (slot_bad_base_last[s])
-                base_tlast <= (beat == 100);
-            else
-                base_tlast <= (beat == 511);
+            base_tlast  <= (slot_bad_base_last[s] ? beat == 100 : beat == 511) ^ slot_base_flip[s][beat];
         end else begin
             base_tvalid <= 1'b0;
         end
@@ -553,6 +554,7 @@ module denc_tb;
 
     bit target_hold = 0;
     int target_low_edges = 0;
+    int last_target_accept = -100;
     int target_beats_total = 0;
 
     always @(posedge clk) begin : target_source
@@ -575,6 +577,7 @@ module denc_tb;
                     fail($sformatf("slot %0d (%s): target beat %0d accepted before the job's 512 base beats",
                                    s, job_label[slot_job[s]], beat));
                 if (beat == 0) slot_first_target[s] = edge_count;
+                last_target_accept = edge_count;
                 slot_target_beats[s] = beat + 1;
                 target_beats_total++;
                 progress_edge = edge_count;
@@ -594,10 +597,7 @@ module denc_tb;
             beat = slot_target_beats[s];
             target_tvalid <= 1'b1;
             target_tdata  <= target_mem[slot_job[s] * 512 + beat];
-            if (slot_bad_target_last[s])
-                target_tlast <= 1'b0;
-            else
-                target_tlast <= (beat == 511);
+            target_tlast <= (!slot_bad_target_last[s] && beat == 511) ^ slot_target_flip[s][beat];
         end else begin
             target_tvalid <= 1'b0;
         end
@@ -608,6 +608,10 @@ module denc_tb;
 
     bit          sink_hold = 0;
     int          sink_pause = 0;
+    int          sink_stop_slot = -1;
+    int          sink_stop_count = 0;
+    int          sink_open_edge = -1;
+    int          last_op_edge = -100;
     int          pause_length = 100;
     int          pause_count = 0;
     int          pause_start [64];
@@ -657,6 +661,7 @@ module denc_tb;
         if (taken && ops_low_edges < 2) begin
             s = ops_slot;
             progress_edge = edge_count;
+            last_op_edge = edge_count;
             if (s >= slot_count) begin
                 fail($sformatf("operation 0x%017x sent with no job outstanding", got));
             end else begin
@@ -684,6 +689,7 @@ module denc_tb;
                     slot_position[s] = next;
                 end
                 slot_ops[s] = index + 1;
+                if (s == sink_stop_slot && slot_ops[s] == sink_stop_count) sink_hold = 1;
                 if (slot_pause_at[s][got[43:32]] && pause_count < 64) begin
                     sink_pause = pause_length;
                     pause_start[pause_count] = edge_count;
@@ -730,6 +736,7 @@ module denc_tb;
         end else begin
             ops_tready <= !sink_hold && go[ChannelSink];
         end
+        if (edge_count + 1 == sink_open_edge) ops_tready <= 1'b1;
     end
 
     // ------------------------------------------------------------------
@@ -905,6 +912,200 @@ module denc_tb;
                 clear_base[c][k] = count_history[c][(effect + k) % History];
         clear_possible = 4'b1111;
         dropped_clear_base = dropped_expected;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Requests that meet on one edge
+
+    // A write requested before lite_clk edge L is held from L + 2 and takes effect on L + 4
+    task automatic meet_write(input logic [7:0] address, input logic [31:0] data, output int effect);
+        align(1);
+        u_lite.mid_mode = 0;
+        u_lite.send_address(address);
+        u_lite.send_data(data, 4'hF);
+        u_lite.mid_mode = 2;
+        effect = edge_count + 5;
+    endtask
+
+    task automatic meet_write_done(input int effect, input string label);
+        logic [1:0] response;
+        bit         aborted;
+        u_lite.wait_write(response, aborted);
+        if (aborted || response !== Okay) fail({label, ": write not completed"});
+        else if (u_lite.write_effect_edge != effect)
+            fail($sformatf("bench: %s: write took effect on edge %0d, planned %0d", label, u_lite.write_effect_edge, effect));
+    endtask
+
+    function automatic string edge_offset(input int offset);
+        string edges;
+        string side;
+        if (offset == 0) return "on the edge at which the write takes effect";
+        edges = "edges";
+        if (offset == 1 || offset == -1) edges = "edge";
+        side = "after";
+        if (offset < 0) side = "before";
+        return $sformatf("%0d clk %s %s the write takes effect", offset < 0 ? -offset : offset, edges, side);
+    endfunction
+
+    // Parity of the clk edges on which base_tready is high in the load under way
+    task automatic base_ready_parity(output int parity);
+        int waited;
+        waited = 0;
+        while (base_tready !== 1'b1) begin
+            @(negedge clk);
+            if (++waited > 100) fail_now("bench: base_tready not high in a load");
+        end
+        parity = (edge_count + 1) % 2;
+    endtask
+
+    // A beat with a wrong tlast is accepted offset clk edges after the W1C of its framing bit
+    // takes effect. The bit is set on the edge after the beat, the W1C acts on the edge after
+    // its write, and a new error wins, so the bit reads set exactly when offset >= 0.
+    task automatic framing_meet(input int s, input bit target, input int offset);
+        string       name;
+        string       label;
+        int          beat;
+        int          effect;
+        int          accept;
+        int          waited;
+        bit          expected;
+        bit          got;
+        logic [31:0] value;
+        int          accept_edge;
+        name = "base_framing";
+        if (target) name = "target_framing";
+
+        // Stream held with no beat offered, and for the target a window with room
+        if (target) target_hold = 1;
+        else base_hold = 1;
+        waited = 0;
+        cycles(2);
+        while (target ? (target_tvalid === 1'b1 || target_tready !== 1'b1) : base_tvalid === 1'b1) begin
+            @(negedge clk);
+            if (++waited > 200) fail_now({"bench: ", name, " test: stream did not settle"});
+        end
+        beat = target ? slot_target_beats[s] : slot_base_beats[s];
+        if (target) slot_target_flip[s][beat] = 1;
+        else slot_base_flip[s][beat] = 1;
+
+        // The beat is offered for the one edge before the planned acceptance
+        meet_write(AddrStatus, target ? 32'h4 : 32'h2, effect);
+        accept = effect + offset;
+        label = $sformatf("W1C of %s, wrong tlast accepted %s", name, edge_offset(offset));
+        while (edge_count + 2 < accept) @(negedge clk);
+        if (target) target_hold = 0;
+        else base_hold = 0;
+        @(negedge clk);
+        if (target) target_hold = 1;
+        else base_hold = 1;
+        if ((target ? target_tready : base_tready) !== 1'b1)
+            fail($sformatf("bench: %s: ready low on the planned edge %0d", label, accept));
+        meet_write_done(effect, label);
+        while (edge_count < accept + 1) @(negedge clk);
+        if ((target ? last_target_accept : last_base_accept) != accept ||
+            (target ? slot_target_beats[s] : slot_base_beats[s]) != beat + 1)
+            fail($sformatf("bench: %s: beat %0d not accepted on edge %0d", label, beat, accept));
+
+        expected = offset >= 0;
+        reg_read(AddrStatus, value, accept_edge, Okay, label);
+        got = target ? value[2] : value[1];
+        if (got !== expected)
+            fail($sformatf("%s: the bit reads %0d, expected %0d (beat on edge %0d, write on edge %0d)", label, got,
+                           expected, accept, effect));
+        $display("[%0d] %s: beat on edge %0d, write on edge %0d, bit reads %0d", edge_count, label, accept, effect, got);
+        if (target) expect_target_framing = expected;
+        else expect_base_framing = expected;
+    endtask
+
+    // The meeting edge and the neighbours that the ready phase allows. A beat can meet the
+    // write only on a lite_clk edge, and met tells whether one did.
+    task automatic base_framing_meets(input int s, output bit met);
+        int parity;
+        base_ready_parity(parity);
+        if (parity == 1) begin
+            framing_meet(s, 0, 0);
+            framing_meet(s, 0, -2);
+            framing_meet(s, 0, 2);
+        end else begin
+            framing_meet(s, 0, -1);
+            framing_meet(s, 0, 1);
+        end
+        base_hold = 0;
+        met = parity == 1;
+    endtask
+
+    // The sink stops once count operations of slot s are taken, and the next one waits
+    task automatic stop_sink(input int s, input int count);
+        if (slot_ops[s] > count) fail_now($sformatf("bench: sink stop at operation %0d, already at %0d", count, slot_ops[s]));
+        if (slot_ops[s] < count) begin
+            sink_stop_slot = s;
+            sink_stop_count = count;
+            sink_hold = 0;
+            while (slot_ops[s] < count) @(negedge clk);
+            sink_stop_slot = -1;
+        end
+        if (!sink_hold) fail_now("bench: sink not stopped");
+    endtask
+
+    task automatic stop_sink_at_copy(input int s, input int from);
+        int job;
+        int k;
+        job = slot_job[s];
+        k = from;
+        while (k < job_ops_count[job] && !ops_mem[job_ops_first[job] + k][63]) k++;
+        if (k == job_ops_count[job]) fail_now({"bench: no copy left in ", job_label[job]});
+        stop_sink(s, k);
+    endtask
+
+    // The waiting operation is transferred offset clk edges after CTRL.clear takes effect.
+    // Its counter counts on the edge after the transfer and the clear acts on the edge after
+    // the write, so the event survives the clear exactly when offset >= 1.
+    task automatic clear_meet(input int s, input int offset);
+        logic [64:0] waiting;
+        string       label;
+        int          effect;
+        int          transfer;
+        int          ops_before;
+        int          waited;
+        logic [31:0] expected [3];
+        logic [31:0] value;
+        int          accept_edge;
+        logic [7:0]  address [3] = '{AddrJobs, AddrCopies, AddrLiterals};
+        waited = 0;
+        while (ops_tvalid !== 1'b1) begin
+            @(negedge clk);
+            if (++waited > 400) fail_now("bench: no operation waiting for the clear test");
+        end
+        waiting = {ops_tlast, ops_tdata};
+        ops_before = slot_ops[s];
+        meet_write(AddrCtrl, {30'b0, 1'b1, shadow_enable[0]}, effect);
+        transfer = effect + offset;
+        sink_open_edge = transfer;
+        label = "clear, literal";
+        if (waiting[63]) label = "clear, copy";
+        if (waiting[64]) label = {label, " with ops_tlast"};
+        label = {label, " transferred ", edge_offset(offset)};
+        meet_write_done(effect, label);
+        while (edge_count < transfer + 2) @(negedge clk);
+        if (last_op_edge != transfer || slot_ops[s] != ops_before + 1)
+            fail($sformatf("bench: %s: operation %0d not transferred on edge %0d", label, ops_before, transfer));
+
+        for (int c = 0; c < 3; c++)
+            for (int k = 0; k < 4; k++)
+                clear_base[c][k] = count_history[c][effect % History];
+        clear_possible = 4'b0001;
+        dropped_clear_base = dropped_expected;
+
+        expected[CountJobs] = {31'b0, waiting[64] && offset >= 1};
+        expected[CountCopies] = {31'b0, waiting[63] && offset >= 1};
+        expected[CountLiterals] = {31'b0, !waiting[63] && offset >= 1};
+        for (int c = 0; c < 3; c++) begin
+            reg_read(address[c], value, accept_edge, Okay, label);
+            if (value !== expected[c])
+                fail($sformatf("%s: %s reads %0d, expected %0d (operation on edge %0d, write on edge %0d)", label,
+                               counter_name(c), value, expected[c], transfer, effect));
+        end
+        $display("[%0d] %s: operation on edge %0d, write on edge %0d", edge_count, label, transfer, effect);
     endtask
 
     // rst_n low for exactly four clk edges; returns on the falling edge before the first edge it is high
@@ -1226,6 +1427,7 @@ module denc_tb;
         int          work_first;
         int          a;
         int          b;
+        bit          base_met;
         logic [31:0] value;
         int          accept_edge;
         logic [7:0]  unmapped [6] = '{8'h28, 8'h2C, 8'h40, 8'h80, 8'hA4, 8'hFC};
@@ -1315,7 +1517,7 @@ module denc_tb;
         reg_expect(AddrCtrl, 32'h1, "CTRL clear reads 0");
         shadow_enable = 1;
 
-        // Job with wrong tlast on both streams; enable cleared during its load; clear while literals count
+        // Job with wrong tlast on both streams, and enable cleared during its load
         set_job_weights(shape_first);
         a = add_slot(shape_first);
         b = add_slot(work_first);
@@ -1323,10 +1525,18 @@ module denc_tb;
         slot_bad_target_last[a] = 1;
         release_slot(a);
         release_slot(b);
+
+        // W1C meeting a wrong tlast on each stream
+        base_framing_meets(a, base_met);
         wait_base_beats(a, 200);
         check_status(1, "busy during a load", 0);
         reg_write(AddrCtrl, 32'h0, 4'hF, 0, Okay, "CTRL enable cleared during a load");
         shadow_enable = 0;
+        while (slot_target_beats[a] < 16) @(negedge clk);
+        for (int offset = -1; offset <= 1; offset++) framing_meet(a, 1, offset);
+        target_hold = 0;
+
+        // Clear while literals count
         wait_ops(a, 1000);
         u_lite.mid_mode = 0;
         clear_counters("clear on a lite_clk edge while literals count");
@@ -1337,6 +1547,13 @@ module denc_tb;
         u_lite.mid_mode = 2;
         check_counters("after the second clear");
         $display("clear: edges after the write that fit every counter: 0x%0x (bit k is k clk edges later)", clear_possible);
+
+        // Clear meeting literals, then the last operation
+        stop_sink(a, 3000);
+        for (int offset = -1; offset <= 1; offset++) clear_meet(a, offset);
+        stop_sink(a, job_ops_count[slot_job[a]] - 1);
+        clear_meet(a, 0);
+        sink_hold = 0;
         wait_done(a);
         expect_base_framing = 1;
         expect_target_framing = 1;
@@ -1358,6 +1575,19 @@ module denc_tb;
         // The waiting job starts once enable is set
         reg_write(AddrCtrl, 32'h1, 4'hF, 1, Okay, "CTRL enable set");
         shadow_enable = 1;
+        if (!base_met) begin
+            base_framing_meets(b, base_met);
+            if (!base_met) fail("bench: no base beat accepted on a lite_clk edge, so no W1C met a wrong base_tlast");
+        end
+
+        // Clear meeting copies, and the last operation one edge after a clear
+        stop_sink_at_copy(b, 100);
+        clear_meet(b, 0);
+        stop_sink_at_copy(b, slot_ops[b]);
+        clear_meet(b, 1);
+        stop_sink(b, job_ops_count[slot_job[b]] - 1);
+        clear_meet(b, 1);
+        sink_hold = 0;
         wait_done(b);
         check_idle_end("regs end");
     endtask
