@@ -96,6 +96,97 @@ $(BENCH_DIR)/bench.done: $(BENCH_DIR)/bench.key
 	[ $$run -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
+# Probe bench on the RTL, in Verilator and in four states
+# Its runs read the clock gates and preload the counters by hierarchical names,
+# which the sign-off bench may not use. Same file list as the bench.
+PROBE_DIR = $(BUILD)/probe
+PROBE_RUNS = gating wrap
+PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: probe probe-faults
+
+probe: $(PROBE_DIR)/probe.done
+
+$(PROBE_DIR)/probe.f: $(BENCH_DIR)/inputs.txt
+	@mkdir -p $(PROBE_DIR)
+	@{ grep -v '^tb/denc_tb\.sv$$' $(BENCH_DIR)/bench.f; echo tb/denc_probe_tb.sv; } > $@
+
+$(PROBE_DIR)/probe.key: $(PROBE_DIR)/probe.f FORCE
+	$(call content_key,$$(cat $<) $<,THREADS=$(THREADS) PERIOD_NS=$(PERIOD_NS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(PROBE_DIR)/probe.done: $(PROBE_DIR)/probe.key
+	rm -rf $(PROBE_DIR)/obj $(PROBE_DIR)/*.log
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module denc_probe_tb -Mdir $(PROBE_DIR)/obj -f $(PROBE_DIR)/probe.f \
+	    > $(PROBE_DIR)/verilator.log 2>&1 || { tail -30 $(PROBE_DIR)/verilator.log; exit 1; }
+	@failed=0; for run in $(PROBE_RUNS); do \
+	    for simulator in two_state four_state; do \
+	        log=$(PROBE_DIR)/$$simulator.$$run.log; \
+	        if [ $$simulator = two_state ]; then \
+	            $(PROBE_DIR)/obj/Vdenc_probe_tb +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	        else \
+	            $(call FOUR_STATE,$(PROBE_DIR)/probe.f,denc_probe_tb,+test=$$run +period_ns=$(PERIOD_NS)) > $$log 2>&1; \
+	        fi; \
+	        status=$$?; \
+	        last=$$(grep -v '^- ' $$log | tail -n 1); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	            echo "probe: $$simulator $$run: pass"; \
+	        else \
+	            echo "probe: $$simulator $$run: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	            grep -m 5 'ERROR' $$log | sed 's/^/    /'; \
+	        fi; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+	touch $@
+
+# Faults that the probe runs and the bench's regs run must catch
+# Each target applies a bad-input edit from tests/cases to a copy of the RTL,
+# reruns the one run that holds the broken rule, and passes only when that run
+# fails with the expected message.
+PROBE_FAULT_DIR = $(BUILD)/probe_fault
+PROBE_FAULTS = lane_gate_open framing_w1c_wins clear_loses_to_count counters_saturate
+
+.PHONY: $(addprefix probe-fault-,$(PROBE_FAULTS))
+
+FAULT_MESSAGE_lane_gate_open = ERROR gating: lane 0 gate rose
+FAULT_MESSAGE_framing_w1c_wins = accepted on the edge at which the write takes effect: the bit reads 0, expected 1
+FAULT_MESSAGE_clear_loses_to_count = ERROR clear, literal transferred on the edge at which the write takes effect: LITERALS reads
+FAULT_MESSAGE_counters_saturate = reads 0xffffffff, expected 0x0
+
+# $(call probe_fault,case,RTL file,file list,bench top,plusargs)
+define probe_fault
+probe-fault-$(1): $(PROBE_DIR)/probe.f $(BUILD)/cases.done
+	rm -rf $(PROBE_FAULT_DIR)/$(1) && mkdir -p $(PROBE_FAULT_DIR)/$(1)
+	cp -r rtl $(PROBE_FAULT_DIR)/$(1)/
+	sed -f tests/cases/$(1).sed $(2) > $(PROBE_FAULT_DIR)/$(1)/$(2)
+	! cmp -s $(2) $(PROBE_FAULT_DIR)/$(1)/$(2)
+	sed 's|^rtl/|$(PROBE_FAULT_DIR)/$(1)/rtl/|' $(3) > $(PROBE_FAULT_DIR)/$(1)/sim.f
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+	    --top-module $(4) -Mdir $(PROBE_FAULT_DIR)/$(1)/obj -f $(PROBE_FAULT_DIR)/$(1)/sim.f \
+	    > $(PROBE_FAULT_DIR)/$(1)/verilator.log 2>&1 || { tail -30 $(PROBE_FAULT_DIR)/$(1)/verilator.log; exit 1; }
+	! $(PROBE_FAULT_DIR)/$(1)/obj/V$(4) $(5) +period_ns=$(PERIOD_NS) > $(PROBE_FAULT_DIR)/$(1)/run.log 2>&1
+	grep -F '$(FAULT_MESSAGE_$(1))' $(PROBE_FAULT_DIR)/$(1)/run.log
+endef
+
+$(eval $(call probe_fault,lane_gate_open,rtl/denc_lane.v,$(PROBE_DIR)/probe.f,denc_probe_tb,+test=gating))
+$(eval $(call probe_fault,framing_w1c_wins,rtl/denc_regs.v,$(BENCH_DIR)/bench.f,denc_tb,+test=regs))
+$(eval $(call probe_fault,clear_loses_to_count,rtl/denc_regs.v,$(BENCH_DIR)/bench.f,denc_tb,+test=regs))
+$(eval $(call probe_fault,counters_saturate,rtl/denc_regs.v,$(PROBE_DIR)/probe.f,denc_probe_tb,+test=wrap))
+
+# Every fault target, each run even when one before it fails
+probe-faults:
+	@passed=0; failed=0; \
+	for fault in $(PROBE_FAULTS); do \
+	    if $(MAKE) --no-print-directory probe-fault-$$fault; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "probe-faults: $$fault not caught"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Synthesis
 SYNTH_DIR = $(BUILD)
 RTL = $(sort $(wildcard rtl/*.v))
@@ -224,7 +315,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
 # The steps of every landing, each run even when one before it fails
-CI_STEPS = ci-signoff place equivalence early check-floorplan check-floorplan-fault
+CI_STEPS = ci-signoff probe probe-faults place equivalence early check-floorplan check-floorplan-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -242,7 +333,8 @@ ci:
 # ones, then the whole sign-off run of revision A, its own checks, and
 # revision B's run and checks, each run even when one before it fails
 SIGNOFF_FLAGS =
-OWN_CHECKS = check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault clock-check vt-share
+OWN_CHECKS = probe probe-faults check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault \
+    clock-check vt-share
 
 signoff: $(BUILD)/final.odb
 	@failed=0; \

@@ -377,11 +377,14 @@ Clock gating
 
 Every unit clocks its registers through its own gate, which is open only in
 the cycles in which the unit has work, and in every cycle of its domain's
-registered reset. The gates make the idle block almost silent. Between jobs,
-and from the end of a reset to the first base beat, no gated clock toggles,
-and while the bases of a job load after such an idle stretch only the
-loader's clock and the counters' clock run. Lane and parse registers have no enable of their own, so their gates
-also decide when they load.
+registered reset. The loader counts waiting for bases as work: while
+``CTRL.enable`` is set it waits in its load state, gate open, from the end
+of a reset, or from the end of the previous job's lookup, until the next
+job's last index write. So between jobs, and from the end of a reset to the
+first base beat, the loader's clock is the only gated clock that toggles.
+While the bases of a job load after such an idle stretch, only the loader's
+clock and the counters' clock run. Lane and parse registers have no enable
+of their own, so their gates also decide when they load.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +392,8 @@ also decide when they load.
    * - gate
      - open while
    * - loader
-     - a load is under way, from the first base beat of a job to its last
-       index write
+     - the loader waits for a job's bases or takes them, from the cycle
+       after it finds ``CTRL.enable`` set to the job's last index write
    * - window, lookup
      - the target of a loaded job is being taken and admitted, and in the
        cycle in which a load ends
