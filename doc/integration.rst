@@ -196,6 +196,53 @@ Both resets are synchronous and active low, at least four cycles of their
 own clock long (DENC interface description, Resets). ``rst_n`` has the
 same 500 ps budget as the base stream.
 
+Hand-off figures
+----------------
+
+The figures below come from the whole sign-off runs a09 (revision A) and
+b06 (revision B) of commit c1f0f95, and from the block's own clock tree
+check in the same ``make signoff`` run. Slack is in ps, with 5% OCV and the
+specification's uncertainty, on extracted parasitics. Every figure that
+depends on the fakeram macros' typical-only views is an estimate: timing,
+clock, power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, run a09
+     - revision B, run b06
+   * - setup, functional mode, SS / TT / FF
+     - +96.3 / +257.6 / +330.9
+     - +81.4 / +233.8 / +311.5
+   * - hold, functional mode, SS / TT / FF
+     - +50.4 / +32.2 / +16.4
+     - +48.5 / +30.2 / +17.9
+   * - setup, shift mode, SS / TT / FF
+     - +5,308.6 / +5,517.4 / +5,635.8
+     - +5,257.4 / +5,491.8 / +5,620.5
+   * - hold, shift mode, SS / TT / FF
+     - +50.4 / +32.2 / +16.4
+     - +48.5 / +30.2 / +17.9
+   * - ``clk`` insertion delay, SS / TT / FF (own check)
+     - 294.8 / 226.9 / 191.5 ps
+     - 292.7 / 226.8 / 193.0 ps
+   * - skew over both clocks, SS / TT / FF (own check)
+     - 42.5 / 33.8 / 31.0 ps
+     - 34.9 / 29.7 / 28.8 ps
+   * - static IR drop, VDD / VSS
+     - 1.16% / 2.08% (8.2 / 14.6 mV)
+     - 1.15% / 2.08% (8.1 / 14.6 mV)
+   * - power on the workload run, TT
+     - 73.0 mW, 62.1 mW of it the macros' stated power
+     - 73.0 mW, 62.1 mW of it the macros' stated power
+   * - die, core
+     - 50,041 um2, 48,074 um2
+     - 45,037 um2, 43,192 um2
+   * - standard cells placed, their area
+     - 51,845, 6,638 um2
+     - 52,788, 6,694 um2
+
 Hand-off views
 --------------
 

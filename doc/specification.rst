@@ -427,12 +427,13 @@ Floorplan and clocking
 
 The die is a rectangle of 1.6:1, wider than tall, sized from the
 synthesized cell area and the macro area for a starting utilization of 41%.
-With ``MATCH_LEN`` at 32, synthesis gives 38,910 logic cells of 5,029 um2,
-and the 14 macros take 14,555 um2, so the core needs 19,584 / 0.41 = 47,770
-um2: 276 x 173 um at 1.6:1. The floorplan rounds it to the row and track
+With ``MATCH_LEN`` at 32, synthesis gives 39,467 cells, 39,392 of them
+logic cells, of 5,129 um2 by their layout sizes, and the 14 macros take
+14,555 um2, so the core needs 19,684 / 0.41 = 48,010 um2: 277 x 173 um at
+1.6:1. The floorplan rounds it to the row and track
 grid, 278.64 x 172.53 um (40.9%), inside a die of 282.96 x 176.85 um. Scan,
-the clock tree and repair bring the block to 50,617 placed cells, close to
-the planned 50,000, so ``MATCH_LEN`` stays at 32. Data flows from west to
+the clock tree and repair bring the block to 51,845 placed cells (run a09),
+close to the planned 50,000, so ``MATCH_LEN`` stays at 32. Data flows from west to
 east. Each lane sits in a channel between its two
 banks, the even bank mirrored (MY, pins east) and the odd one unmirrored
 (R0, pins west), so that both pin edges face the lane. The four lane cells
@@ -459,7 +460,7 @@ site. Its netlist is revision A's final netlist without the taps, clock
 buffers and hold buffers, scan flops included: 6,131 um2 of cells and the
 same 14,555 um2 of macros in a core of 250.34 x 172.53 um, a starting
 utilization of 47.9% against the requirements' "about 48%". Revision A's
-synthesized netlist, before scan, would start at 45.3% in the same core;
+synthesized netlist, before scan, would start at 45.6% in the same core;
 the scan flops and the repair of revision A's layout make up the
 difference. The layout keeps the logic: no stage rebuilds a cone or swaps
 pins, and the chains stay as revision A stitched them. The lane
