@@ -104,6 +104,46 @@ timing views, which are typical-only, are estimates.
      - 0
      - 50,443
      - 6,552
+   * - a07, b04
+     - commit 481cbab (layout of e4d1ae5)
+     - sign-off slack only, both revisions
+     - +96.4 / +105.5 (sign-off)
+     - 0
+     - +36.9 / +9.4 (A), +34.5 / +5.9 (B)
+     - 0
+     - -
+     - 49,967 / 50,443
+     - -
+   * - a08, b05
+     - ECO hold margin 15 ps (commit 9dfa463)
+     - sign-off slack only, both revisions
+     - +96.3 / +81.4 (sign-off)
+     - 0
+     - +50.4 / +16.4 (A), +48.5 / +17.9 (B)
+     - 0
+     - -
+     - 51,845 / 52,788
+     - -
+   * - a09
+     - commit c1f0f95
+     - whole sign-off, PASS, figures recorded
+     - +96.3 (sign-off)
+     - 0
+     - +50.4 / +16.4
+     - 0
+     - 0
+     - 51,845
+     - 6,638
+   * - b06
+     - commit c1f0f95
+     - whole sign-off, PASS, figures recorded
+     - +81.4 (sign-off)
+     - 0
+     - +48.5 / +17.9
+     - 0
+     - 0
+     - 52,788
+     - 6,694
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -117,6 +157,12 @@ Records
 - ``a04-signoff.rst``: the first whole sign-off run
 - ``b02-revision-b.rst``: revision B's start netlist and macro plan
 - ``a05-signoff-pass.rst``: both revisions signed off from an empty build
+- ``a07-worst-paths.rst``: what limits the worst setup and hold paths of
+  both revisions, and the ECO stage's wider hold margin
+- ``a09-signoff-record.rst``: both revisions signed off under the outline
+  goal, with the views, the probe bench and the figures recorded
 
 The pictures are ``place.png`` (revision A after placement),
-``final.png`` and ``final_revb.png`` (both revisions after routing).
+``final.png`` and ``final_revb.png`` (both revisions after routing), drawn
+by ``make pictures`` from run a09 and b06's layouts with the macros, the
+cells and the clock nets shown.

@@ -2,30 +2,30 @@ name,figure,value
 denc,bench_cycles,15599
 denc,bench_job_cycles,5136
 denc,bench_latency_cycles,5254
-denc,cell_area_um2,6528.98
+denc,cell_area_um2,6638.48
 denc,core_area_um2,48073.8
 denc,die_area_um2,50041.5
 denc,excepted_endpoints,0
 denc,exceptions,2
-denc,hold_slack_ns,0.009405
+denc,hold_slack_ns,0.01645
 denc,period_ns,1.25
-denc,power_mw,72.9572
-denc,setup_slack_ns,0.096355
+denc,power_mw,72.9979
+denc,setup_slack_ns,0.096335
 denc,synth_cells,39467
 denc,timed_endpoints,38234
-denc,wire_length_um,435790
+denc,wire_length_um,437188
 denc_revb,bench_cycles,15599
 denc_revb,bench_job_cycles,5136
 denc_revb,bench_latency_cycles,5254
-denc_revb,cell_area_um2,6551.63
+denc_revb,cell_area_um2,6694.41
 denc_revb,core_area_um2,43191.9
 denc_revb,die_area_um2,45037.3
 denc_revb,excepted_endpoints,0
 denc_revb,exceptions,2
-denc_revb,hold_slack_ns,0.00594
+denc_revb,hold_slack_ns,0.017898
 denc_revb,period_ns,1.25
-denc_revb,power_mw,72.8598
-denc_revb,setup_slack_ns,0.105504
+denc_revb,power_mw,72.9826
+denc_revb,setup_slack_ns,0.081379
 denc_revb,synth_cells,39467
 denc_revb,timed_endpoints,38234
-denc_revb,wire_length_um,441845
+denc_revb,wire_length_um,451139
