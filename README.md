@@ -5,59 +5,81 @@ loads four 4 KB bases, streams a 4 KB target past them, finds a copy at
 every target byte, picks the cheapest mix of copies and literals by an
 optimal parse and sends the operations to the entropy coder. It is one flat
 ASAP7 block of about 50,000 cells and 14 fakeram macros, timed at 800 MHz
-at SS.
+at SS, delivered in two revisions: A, and B, the same netlist in an outline
+one tenth narrower.
 
-![DENC layout](runs/final.png)
+<img src="runs/final.png" width="49%" alt="revision A, routed"> <img src="runs/place.png" width="49%" alt="revision A, placed">
+
+Revision A routed (left: macros, cells and clock nets) and placed (right).
 
 ## Status
 
-Both revisions are **signed off**: `signoff` gave SIGNOFF PASS for
-revision A (`signoff/denc.toml`) and revision B (`signoff/denc_revb.toml`)
-on one build of commit e4d1ae5 from an empty build folder, and every own
-check passed (runs a05, a06 and b03 in [runs/](runs/README.rst); the
-figures below come from them). Revision B is the same netlist in an outline
-one tenth narrower: its final netlist is proved equal to revision A's, and
-its west, north and south pins equal revision A's.
+**Release 1.0.** Both revisions are **signed off**: `signoff` gave SIGNOFF
+PASS for revision A (`signoff/denc.toml`) and revision B
+(`signoff/denc_revb.toml`) on one build of commit c1f0f95 from an empty
+build folder, under the limits that bound the die area, and every own check
+passed on both revisions (runs a09 and b06 in [runs/](runs/README.rst); the
+figures below come from them and are recorded in `runs/signoff.csv`, which
+sign-off's `record` check holds). Revision B's final netlist is proved
+equal to revision A's, and its west, north and south pins equal revision
+A's. [signoff/pending](signoff/pending) is empty. The release run of the
+sign-off command is recorded in [runs/](runs/README.rst).
 
 The RTL is frozen at commit 0ae901d. The design is flat, so sign-off's
-timing is already flat timing. [signoff/pending](signoff/pending) is empty.
+timing is already flat timing.
 
 Open, and not checked by any run:
 
-- The kit's DRC deck samples the die: three draws covered 169 of revision
-  A's 522 windows of 10 um, and one draw each revision in the last runs.
+- The kit's DRC deck samples the die: 105 of revision A's 522 windows and
+  94 of revision B's 468 in runs a09 and b06.
 - The fakeram macros have no layout in the kit; the GDS holds their
   outlines and pin names only, so the top must merge their layouts.
-- The floorplan check and the four-state reset check run on revision A
-  only. No landing check holds revision B's outline.
 - Figures that depend on the fakeram timing views, which exist only for the
-  typical corner, are estimates: timing, power and the clock figures.
+  typical corner, are estimates: timing, power, IR drop and the clock
+  figures.
+- Sign-off's mutant run keeps one survivor, a lane clock-gate enable stuck
+  at 1, which no port shows; the probe bench (`make probe`) catches it.
+- While `CTRL.enable` is set, the loader's clock gate stays open as it
+  waits for bases, so an idle block still clocks the loader.
+- No landing check holds revision B's outline; `make signoff` does.
 
 ## Targets and results
 
-Measured by `signoff` on runs a06 (revision A) and b03 (revision B) unless
+Measured by `signoff` on runs a09 (revision A) and b06 (revision B) unless
 an own check is named.
 
 | target | limit | revision A | revision B |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | setup +96.4 ps (estimate) | +105.5 ps (estimate) |
-| hold at SS and FF | 0 ps | +36.9 and +9.4 ps | +34.5 and +5.9 ps |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | setup +96.3 ps (estimate) | +81.4 ps (estimate) |
+| hold at SS and FF | 0 ps | +50.4 and +16.4 ps | +48.5 and +17.9 ps |
 | AXI4-Lite clock, scan shift | 2.5 ns, 10 ns | met | met |
-| `clk` insertion delay at SS (own check) | 350 ps | 294.8 ps | 294.6 ps |
-| skew, both clocks, SS (own check) | 80 ps | 42.6 ps | 36.1 ps |
-| SLVT share of cells (own check) | 28% | 2.4% | 2.4% |
-| outline | 1.6:1, 41% start | 282.96 x 176.85 um, 1.600:1, 40.9% | 254.66 x 176.85 um, 1.44:1, 45.6% |
+| `clk` insertion delay at SS (own check) | 350 ps | 294.8 ps | 292.7 ps |
+| skew, both clocks, SS (own check) | 80 ps | 42.5 ps | 34.9 ps |
+| SLVT share of cells (own check) | 28% | 2.3% | 2.4% |
+| outline | 1.6:1, 41% start; B one tenth narrower, about 48% | 282.96 x 176.85 um, 1.600:1, 40.9% | 254.664 x 176.85 um, 1.440:1, 47.9% |
+| die area | 50,300 um2; B 45,027.7 to 45,046.9 um2 | 50,041 um2 | 45,037 um2 |
 | signal routing | M1 to M7 | M2 to M7, 0 violations | M2 to M7, 0 violations |
-| static IR drop per rail | 3% | 2.08% (14.6 mV) | 2.08% (14.6 mV) |
+| static IR drop per rail | 3% | VDD 1.16%, VSS 2.08% (estimate) | VDD 1.15%, VSS 2.08% (estimate) |
 | DRC | no rule beyond a stock block's | 0 markers | 0 markers |
 | job interval (`job_cycles`) | 5,500 cycles | 5,136 | 5,136 |
 | candidate latency | 12 cycles | RTL assertion on every position of every run | same netlist |
-| placed cells | about 50,000 | 49,967 (38,910 logic cells at synthesis, `MATCH_LEN` 32) | 50,443 |
+| placed cells | about 50,000 | 51,845 (39,467 at synthesis, `MATCH_LEN` 32) | 52,788 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 29 of 30 and 20 of 20 | same |
-| power on the workload | - | 73.0 mW, 62.1 mW of it the macros' stated powers (estimate) | 72.9 mW (estimate) |
+| power on the workload | - | 73.0 mW, 62.1 mW of it the macros' stated powers (estimate) | 73.0 mW (estimate) |
 
-Revision B's new east pin order is written by `make revb-final` to
-`build/denc_revb/east_pins.tsv`.
+Revision B's starting utilization is measured on the netlist that its
+floorplan reads: revision A's final netlist without taps, clock buffers and
+hold buffers, scan flops included.
+
+## Hand-off
+
+`make views` writes each revision's GDS, LEF, Liberty at SS, TT and FF,
+final netlist, SPEF and mode constraints into `build/views/denc/` and
+`build/views/denc_revb/`, and reads them back. Both abstracts and revision
+B's east-edge pin order are committed in [handoff/](handoff/); each is
+generated by make and held by sign-off's `rebuilt` check to the one just
+built. The figures for the top level and the pin order are explained in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -69,11 +91,13 @@ equivalence tools, their versions and the step each one runs are listed in
 
 | command | does |
 | --- | --- |
-| `make ci` | the landing test: sign-off's lock, design, bench and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check |
+| `make ci` | the landing test: sign-off's lock, design, bench, mutant and coverage checks, the probe bench and its faults, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run and the floorplan check |
 | `make bench` | every bench run in both simulators |
-| `make final` | synthesis to GDS in `build/denc/` |
-| `make signoff` | both revisions' whole sign-off runs and the project's own checks |
-| `make views` | the hand-off views: LEF, Liberty at three corners, netlist, SPEF, SDC, GDS |
+| `make probe`, `make probe-faults` | the probe bench (clock gating, counter wrap) and the faults that each new check must catch |
+| `make final`, `make revb-final` | synthesis to GDS of revision A in `build/denc/`, and revision B in `build/denc_revb/` |
+| `make signoff` | the views of both revisions, both revisions' whole sign-off runs and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make views`, `make handoff` | the hand-off views of both revisions, and the committed copies in `handoff/` |
+| `make pictures` | the layout pictures of `runs/` |
 
 `build/` may be a link to a scratch folder; every result is rebuilt from
 the committed files.
@@ -81,10 +105,12 @@ the committed files.
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, its encoding
-  rules, pipeline, memories, clocks, resets, scan and floorplan
+  rules, pipeline, memories, clocks, clock gating, resets, scan and
+  floorplan, and revision B
 - [doc/interface.rst](doc/interface.rst): ports, operation format, registers
   and resets
-- [doc/integration.rst](doc/integration.rst): notes for the top level
+- [doc/integration.rst](doc/integration.rst): notes and figures for the top
+  level, for both revisions
 - [doc/design_review.rst](doc/design_review.rst): the review's cases and
   what covers them
 - [runs/](runs/): the table of layout and sign-off runs, with a record of
