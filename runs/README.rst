@@ -144,6 +144,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - 52,788
      - 6,694
+   * - a10, b07
+     - commit 72d64d1
+     - release run, PASS on both revisions
+     - +96.3 / +81.4 (sign-off)
+     - 0
+     - as a09 and b06
+     - 0
+     - 0
+     - 51,845 / 52,788
+     - 6,638 / 6,694
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -161,6 +171,7 @@ Records
   both revisions, and the ECO stage's wider hold margin
 - ``a09-signoff-record.rst``: both revisions signed off under the outline
   goal, with the views, the probe bench and the figures recorded
+- ``a10-release.rst``: the release run of release 1.0
 
 The pictures are ``place.png`` (revision A after placement),
 ``final.png`` and ``final_revb.png`` (both revisions after routing), drawn

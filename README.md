@@ -22,8 +22,10 @@ passed on both revisions (runs a09 and b06 in [runs/](runs/README.rst); the
 figures below come from them and are recorded in `runs/signoff.csv`, which
 sign-off's `record` check holds). Revision B's final netlist is proved
 equal to revision A's, and its west, north and south pins equal revision
-A's. [signoff/pending](signoff/pending) is empty. The release run of the
-sign-off command is recorded in [runs/](runs/README.rst).
+A's. [signoff/pending](signoff/pending) is empty. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on commit 72d64d1 from an empty
+build folder, runs a10 and b07) gave SIGNOFF PASS for both revisions with
+the same figures, its `record` check holding them to `runs/signoff.csv`.
 
 The RTL is frozen at commit 0ae901d. The design is flat, so sign-off's
 timing is already flat timing.
@@ -42,6 +44,10 @@ Open, and not checked by any run:
 - While `CTRL.enable` is set, the loader's clock gate stays open as it
   waits for bases, so an idle block still clocks the loader.
 - No landing check holds revision B's outline; `make signoff` does.
+- Sign-off's check of the RTL against the final netlist rests 2 of its
+  27,507 compare points on 20,000 random cycles rather than a proof; the
+  project's own equivalence runs prove the placed netlist against the RTL
+  and revision B's final netlist against revision A's.
 
 ## Targets and results
 
