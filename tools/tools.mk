@@ -19,6 +19,8 @@ SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
 
 # Synthesis
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(MATCH_LEN) $(FUNC_SDC) $(RTL)
+# The same into another folder, from other sources: $(call SYNTHESIZE_IN,folder,sources)
+SYNTHESIZE_IN = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(MATCH_LEN) $(FUNC_SDC) $(2)
 
 # Layout stages: $(call LAYOUT_STAGE,script,log)
 LAYOUT_STAGE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(BUILD) \
