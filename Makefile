@@ -3,6 +3,8 @@
 THREADS ?= 8
 MATCH_LEN ?= 32
 BUILD = build/denc
+ECO_A = build/denc_eco
+ECO_B = build/denc_revb_eco
 
 include tools/tools.mk
 
@@ -330,8 +332,9 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The hand-off views of both revisions, which sign-off holds to the committed
-# ones, then the whole sign-off run of revision A, its own checks, and
-# revision B's run and checks, each run even when one before it fails
+# ones, then the whole sign-off run of revision A, its own checks, revision
+# B's run and checks, and those of release 1.1's ECO on both revisions, each
+# run even when one before it fails
 SIGNOFF_FLAGS =
 OWN_CHECKS = probe probe-faults check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault \
     clock-check vt-share
@@ -340,7 +343,7 @@ signoff: $(BUILD)/final.odb
 	@failed=0; \
 	$(MAKE) --no-print-directory views views-fault || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS) revb-signoff; do \
+	for step in $(OWN_CHECKS) revb-signoff eco-signoff; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
@@ -521,7 +524,16 @@ views-b: VIEW_LAYOUT = $(REVB)
 views-b: VIEW_EAST_PINS = $(VIEWS_B)/denc_revb_east_pins.tsv
 views-b: $(REVB)/final.odb
 
-views-a views-b:
+views-eco-a: VIEW_NAME = denc_eco
+views-eco-a: VIEW_LAYOUT = $(ECO_A)
+views-eco-a: $(ECO_A)/final.odb
+
+views-eco-b: VIEW_NAME = denc_revb_eco
+views-eco-b: VIEW_LAYOUT = $(ECO_B)
+views-eco-b: VIEW_EAST_PINS = $(VIEWS_ECO_B)/denc_revb_eco_east_pins.tsv
+views-eco-b: $(ECO_B)/final.odb
+
+views-a views-b views-eco-a views-eco-b:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -q '^set_driving_cell' $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(VIEW_NAME)_func_model.sdc
@@ -573,6 +585,198 @@ handoff:
 	cp $(VIEWS_A)/denc.lef handoff/denc.lef
 	cp $(VIEWS_B)/denc_revb.lef handoff/denc_revb.lef
 	cp $(VIEWS_B)/denc_revb_east_pins.tsv handoff/denc_revb_east_pins.tsv
+
+# Release 1.1: the loader's clock gate closed while it waits for bases
+# The change stands in eco/ as patches, which make applies to a copy of the
+# RTL in $(ECO_RTL_DIR); release 1.0's RTL keeps its content. The patched RTL
+# is synthesized whole into $(ECO_SYNTH_DIR), from which the ECO stage copies
+# the changed logic into each revision's routed database.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_DIR = build/eco/rtl
+ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
+ECO_SYNTH_DIR = build/eco
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_SYNTH_DIR)/rtl.done
+
+$(ECO_SYNTH_DIR)/rtl.key: FORCE
+	$(call content_key,$(RTL) $(wildcard rtl/sim/*.v) $(ECO_PATCHES),)
+
+$(ECO_SYNTH_DIR)/rtl.done: $(ECO_SYNTH_DIR)/rtl.key
+	@test -n "$(ECO_PATCHES)"
+	rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl/. $(ECO_RTL_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco-rtl: $$patch"; \
+	    patch -d $(ECO_RTL_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-synth: $(ECO_SYNTH_DIR)/synth.v
+
+$(ECO_SYNTH_DIR)/synth.key: $(ECO_SYNTH_DIR)/rtl.done FORCE
+	$(call content_key,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl,$(call SYNTHESIZE_IN,$(ECO_SYNTH_DIR),$(ECO_RTL)),$(SYNTHESIS_VERSION))
+
+$(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.key
+	$(call SYNTHESIZE_IN,$(ECO_SYNTH_DIR),$(ECO_RTL)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/synth_figures.txt
+
+# The ECO stage
+# The loader gate's enable cone is taken from the patched RTL's netlist and
+# copied into each revision's routed release 1.0 database, which is otherwise
+# kept: no new placement of the rest, no new clock tree. The final stage then
+# writes the database, DEF, netlist, GDS and parasitics as in release 1.0.
+ECO_CONE = $(ECO_SYNTH_DIR)/loader_gate_cone.tsv
+ECO_PIN = u_loader/u_clock_gate/u_icg/ENA
+ECO_STAGE = ECO_START=$(3) ECO_CONE=$(ECO_CONE) ECO_PIN=$(ECO_PIN) \
+    $(call LAYOUT_STAGE_IN,$(1),$(2)/$(notdir $(basename $(1))).log,$(2),$(ECO_SYNTH_DIR)/synth.v)
+
+.PHONY: eco-cone eco-a eco-b eco-final
+
+eco-cone: $(ECO_CONE)
+
+$(ECO_CONE): $(ECO_SYNTH_DIR)/synth.v scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $(ECO_SYNTH_DIR)/synth.v --pin $(ECO_PIN) \
+	    --platform $(FLOW_HOME)/platforms/asap7 --out $@
+
+# $(call eco_layout,folder,start folder)
+define eco_layout
+$(1)/eco.key: $(2)/final.odb $(ECO_CONE) FORCE
+	$$(call content_key,$(call stage_scripts,flow/eco_change.tcl) $(FUNC_SDC) $(ECO_CONE) $(2)/final.odb $(2)/final.spef,$$(call ECO_STAGE,flow/eco_change.tcl,$(1),$(2)),$(LAYOUT_VERSION))
+
+$(1)/eco.odb: $(1)/eco.key
+	$$(call ECO_STAGE,flow/eco_change.tcl,$(1),$(2)) > /dev/null 2>&1 || { tail -30 $(1)/eco_change.log; exit 1; }
+	cp $(2)/scan_chains.tsv $(2)/floorplan.def $(1)/
+	cp $(ECO_SYNTH_DIR)/synth.v $(1)/synth.v
+
+$(1)/final.key: $(1)/eco.odb FORCE
+	$$(call content_key,$(call stage_scripts,flow/final.tcl) $(FUNC_SDC) $(1)/eco.odb,$$(call ECO_STAGE,flow/final.tcl,$(1),$(2)),$(LAYOUT_VERSION))
+
+$(1)/final.odb: $(1)/final.key
+	$$(call ECO_STAGE,flow/final.tcl,$(1),$(2)) > /dev/null 2>&1 || { tail -30 $(1)/final.log; exit 1; }
+endef
+
+$(eval $(call eco_layout,$(ECO_A),$(BUILD)))
+$(eval $(call eco_layout,$(ECO_B),$(REVB)))
+
+eco-a: $(ECO_A)/final.odb
+
+eco-b: $(ECO_B)/final.odb
+
+eco-final: eco-a eco-b
+
+# Own checks of both ECO layouts: floorplan and scan targets, scan shift
+# through every chain, control outputs after reset from an all-X start, clock
+# insertion and skew, the SLVT share, and the views with their read-back.
+# Floorplan and chains are release 1.0's, copied beside the ECO's layout.
+ECO_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --results $(1) --def $(1)/final.def --revision $(2)
+ECO_SCAN_FLUSH = python3 scripts/scan_flush --chains $(1)/scan_chains.tsv --simulator '$(call GATE_SIM,{files},{top})' \
+    $(1)/final.v --work $(1)/scan_flush --report $(1)/scan_flush.rpt
+
+# $(call eco_checks,suffix,folder,revision)
+define eco_checks
+.PHONY: eco-check-floorplan-$(1) eco-scan-flush-$(1) eco-xcheck-$(1) eco-clock-check-$(1) eco-vt-share-$(1)
+
+eco-check-floorplan-$(1): $(2)/final.odb
+	$$(call ECO_CHECK_FLOORPLAN,$(2),$(3))
+
+eco-scan-flush-$(1): $(2)/final.odb
+	$$(call ECO_SCAN_FLUSH,$(2))
+
+eco-xcheck-$(1): $(2)/final.odb
+	$$(XCHECK) $(2)/final.v --work $(2)/xcheck --report $(2)/xcheck.rpt
+
+eco-clock-check-$(1): $(2)/final.odb
+	scripts/clock_tree_check $(2)/final.def --report $(2)/clock_tree.rpt
+
+eco-vt-share-$(1): $(2)/final.odb
+	scripts/vt_share $(2)/final.v > $(2)/vt_share.rpt; status=$$$$?; cat $(2)/vt_share.rpt; exit $$$$status
+endef
+
+$(eval $(call eco_checks,a,$(ECO_A),a))
+$(eval $(call eco_checks,b,$(ECO_B),b))
+
+# Revision B's ECO netlist against revision A's, register by register, and
+# its kept pins against revision A's ECO layout
+REVB_ECO_EQ_DIR = $(ECO_B)/equivalence
+
+.PHONY: revb-eco-equivalence revb-eco-pins
+
+revb-eco-equivalence: $(REVB_ECO_EQ_DIR)/passed
+
+$(REVB_ECO_EQ_DIR)/equivalence.key: $(ECO_A)/final.odb $(ECO_B)/final.odb FORCE
+	$(call content_key,$(ECO_A)/final.v $(ECO_B)/final.v $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(REVB_ECO_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(REVB_ECO_EQ_DIR)/passed: $(REVB_ECO_EQ_DIR)/equivalence.key
+	rm -rf $(REVB_ECO_EQ_DIR)/in && mkdir -p $(REVB_ECO_EQ_DIR)/in
+	cp $(ECO_A)/final.v $(REVB_ECO_EQ_DIR)/in/golden.v
+	cp $(ECO_B)/final.v $(REVB_ECO_EQ_DIR)/in/candidate.v
+	$(call EQ_PAIR_JOB,$(REVB_ECO_EQ_DIR))
+	$(call EQ_PAIR,$(REVB_ECO_EQ_DIR)) > $(REVB_ECO_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(REVB_ECO_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(REVB_ECO_EQ_DIR)/equivalence.out
+	touch $@
+
+revb-eco-pins: $(ECO_A)/final.odb $(ECO_B)/final.odb
+	python3 scripts/check_revb_pins.py --reference $(ECO_A)/final.def --candidate $(ECO_B)/final.def \
+	    --east-pins $(REVB)/east_pins.tsv
+
+# The ECO abstracts' pins against the committed release 1.0 abstracts; the
+# fault target moves one pin in a copy and passes only when the check fails
+VIEWS_ECO_A = $(VIEWS_ROOT)/denc_eco
+VIEWS_ECO_B = $(VIEWS_ROOT)/denc_revb_eco
+ABSTRACT_PINS_FAULT_DIR = $(VIEWS_ROOT)/work/abstract_pins_fault
+
+.PHONY: views-eco views-eco-a views-eco-b eco-abstract-pins eco-abstract-pins-fault
+
+views-eco: views-eco-a views-eco-b
+
+eco-abstract-pins:
+	python3 scripts/check_abstract_pins.py --committed handoff/denc.lef --built $(VIEWS_ECO_A)/denc_eco.lef
+	python3 scripts/check_abstract_pins.py --committed handoff/denc_revb.lef --built $(VIEWS_ECO_B)/denc_revb_eco.lef
+
+eco-abstract-pins-fault:
+	rm -rf $(ABSTRACT_PINS_FAULT_DIR) && mkdir -p $(ABSTRACT_PINS_FAULT_DIR)
+	sed -f tests/cases/views_pin_moved.sed $(VIEWS_ECO_A)/denc_eco.lef > $(ABSTRACT_PINS_FAULT_DIR)/denc_eco.lef
+	! python3 scripts/check_abstract_pins.py --committed handoff/denc.lef \
+	    --built $(ABSTRACT_PINS_FAULT_DIR)/denc_eco.lef > $(ABSTRACT_PINS_FAULT_DIR)/check.out
+	grep -q "^FAIL abstract pins: ops_tdata\[0\]: 'RECT 0 0 0.084 0.024 ;'" $(ABSTRACT_PINS_FAULT_DIR)/check.out
+
+ECO_CHECKS = $(foreach revision,a b,$(addsuffix -$(revision),eco-check-floorplan eco-scan-flush eco-xcheck \
+    eco-clock-check eco-vt-share)) revb-eco-equivalence revb-eco-pins views-eco eco-abstract-pins eco-abstract-pins-fault
+
+# Idle power of both revisions before and after the ECO: sign-off's power
+# check alone, on the workload run's idle window, then the comparison
+IDLE_CONFIGS = denc denc_revb denc_eco denc_revb_eco
+
+.PHONY: idle-power eco-signoff
+
+idle-power: $(BUILD)/final.odb $(REVB)/final.odb $(ECO_A)/final.odb $(ECO_B)/final.odb
+	@mkdir -p build/signoff; failed=0; for config in $(IDLE_CONFIGS); do \
+	    signoff run signoff/$${config}_idle.toml --only power -j $(THREADS) --out build/signoff/$${config}_idle \
+	        > build/signoff/$${config}_idle.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/$${config}_idle.log; \
+	done; \
+	python3 scripts/idle_power --report build/signoff/idle_power.rpt \
+	    --pair A build/signoff/denc_idle build/signoff/denc_eco_idle \
+	    --pair B build/signoff/denc_revb_idle build/signoff/denc_revb_eco_idle || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The whole sign-off run of both ECO layouts, their own checks, the benches
+# on the patched RTL and the idle power, each run even when one before it
+# fails
+eco-signoff: $(ECO_A)/final.odb $(ECO_B)/final.odb
+	@failed=0; \
+	for config in denc_eco denc_revb_eco; do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out build/signoff/$$config $(SIGNOFF_FLAGS) \
+	        || failed=$$((failed + 1)); \
+	done; \
+	for step in $(ECO_CHECKS) $(ECO_BENCHES) idle-power; do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "eco-signoff: $$step failed"; }; \
+	done; \
+	echo "eco-signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Pictures of the placed and the routed layout of both revisions, for runs/
 PICTURES_DIR = build/pictures
