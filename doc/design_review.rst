@@ -122,3 +122,131 @@ bench run or flow run that covers it. Bench runs are named by their
        beat the window takes virtual beats at the normal pace, and each
        tail position is timed from the beat holding its byte i + ML - 1.
      - assertion in ``denc``; ``order``
+
+Release 1.1: the loader's clock gate
+------------------------------------
+
+The change to the loader's gate enable was worked through case by case by a
+reader who had only the specification, the interface description and the
+change's plan. The review ran while the patch was being written, and none
+of its findings changed the patch. It found no case in which a port or a
+register differs from release 1.0. Bench runs are those of the port-level
+bench on the patched RTL (``make eco-bench``, and sign-off's bench and
+gate-level runs on both ECO netlists); ``gating`` is the patched probe
+bench's run (``make eco-probe``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The late ``base_tvalid`` now reaches the gate's enable, which is
+       timed against the gate's own clock pin, earlier than the loader's
+       flops; the check is new, for hold too.
+     - minor
+     - The ECO stage reports the enable's slack. At SS setup it is
+       +198.6 ps on revision A and +153.6 ps on revision B, at FF hold
+       +176.7 and +195.0 ps, so the fallback of an enable without the
+       input was not needed.
+     - the ECO stage's gate report; sign-off's slack check on both ECO
+       layouts
+   * - A base beat in the first cycle after an idle stretch, with the
+       gate closed.
+     - none
+     - ``ready`` keeps toggling on the free clock, so ``base_tready`` keeps
+       its phase; ``accept`` opens the edge that takes the beat and the
+       pipeline flags open the six after it.
+     - ``gating``: the first beat is taken at the first edge that samples
+       it with ready high, at the same edge as on release 1.0's RTL
+       (``make eco-probe-fault``); ``workload``
+   * - A beat in the cycle at which ``CTRL.enable`` is set or cleared.
+     - none
+     - The state machine, ``ready`` and the flag clear stay on the free
+       clock; the first load cycle is opened by the flag clear.
+     - ``regs``, ``order``
+   * - A reset of either domain while the loader waits, and in mid-load.
+     - none
+     - The registered core reset stays in the enable, so flags and strobes
+       clear at the same edge as before; ``lite_rst_n`` does not reach the
+       loader.
+     - ``reset_core``, ``reset_lite``, ``reset_both``; ``gating`` checks the
+       gate open through the registered reset (fault
+       ``eco_gate_no_reset``)
+   * - Back-to-back jobs with no idle cycle.
+     - none
+     - With the source never stalling, the loader makes the same edges as
+       in release 1.0.
+     - ``workload``
+   * - ``base_tvalid`` dropping between beats, for one ready cycle or many.
+     - none
+     - The row quarter and anchor bytes hold on a closed edge and are read
+       only after the next beat taken overwrites them; the gate closes
+       seven edges after the last beat.
+     - ``gating``: closed through two mid-load waits, open on every edge
+       that takes a beat and the six after it (fault
+       ``eco_gate_no_pipeline``); ``collide``, ``weights``
+   * - A strobe set from the last pipeline stage would stay high once the
+       gate closes.
+     - none
+     - No strobe is set from the sixth stage: the index and row strobes
+       and the drop increment are set from the first to fifth stages and
+       cleared on edges that the next stage's flag opens.
+     - ``gating``; ``collide`` (``DROPPED`` against the model)
+   * - Index forwarding across a gap, and job n + 1's first beat in the
+       bucket of job n's last.
+     - none
+     - A stale forward after a gap supplies the word already in the
+       macro; across jobs the forward register is only loaded by inserts.
+     - ``collide``, ``rows``
+   * - Job weights written during a wait, at beat 0's acceptance and
+       after it.
+     - none
+     - The copy loads only on open ready edges with beat index 0, and the
+       last such edge is beat 0's accepting edge, as before.
+     - ``weights``
+   * - The bucket flag clear at the start of a load with no beat offered.
+     - none
+     - The flag clear is a term of the enable.
+     - ``workload``, ``collide``
+   * - The end of the load and the handover.
+     - none
+     - The gate is open in the finish state and on the last index write;
+       ``load_done`` and the state are on the free clock.
+     - ``workload``
+   * - A wrong ``base_tlast`` on a beat taken after a wait.
+     - none
+     - The check needs only the accepting edge, which is open, and the
+       framing bit is on the free clock.
+     - ``regs``
+   * - Scan shift and capture with the new enable.
+     - none
+     - The gate's test enable is ``scan_en``; no flop is added, so the
+       chains are unchanged.
+     - ``gating``'s scan stretch (fault ``eco_gate_no_scan``); the scan
+       flush on both ECO netlists
+   * - An unknown ``base_tvalid`` in the four-state runs reaches the
+       gated clock.
+     - none
+     - In release 1.0 it already reached the state through ``accept``;
+       the benches drive it from reset.
+     - four-state bench and probe runs; the reset check from an all-X
+       start on both ECO netlists
+   * - The ECO netlists are not equivalent to release 1.0's.
+     - minor
+     - Each ECO netlist is proved against the patched RTL, and revision
+       B's against revision A's.
+     - sign-off's equivalence checks of both ECO configurations;
+       ``make revb-eco-equivalence``
+   * - The workload never waits, so it does not show the saving.
+     - minor
+     - Power is also measured over the workload run's idle stretch with
+       ``CTRL.enable`` set, on both releases' layouts.
+     - ``make idle-power``
+   * - The clock gating section of the specification says that the
+       loader's gate stays open while it waits.
+     - minor
+     - The section describes both releases' loader gates.
+     - ``gating``

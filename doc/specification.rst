@@ -377,23 +377,39 @@ Clock gating
 
 Every unit clocks its registers through its own gate, which is open only in
 the cycles in which the unit has work, and in every cycle of its domain's
-registered reset. The loader counts waiting for bases as work: while
-``CTRL.enable`` is set it waits in its load state, gate open, from the end
-of a reset, or from the end of the previous job's lookup, until the next
-job's last index write. So between jobs, and from the end of a reset to the
-first base beat, the loader's clock is the only gated clock that toggles.
-While the bases of a job load after such an idle stretch, only the loader's
-clock and the counters' clock run. Lane and parse registers have no enable
-of their own, so their gates also decide when they load.
+registered reset. Lane and parse registers have no enable of their own, so
+their gates also decide when they load.
+
+The loader's gate differs between the releases. In release 1.0 the loader
+counts waiting for bases as work: while ``CTRL.enable`` is set it waits in
+its load state, gate open, from the end of a reset, or from the end of the
+previous job's lookup, until the next job's last index write. So between
+jobs, and from the end of a reset to the first base beat, its clock is the
+only gated clock that toggles. Release 1.1 closes the gate while the loader
+only waits. A beat taken at edge A opens edges A to A + 6 (the edge that
+takes it and the six of the insert pipeline), the first cycle of a load
+opens one edge for the bucket flag clear, and the gate stays open from the
+last beat to the last index write and in reset. A wait of any length with
+``CTRL.enable`` set therefore costs one loader edge, and a gap in
+``base_tvalid`` closes the gate seven edges after the last beat taken. When
+the base source never stalls, the loader makes the same edges in both
+releases. Nothing at the ports or in the registers differs: ``ready`` keeps
+its phase on the free clock, and the row quarter, anchor bytes and first
+weights that release 1.0 loaded on every ready edge are read only after an
+edge that takes a beat. Release 1.0's layout is still delivered, so both
+gates are described here.
 
 .. list-table::
    :header-rows: 1
 
    * - gate
      - open while
-   * - loader
+   * - loader, release 1.0
      - the loader waits for a job's bases or takes them, from the cycle
        after it finds ``CTRL.enable`` set to the job's last index write
+   * - loader, release 1.1
+     - a base beat is taken, and the six cycles after it; the first cycle
+       of a load; from the last beat taken to the job's last index write
    * - window, lookup
      - the target of a loaded job is being taken and admitted, and in the
        cycle in which a load ends
