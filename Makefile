@@ -623,6 +623,178 @@ $(ECO_SYNTH_DIR)/synth.v: $(ECO_SYNTH_DIR)/synth.key
 	    || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/synth_figures.txt
 
+# Release 1.1 benches
+# The port bench runs unchanged on the patched RTL. The probe bench's own
+# release 1.1 change is a patch in eco/tb/, applied to a copy of the bench in
+# $(ECO_TB_DIR), apart from the RTL patches.
+ECO_TB_PATCHES = $(sort $(wildcard eco/tb/*.patch))
+ECO_TB_DIR = build/eco/tb
+ECO_BENCH_DIR = build/eco/bench
+ECO_PROBE_DIR = build/eco/probe
+ECO_PROBE_FAULT_DIR = build/eco/probe_fault
+ECO_CI_DIR = build/eco/ci
+
+.PHONY: eco-bench eco-probe eco-probe-fault eco-ci
+
+# Runs of a bench, one line of plusargs each, logged by test name. A run
+# passes as in the bench target, and counts into the shell's passed and failed:
+# $(call eco_runs,label,log folder,binary,file list,top,simulators,runs file)
+define eco_runs
+while read -r words; do \
+    name=$$(echo "$$words" | sed 's/^+test=\([^ ]*\).*/\1/'); \
+    for simulator in $(6); do \
+        log=$(2)/$$simulator.$$name.log; \
+        if [ $$simulator = two_state ]; then \
+            $(3) $$words > $$log 2>&1; \
+        else \
+            $(call FOUR_STATE,$(4),$(5),$$words) > $$log 2>&1; \
+        fi; \
+        status=$$?; \
+        last=$$(grep -v '^- ' $$log | tail -n 1); \
+        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+            echo "$(1): $$simulator $$words: pass"; passed=$$((passed + 1)); \
+        else \
+            echo "$(1): $$simulator $$words: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+            grep -m 5 'ERROR' $$log | sed 's/^/    /'; \
+        fi; \
+    done; \
+done < $(7)
+endef
+
+# $(call eco_compile,folder,file list,top)
+eco_compile = rm -rf $(1)/obj && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) \
+    --top-module $(3) -Mdir $(1)/obj -f $(2) > $(1)/verilator.log 2>&1 || { tail -30 $(1)/verilator.log; exit 1; }
+
+# Patched probe bench
+$(ECO_SYNTH_DIR)/tb.key: FORCE
+	$(call content_key,tb/denc_probe_tb.sv $(ECO_TB_PATCHES),)
+
+$(ECO_SYNTH_DIR)/tb.done: $(ECO_SYNTH_DIR)/tb.key
+	@test -n "$(ECO_TB_PATCHES)"
+	rm -rf $(ECO_TB_DIR) && mkdir -p $(ECO_TB_DIR)
+	cp tb/denc_probe_tb.sv $(ECO_TB_DIR)/
+	@for patch in $(ECO_TB_PATCHES); do \
+	    echo "eco-tb: $$patch"; \
+	    patch -d $(ECO_TB_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+# Port bench on the patched RTL, in Verilator and in four states
+eco-bench: $(ECO_BENCH_DIR)/bench.done
+
+$(ECO_BENCH_DIR)/inputs.txt: $(ECO_SYNTH_DIR)/rtl.done FORCE
+	@mkdir -p $(ECO_BENCH_DIR)
+	@python3 -c "$$BENCH_LISTS" $(ECO_BENCH_DIR)
+	@sed -i 's|^rtl/|$(ECO_RTL_DIR)/|' $(ECO_BENCH_DIR)/bench.f $(ECO_BENCH_DIR)/inputs.txt
+
+$(ECO_BENCH_DIR)/bench.key: $(ECO_BENCH_DIR)/inputs.txt $(BUILD)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(ECO_BENCH_DIR)/compile.done: $(ECO_BENCH_DIR)/bench.key
+	$(call eco_compile,$(ECO_BENCH_DIR),$(ECO_BENCH_DIR)/bench.f,$$(cat $(ECO_BENCH_DIR)/top.txt))
+	touch $@
+
+$(ECO_BENCH_DIR)/bench.done: $(ECO_BENCH_DIR)/compile.done
+	rm -f $(ECO_BENCH_DIR)/*_state.*.log
+	@passed=0; failed=0; top=$$(cat $(ECO_BENCH_DIR)/top.txt); \
+	$(call eco_runs,eco-bench,$(ECO_BENCH_DIR),$(ECO_BENCH_DIR)/obj/V$$top,$(ECO_BENCH_DIR)/bench.f,$$top,two_state four_state,$(ECO_BENCH_DIR)/runs.txt); \
+	echo "eco-bench: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Patched probe bench on the patched RTL, in Verilator and in four states
+eco-probe: $(ECO_PROBE_DIR)/probe.done
+
+$(ECO_PROBE_DIR)/probe.f: $(ECO_BENCH_DIR)/inputs.txt $(ECO_SYNTH_DIR)/tb.done
+	@mkdir -p $(ECO_PROBE_DIR)
+	@{ grep -v '^tb/denc_tb\.sv$$' $(ECO_BENCH_DIR)/bench.f; echo $(ECO_TB_DIR)/denc_probe_tb.sv; } > $@
+	@printf '+test=%s +period_ns=$(PERIOD_NS)\n' $(PROBE_RUNS) > $(ECO_PROBE_DIR)/runs.txt
+
+$(ECO_PROBE_DIR)/probe.key: $(ECO_PROBE_DIR)/probe.f FORCE
+	$(call content_key,$$(cat $<) $< $(ECO_PROBE_DIR)/runs.txt,THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(ECO_PROBE_DIR)/compile.done: $(ECO_PROBE_DIR)/probe.key
+	$(call eco_compile,$(ECO_PROBE_DIR),$(ECO_PROBE_DIR)/probe.f,denc_probe_tb)
+	touch $@
+
+$(ECO_PROBE_DIR)/probe.done: $(ECO_PROBE_DIR)/compile.done
+	rm -f $(ECO_PROBE_DIR)/*_state.*.log
+	@passed=0; failed=0; \
+	$(call eco_runs,eco-probe,$(ECO_PROBE_DIR),$(ECO_PROBE_DIR)/obj/Vdenc_probe_tb,$(ECO_PROBE_DIR)/probe.f,denc_probe_tb,two_state four_state,$(ECO_PROBE_DIR)/runs.txt); \
+	echo "eco-probe: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Patched probe bench on release 1.0's RTL
+# The gating run must fail on the loader's gate in the first idle stretch, and
+# take the first beat of each load at the same edge as on the patched RTL,
+# which shows that base_tready kept its timing.
+ECO_FAULT_MESSAGE = ERROR gating: loader gate rose [0-9]+ times in the idle stretch after reset, expected none
+
+eco-probe-fault: $(ECO_PROBE_DIR)/probe.done $(ECO_SYNTH_DIR)/rtl.done
+	rm -rf $(ECO_PROBE_FAULT_DIR) && mkdir -p $(ECO_PROBE_FAULT_DIR)
+	sed 's|^$(ECO_RTL_DIR)/|rtl/|' $(ECO_PROBE_DIR)/probe.f > $(ECO_PROBE_FAULT_DIR)/probe.f
+	! cmp -s $(ECO_PROBE_DIR)/probe.f $(ECO_PROBE_FAULT_DIR)/probe.f
+	$(call eco_compile,$(ECO_PROBE_FAULT_DIR),$(ECO_PROBE_FAULT_DIR)/probe.f,denc_probe_tb)
+	! $(ECO_PROBE_FAULT_DIR)/obj/Vdenc_probe_tb +test=gating +period_ns=$(PERIOD_NS) > $(ECO_PROBE_FAULT_DIR)/run.log 2>&1
+	grep -E '$(ECO_FAULT_MESSAGE)' $(ECO_PROBE_FAULT_DIR)/run.log
+	grep '^gating: first beat ' $(ECO_PROBE_FAULT_DIR)/run.log > $(ECO_PROBE_FAULT_DIR)/first_beats_1_0.txt
+	grep '^gating: first beat ' $(ECO_PROBE_DIR)/two_state.gating.log > $(ECO_PROBE_FAULT_DIR)/first_beats_1_1.txt
+	test -s $(ECO_PROBE_FAULT_DIR)/first_beats_1_0.txt
+	diff $(ECO_PROBE_FAULT_DIR)/first_beats_1_0.txt $(ECO_PROBE_FAULT_DIR)/first_beats_1_1.txt
+
+# Landing check on the patched RTL: every port bench run and the probe's
+# gating run, in Verilator only
+eco-ci: $(ECO_BENCH_DIR)/compile.done $(ECO_PROBE_DIR)/compile.done
+	rm -rf $(ECO_CI_DIR) && mkdir -p $(ECO_CI_DIR)
+	grep '^+test=gating ' $(ECO_PROBE_DIR)/runs.txt > $(ECO_CI_DIR)/probe_runs.txt
+	@passed=0; failed=0; \
+	$(call eco_runs,eco-ci,$(ECO_CI_DIR),$(ECO_BENCH_DIR)/obj/V$$(cat $(ECO_BENCH_DIR)/top.txt),,,two_state,$(ECO_BENCH_DIR)/runs.txt); \
+	$(call eco_runs,eco-ci,$(ECO_CI_DIR),$(ECO_PROBE_DIR)/obj/Vdenc_probe_tb,,,two_state,$(ECO_CI_DIR)/probe_runs.txt); \
+	echo "eco-ci: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+
+# Faults that the patched probe bench's gating run must catch
+# Each applies a bad-input edit from tests/cases to a copy of the patched
+# loader and passes only when the run fails with the expected message.
+ECO_PROBE_FAULTS = eco_gate_no_pipeline eco_gate_no_reset eco_gate_no_scan
+
+FAULT_MESSAGE_eco_gate_no_pipeline = edges after a beat taken at edge
+FAULT_MESSAGE_eco_gate_no_reset = ERROR gating: loader gate closed at edge
+FAULT_MESSAGE_eco_gate_no_scan = ERROR gating: loader gate never rose in scan shift
+
+.PHONY: eco-probe-faults $(addprefix eco-probe-fault-,$(ECO_PROBE_FAULTS))
+
+define eco_probe_fault
+eco-probe-fault-$(1): $(ECO_PROBE_DIR)/probe.f
+	rm -rf $(ECO_PROBE_FAULT_DIR)/$(1) && mkdir -p $(ECO_PROBE_FAULT_DIR)/$(1)
+	sed -f tests/cases/$(1).sed $(ECO_RTL_DIR)/denc_loader.v > $(ECO_PROBE_FAULT_DIR)/$(1)/denc_loader.v
+	! cmp -s $(ECO_RTL_DIR)/denc_loader.v $(ECO_PROBE_FAULT_DIR)/$(1)/denc_loader.v
+	sed 's|^$(ECO_RTL_DIR)/denc_loader\.v$$$$|$(ECO_PROBE_FAULT_DIR)/$(1)/denc_loader.v|' $(ECO_PROBE_DIR)/probe.f \
+	    > $(ECO_PROBE_FAULT_DIR)/$(1)/probe.f
+	grep -q '^$(ECO_PROBE_FAULT_DIR)/$(1)/denc_loader.v$$$$' $(ECO_PROBE_FAULT_DIR)/$(1)/probe.f
+	$$(call eco_compile,$(ECO_PROBE_FAULT_DIR)/$(1),$(ECO_PROBE_FAULT_DIR)/$(1)/probe.f,denc_probe_tb)
+	! $(ECO_PROBE_FAULT_DIR)/$(1)/obj/Vdenc_probe_tb +test=gating +period_ns=$(PERIOD_NS) \
+	    > $(ECO_PROBE_FAULT_DIR)/$(1)/run.log 2>&1
+	grep -F '$(FAULT_MESSAGE_$(1))' $(ECO_PROBE_FAULT_DIR)/$(1)/run.log
+endef
+
+$(foreach fault,$(ECO_PROBE_FAULTS),$(eval $(call eco_probe_fault,$(fault))))
+
+eco-probe-faults:
+	@passed=0; failed=0; \
+	for fault in $(ECO_PROBE_FAULTS); do \
+	    if $(MAKE) --no-print-directory eco-probe-fault-$$fault; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "eco-probe-faults: $$fault not caught"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ECO_BENCHES = eco-bench eco-probe eco-probe-fault eco-probe-faults
+
 # The ECO stage
 # The loader gate's enable cone is taken from the patched RTL's netlist and
 # copied into each revision's routed release 1.0 database, which is otherwise
@@ -778,15 +950,18 @@ eco-signoff: $(ECO_A)/final.odb $(ECO_B)/final.odb
 	echo "eco-signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Pictures of the placed and the routed layout of both revisions, for runs/
+# Pictures for runs/: revision A placed, and release 1.1's routed layout of
+# both revisions. Revision A's routed picture is the README's, so it is drawn
+# small.
 PICTURES_DIR = build/pictures
 DRAW = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl
 
 .PHONY: pictures
 
-pictures: $(BUILD)/final.odb $(REVB)/final.odb
+pictures: $(BUILD)/final.odb $(ECO_A)/final.odb $(ECO_B)/final.odb
 	mkdir -p $(PICTURES_DIR)
 	RESULTS_DIR=$(BUILD) STAGE=place PICTURE=$(PICTURES_DIR)/place.png $(DRAW) > $(PICTURES_DIR)/place.log 2>&1
-	RESULTS_DIR=$(BUILD) STAGE=final PICTURE=$(PICTURES_DIR)/final.png $(DRAW) > $(PICTURES_DIR)/final.log 2>&1
-	RESULTS_DIR=$(REVB) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
+	RESULTS_DIR=$(ECO_A) STAGE=final PICTURE=$(PICTURES_DIR)/final.png PICTURE_WIDTH=560 $(DRAW) \
+	    > $(PICTURES_DIR)/final.log 2>&1
+	RESULTS_DIR=$(ECO_B) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
 	ls -l $(PICTURES_DIR)/*.png

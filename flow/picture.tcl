@@ -1,6 +1,7 @@
 # Picture of a stage from its DEF, drawn by OpenROAD's GUI without a screen
 # (QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl). STAGE names
-# the DEF in RESULTS_DIR, and PICTURE the file to write.
+# the DEF in RESULTS_DIR, PICTURE the file to write and PICTURE_WIDTH its
+# width in pixels.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
@@ -26,4 +27,4 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 set picture [flow_setting PICTURE $results_dir/$stage.png]
-save_image -area $area -width 1200 [file normalize $picture]
+save_image -area $area -width [flow_setting PICTURE_WIDTH 1200] [file normalize $picture]

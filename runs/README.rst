@@ -33,7 +33,7 @@ timing views, which are typical-only, are estimates.
      - 47,635
      - 5,902
    * - a02
-     - RTL of 23:40
+     - uncommitted RTL, ahead of the units' first commit 64ce66e
      - route
      - +88.8
      - 0
@@ -43,7 +43,7 @@ timing views, which are typical-only, are estimates.
      - 47,434
      - 6,274
    * - a03
-     - RTL of 00:15
+     - uncommitted RTL, between af67bc1 and fb2adef
      - final, after ECO
      - +89.7
      - 0
