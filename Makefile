@@ -10,6 +10,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: cases bench synth floorplan place cts route final equivalence early check-floorplan ci-signoff ci signoff FORCE
+.PHONY: eco-ci-signoff
 .PHONY: scan-flush scan-flush-fault xcheck xcheck-fault eco check-floorplan-fault clock-check vt-share views
 
 # Content keys
@@ -316,8 +317,13 @@ early: $(BUILD)/place.odb
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
+# Sign-off's design and bench checks of release 1.1 on the patched RTL
+eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
+	signoff run signoff/denc_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_ci
+
 # The steps of every landing, each run even when one before it fails
-CI_STEPS = ci-signoff probe probe-faults place equivalence early check-floorplan check-floorplan-fault
+CI_STEPS = ci-signoff probe probe-faults place equivalence early check-floorplan check-floorplan-fault \
+    eco-ci eco-ci-signoff
 
 ci:
 	@passed=0; failed=0; \
@@ -833,6 +839,34 @@ endef
 $(eval $(call eco_layout,$(ECO_A),$(BUILD)))
 $(eval $(call eco_layout,$(ECO_B),$(REVB)))
 
+# The fault target runs the ECO stage on revision A with the core clock cut
+# in a copy of the constraints, and passes only when the stage stops on it
+ECO_STAGE_FAULT_DIR = $(ECO_SYNTH_DIR)/stage_fault
+
+.PHONY: eco-stage-fault
+
+eco-stage-fault: $(BUILD)/final.odb $(ECO_CONE)
+	rm -rf $(ECO_STAGE_FAULT_DIR) && mkdir -p $(ECO_STAGE_FAULT_DIR)
+	sed -f tests/cases/eco_clock_short.sed $(FUNC_SDC) > $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
+	! cmp -s $(FUNC_SDC) $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
+	! $(subst FUNC_SDC=$(FUNC_SDC),FUNC_SDC=$(ECO_STAGE_FAULT_DIR)/denc_func.sdc,\
+	    $(call ECO_STAGE,flow/eco_change.tcl,$(ECO_STAGE_FAULT_DIR),$(BUILD))) > /dev/null 2>&1
+	grep "eco: the change breaks .*setup at the slow corner" $(ECO_STAGE_FAULT_DIR)/eco_change.log
+
+# The fault target runs the ECO stage on revision A with the core clock cut
+# in a copy of the constraints, and passes only when the stage stops on it
+ECO_STAGE_FAULT_DIR = $(ECO_SYNTH_DIR)/stage_fault
+
+.PHONY: eco-stage-fault
+
+eco-stage-fault: $(BUILD)/final.odb $(ECO_CONE)
+	rm -rf $(ECO_STAGE_FAULT_DIR) && mkdir -p $(ECO_STAGE_FAULT_DIR)
+	sed -f tests/cases/eco_clock_short.sed $(FUNC_SDC) > $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
+	! cmp -s $(FUNC_SDC) $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
+	! $(subst FUNC_SDC=$(FUNC_SDC),FUNC_SDC=$(ECO_STAGE_FAULT_DIR)/denc_func.sdc,\
+	    $(call ECO_STAGE,flow/eco_change.tcl,$(ECO_STAGE_FAULT_DIR),$(BUILD))) > /dev/null 2>&1
+	grep "eco: the change breaks .*setup at the slow corner" $(ECO_STAGE_FAULT_DIR)/eco_change.log
+
 eco-a: $(ECO_A)/final.odb
 
 eco-b: $(ECO_B)/final.odb
@@ -916,7 +950,8 @@ eco-abstract-pins-fault:
 	grep -q "^FAIL abstract pins: ops_tdata\[0\]: 'RECT 0 0 0.084 0.024 ;'" $(ABSTRACT_PINS_FAULT_DIR)/check.out
 
 ECO_CHECKS = $(foreach revision,a b,$(addsuffix -$(revision),eco-check-floorplan eco-scan-flush eco-xcheck \
-    eco-clock-check eco-vt-share)) revb-eco-equivalence revb-eco-pins views-eco eco-abstract-pins eco-abstract-pins-fault
+    eco-clock-check eco-vt-share)) revb-eco-equivalence revb-eco-pins views-eco eco-abstract-pins eco-abstract-pins-fault \
+    eco-stage-fault
 
 # Idle power of both revisions before and after the ECO: sign-off's power
 # check alone, on the workload run's idle window, then the comparison

@@ -333,6 +333,30 @@ report_checks -path_delay min -corner slow -group_path_count 5 -digits 1 >> $res
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $results_dir/eco_timing.rpt
 report_checks -to [get_pins $gate_pin] -path_delay max -corner slow -digits 1 > $results_dir/eco_gate.rpt
 report_checks -to [get_pins $gate_pin] -path_delay min -corner fast -digits 1 >> $results_dir/eco_gate.rpt
+# What the change could break
+# The new gates drive only the gate's enable, and each leaf net gained a
+# load. Repair would move cells that the frozen placement keeps, so the stage
+# stops instead where the enable's checks, any path at either corner, or the
+# slew and load limits miss.
+set broken {}
+if {[get_property [get_pins $gate_pin] slack_max] < 0 || [get_property [get_pins $gate_pin] slack_min] < 0} {
+    lappend broken "the gate's enable"
+}
+if {[sta::worst_slack -max -corner slow] < 0} {
+    lappend broken "setup at the slow corner"
+}
+foreach corner {slow fast} {
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+        lappend broken "hold at the $corner corner"
+    }
+}
+foreach check {-max_slew -max_capacitance} {
+    with_output_to_variable text {report_check_types $check -violators -corner slow}
+    if {[llength [lsearch -all [split $text \n] *VIOLATED*]] > 0} {
+        lappend broken "the $check limit"
+    }
+}
+
 stage_report eco [list \
     [format "router violations  %10d" [report_markers $results_dir/eco_drc.rpt]] \
     [format "cells added        %10d" [llength $added]] \
@@ -340,3 +364,6 @@ stage_report eco [list \
     [format "nets rerouted      %10d" [dict size $touched]] \
     [format "enable slack was   %10.1f ps" $before_gate_slack] \
     [format "enable slack now   %10.1f ps" [get_property [get_pins $gate_pin] slack_max]]]
+if {[llength $broken] > 0} {
+    error "eco: the change breaks [join $broken {, }]; it needs a repair step"
+}
