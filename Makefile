@@ -5,6 +5,7 @@ MATCH_LEN ?= 32
 BUILD = build/denc
 ECO_A = build/denc_eco
 ECO_B = build/denc_revb_eco
+ECO_SYNTH_DIR = build/eco
 
 include tools/tools.mk
 
@@ -600,7 +601,6 @@ handoff:
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL_DIR = build/eco/rtl
 ECO_RTL = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL))
-ECO_SYNTH_DIR = build/eco
 
 .PHONY: eco-rtl eco-synth
 
@@ -838,20 +838,6 @@ endef
 
 $(eval $(call eco_layout,$(ECO_A),$(BUILD)))
 $(eval $(call eco_layout,$(ECO_B),$(REVB)))
-
-# The fault target runs the ECO stage on revision A with the core clock cut
-# in a copy of the constraints, and passes only when the stage stops on it
-ECO_STAGE_FAULT_DIR = $(ECO_SYNTH_DIR)/stage_fault
-
-.PHONY: eco-stage-fault
-
-eco-stage-fault: $(BUILD)/final.odb $(ECO_CONE)
-	rm -rf $(ECO_STAGE_FAULT_DIR) && mkdir -p $(ECO_STAGE_FAULT_DIR)
-	sed -f tests/cases/eco_clock_short.sed $(FUNC_SDC) > $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
-	! cmp -s $(FUNC_SDC) $(ECO_STAGE_FAULT_DIR)/denc_func.sdc
-	! $(subst FUNC_SDC=$(FUNC_SDC),FUNC_SDC=$(ECO_STAGE_FAULT_DIR)/denc_func.sdc,\
-	    $(call ECO_STAGE,flow/eco_change.tcl,$(ECO_STAGE_FAULT_DIR),$(BUILD))) > /dev/null 2>&1
-	grep "eco: the change breaks .*setup at the slow corner" $(ECO_STAGE_FAULT_DIR)/eco_change.log
 
 # The fault target runs the ECO stage on revision A with the core clock cut
 # in a copy of the constraints, and passes only when the stage stops on it

@@ -14,6 +14,21 @@ denc,setup_slack_ns,0.096335
 denc,synth_cells,39467
 denc,timed_endpoints,38234
 denc,wire_length_um,437188
+denc_eco,bench_cycles,15599
+denc_eco,bench_job_cycles,5136
+denc_eco,bench_latency_cycles,5254
+denc_eco,cell_area_um2,6638.8
+denc_eco,core_area_um2,48073.8
+denc_eco,die_area_um2,50041.5
+denc_eco,excepted_endpoints,0
+denc_eco,exceptions,2
+denc_eco,hold_slack_ns,0.01645
+denc_eco,period_ns,1.25
+denc_eco,power_mw,72.9533
+denc_eco,setup_slack_ns,0.096433
+denc_eco,synth_cells,39124
+denc_eco,timed_endpoints,38234
+denc_eco,wire_length_um,437619
 denc_revb,bench_cycles,15599
 denc_revb,bench_job_cycles,5136
 denc_revb,bench_latency_cycles,5254
@@ -29,3 +44,18 @@ denc_revb,setup_slack_ns,0.081379
 denc_revb,synth_cells,39467
 denc_revb,timed_endpoints,38234
 denc_revb,wire_length_um,451139
+denc_revb_eco,bench_cycles,15599
+denc_revb_eco,bench_job_cycles,5136
+denc_revb_eco,bench_latency_cycles,5254
+denc_revb_eco,cell_area_um2,6694.65
+denc_revb_eco,core_area_um2,43191.9
+denc_revb_eco,die_area_um2,45037.3
+denc_revb_eco,excepted_endpoints,0
+denc_revb_eco,exceptions,2
+denc_revb_eco,hold_slack_ns,0.017898
+denc_revb_eco,period_ns,1.25
+denc_revb_eco,power_mw,72.9364
+denc_revb_eco,setup_slack_ns,0.081379
+denc_revb_eco,synth_cells,39124
+denc_revb_eco,timed_endpoints,38234
+denc_revb_eco,wire_length_um,451435
