@@ -973,7 +973,7 @@ eco-signoff: $(ECO_A)/final.odb $(ECO_B)/final.odb
 
 # Pictures for runs/: revision A placed, and release 1.1's routed layout of
 # both revisions. Revision A's routed picture is the README's, so it is drawn
-# small.
+# small, with the placement density in place of the cells.
 PICTURES_DIR = build/pictures
 DRAW = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl
 
@@ -982,7 +982,7 @@ DRAW = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl
 pictures: $(BUILD)/final.odb $(ECO_A)/final.odb $(ECO_B)/final.odb
 	mkdir -p $(PICTURES_DIR)
 	RESULTS_DIR=$(BUILD) STAGE=place PICTURE=$(PICTURES_DIR)/place.png $(DRAW) > $(PICTURES_DIR)/place.log 2>&1
-	RESULTS_DIR=$(ECO_A) STAGE=final PICTURE=$(PICTURES_DIR)/final.png PICTURE_WIDTH=560 $(DRAW) \
+	RESULTS_DIR=$(ECO_A) STAGE=final PICTURE=$(PICTURES_DIR)/final.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
 	    > $(PICTURES_DIR)/final.log 2>&1
 	RESULTS_DIR=$(ECO_B) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
 	ls -l $(PICTURES_DIR)/*.png

@@ -298,3 +298,54 @@ build. Each begins with a comment that names the make target writing it,
 and none is edited by hand. ``make handoff`` copies the ones just built over
 them, and sign-off's ``rebuilt`` check fails when a committed file differs
 from the one built.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the enable of the loader's clock gate, so that an
+engine that waits for bases with ``CTRL.enable`` set no longer clocks the
+loader. It is an ECO on each revision's routed release 1.0 layout: the
+outline, the pins, the placement of every cell that stays, the clock tree
+and the scan chains are release 1.0's, and sign-off's frozen check holds
+them to release 1.0's final DEF. Nothing seen at the ports changes (DENC
+specification, Clock gating).
+
+For the top level this means:
+
+- The pins do not move. The abstracts of release 1.1 have every pin equal
+  to the committed ``handoff/denc.lef`` and ``handoff/denc_revb.lef``, and
+  their size is the same, so a top floorplanned for release 1.0 takes them
+  unchanged. The drawn shapes, and with them the obstructions, differ only
+  along the nets that the ECO routed again.
+- The GDS, netlist, SPEF and Liberty are new. ``make views-eco`` writes them
+  into ``build/views/denc_eco/`` and ``build/views/denc_revb_eco/``, with
+  files and libraries named ``denc_eco`` and ``denc_revb_eco``; the cell
+  and module stay ``denc``.
+- The timing budgets, the clock tree's insertion delay and skew, and the
+  supply straps are those of release 1.0. The one new path is
+  ``base_tvalid`` to the loader's gate, inside the block, with 153.6 ps or
+  more of setup slack at SS.
+
+Power, from sign-off's power check on runs a12 and b09 and on the idle
+window of ``make idle-power`` (estimates, since the fakeram views are
+typical only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A, 1.0 / 1.1
+     - revision B, 1.0 / 1.1
+   * - power on the workload run, TT
+     - 72.998 / 72.953 mW
+     - 72.983 / 72.936 mW
+   * - power while idle with ``CTRL.enable`` set, TT
+     - 66.914 / 62.747 mW
+     - 67.047 / 62.808 mW
+   * - of it, the macros' stated power
+     - 61.933 / 61.933 mW
+     - 61.933 / 61.933 mW
+
+An idle engine of release 1.1 thus saves about 4.2 mW, so eight engines
+save about 34 mW. The macros' stated power is a fixed figure for each
+instance; the top should replace it with its own memory model's.

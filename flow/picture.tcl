@@ -21,6 +21,18 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
+# Small pictures
+# Cells are drawn only where a row is at least a pixel high, so a picture
+# narrower than about 1,000 pixels shows the placement density instead, on a
+# grid of DENSITY_GRID um.
+set density_grid [flow_setting DENSITY_GRID ""]
+if {$density_grid ne ""} {
+    gui::set_heatmap Placement GridX $density_grid
+    gui::set_heatmap Placement GridY $density_grid
+    gui::set_heatmap Placement rebuild
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
 # Without an explicit area the offscreen window has no size to draw.
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -155,6 +155,27 @@ timing views, which are typical-only, are estimates.
      - 51,845 / 52,788
      - 6,638 / 6,694
 
+   * - a11, b08
+     - release 1.1 ECO, commit c0b4517 with uncommitted sign-off files
+     - whole sign-off of both ECO layouts, PASS but ``record``
+     - +96.4 / +81.4 (sign-off)
+     - 0
+     - +50.7 / +16.4 (A), +48.5 / +17.9 (B)
+     - 0
+     - 0
+     - 51,849 / 52,791
+     - 6,639 / 6,695
+   * - a12, b09
+     - release 1.1 ECO, commit ceaf836 (build of a11, b08)
+     - whole sign-off with ``--record``, PASS on both revisions
+     - +96.4 / +81.4 (sign-off)
+     - 0
+     - as a11 and b08
+     - 0
+     - 0
+     - 51,849 / 52,791
+     - 6,639 / 6,695
+
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
 
@@ -172,8 +193,14 @@ Records
 - ``a09-signoff-record.rst``: both revisions signed off under the outline
   goal, with the views, the probe bench and the figures recorded
 - ``a10-release.rst``: the release run of release 1.0
+- ``a11-eco.rst``: release 1.1, the loader gate ECO on both revisions'
+  routed layouts, with slack, power on the workload and while idle, before
+  and after
 
-The pictures are ``place.png`` (revision A after placement),
-``final.png`` and ``final_revb.png`` (both revisions after routing), drawn
-by ``make pictures`` from run a09 and b06's layouts with the macros, the
-cells and the clock nets shown.
+The pictures are drawn by ``make pictures``. ``place.png`` is revision A
+after placement (release 1.0, which release 1.1 keeps), with the macros,
+the cells and the clock nets. ``final.png`` and ``final_revb.png`` are
+release 1.1's routed layouts of runs a12 and b09. ``final.png`` is the
+README's picture and is drawn 560 pixels wide, too narrow for a cell row to
+take a pixel, so it shows the placement density on a 2 um grid in place of
+the cells.
