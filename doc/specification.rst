@@ -449,7 +449,9 @@ logic cells, of 5,129 um2 by their layout sizes, and the 14 macros take
 1.6:1. The floorplan rounds it to the row and track
 grid, 278.64 x 172.53 um (40.9%), inside a die of 282.96 x 176.85 um. Scan,
 the clock tree and repair bring the block to 51,845 placed cells (run a09),
-close to the planned 50,000, so ``MATCH_LEN`` stays at 32. Data flows from west to
+close to the planned 50,000, so ``MATCH_LEN`` stays at 32. Release 1.1's
+patched RTL synthesizes to 39,124 cells, but only its seven enable gates
+enter the layout, which then has 51,849 placed cells (run a12). Data flows from west to
 east. Each lane sits in a channel between its two
 banks, the even bank mirrored (MY, pins east) and the odd one unmirrored
 (R0, pins west), so that both pin edges face the lane. The four lane cells
