@@ -175,6 +175,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - 51,849 / 52,791
      - 6,639 / 6,695
+   * - a13, b10
+     - commit 04ff5b9
+     - release run of releases 1.0 and 1.1, PASS on all four
+     - as a09, b06, a12 and b09
+     - 0
+     - as a09, b06, a12 and b09
+     - 0
+     - 0
+     - as a09, b06, a12 and b09
+     - as a09, b06, a12 and b09
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -196,6 +206,8 @@ Records
 - ``a11-eco.rst``: release 1.1, the loader gate ECO on both revisions'
   routed layouts, with slack, power on the workload and while idle, before
   and after
+- ``a13-release.rst``: the release run of releases 1.0 and 1.1 on all four
+  configurations
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A
 after placement (release 1.0, which release 1.1 keeps), with the macros,

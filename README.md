@@ -30,8 +30,12 @@ to revision A's with its west, north and south pins equal. While idle with
 `CTRL.enable` set, the block's power falls from 66.9 to 62.7 mW on revision
 A and from 67.0 to 62.8 mW on revision B, the cells' share from 5.0 to
 0.8 mW (estimates; [runs/a11-eco.rst](runs/a11-eco.rst)).
-[signoff/pending](signoff/pending) is empty. The release run of release 1.1
-is not yet recorded here.
+[signoff/pending](signoff/pending) is empty. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on commit 04ff5b9, in a clean
+checkout beside the locked files with an empty build folder, runs a13 and
+b10) gave SIGNOFF PASS for all four configurations, with `lock` judged and
+`record` holding every figure to `runs/signoff.csv`, and every own check
+passing ([runs/a13-release.rst](runs/a13-release.rst)).
 
 **Release 1.0** stays buildable and is still delivered: its figures come
 from commit c1f0f95 (runs a09 and b06), and its release run on commit
