@@ -1,5 +1,6 @@
 # DENC synthesis at the slow corner
-# gatesyn tools/synth.tcl OUT THREADS MATCH_LEN SDC RTL..
+# gatesyn tools/synth.tcl OUT THREADS MATCH_LEN SDC[,SDC..] RTL..
+# Several constraint files, separated by commas, are read in their order.
 lassign $argv out threads match_len sdc
 set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -55,7 +56,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints
-read_sdc -read_dir /opt/signoff $sdc
+foreach file [split $sdc ,] {
+    read_sdc -read_dir /opt/signoff $file
+}
 
 # Clock gates
 # The RTL's gates stay as written, one that is always open too. Synthesis adds

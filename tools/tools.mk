@@ -22,6 +22,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(MATCH_LEN) $(F
 # The same into another folder, from other sources: $(call SYNTHESIZE_IN,folder,sources)
 SYNTHESIZE_IN = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(MATCH_LEN) $(FUNC_SDC) $(2)
 
+# A speed grade's synthesis into its folder, from its sources and its
+# constraint files (separated by commas): $(call SYNTHESIZE_GRADE,folder,sources,constraints)
+SYNTHESIZE_GRADE = $(GATESYN) tools/synth.tcl $(1) $(THREADS) $(MATCH_LEN) $(3) $(2)
+
 # Layout stages: $(call LAYOUT_STAGE,script,log)
 LAYOUT_STAGE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(BUILD) \
     NETLIST=$(SYNTH_DIR)/synth.v FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
@@ -47,6 +51,12 @@ EQUIVALENCE = (cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml)
 # $(call LAYOUT_STAGE_IN,script,log,results folder,netlist)
 LAYOUT_STAGE_IN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(3) \
     NETLIST=$(4) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+    $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Layout stages of a speed grade, with its own functional constraints:
+# $(call LAYOUT_STAGE_GRADE,script,log,results folder,netlist,constraints)
+LAYOUT_STAGE_GRADE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(3) \
+    NETLIST=$(4) FUNC_SDC=$(5) THREADS=$(THREADS) \
     $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # Equivalence of two netlists of one design, register by register, scan held
