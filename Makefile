@@ -986,3 +986,62 @@ pictures: $(BUILD)/final.odb $(ECO_A)/final.odb $(ECO_B)/final.odb
 	    > $(PICTURES_DIR)/final.log 2>&1
 	RESULTS_DIR=$(ECO_B) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
 	ls -l $(PICTURES_DIR)/*.png
+
+# Release 2.0: the 900 MHz grade of both revisions
+# Release 1.1's function (the patched RTL of $(ECO_RTL_DIR)) synthesized and
+# laid out anew at the 900 MHz constraints, in release 1.0's die and with
+# release 1.0's pins, by the same stage scripts, which take the grade's
+# settings from the environment. Each revision has its own folder.
+comma := ,
+G9 = build/denc_900
+G9B = build/denc_900_revb
+G9_SDC = constraints/denc_func_900.sdc
+# Synthesis reads the grade's constraints and a margin file of its own
+G9_SYNTH_SDC = $(G9_SDC),constraints/denc_synth_900.sdc
+# Release 1.0's die and pins, read from release 1.0's floorplan
+G9_PINS = $(BUILD)/pins.tsv
+G9_SETTINGS_A = DIE_WIDTH=282.96 DIE_HEIGHT=176.85 PINS_FROM=$(G9_PINS) SPARE_CELLS=1
+G9_STAGE = $(G9_SETTINGS_A) $(call LAYOUT_STAGE_GRADE,$(1),$(G9)/$(2).log,$(G9),$(G9)/synth.v,$(G9_SDC))
+
+.PHONY: synth-900 floorplan-900 place-900 cts-900 route-900 eco-900 final-900
+
+synth-900: $(G9)/synth.v
+
+$(G9)/synth.key: $(ECO_SYNTH_DIR)/rtl.done FORCE
+	$(call content_key,$(ECO_RTL) $(subst $(comma), ,$(G9_SYNTH_SDC)) tools/synth.tcl,$(call SYNTHESIZE_GRADE,$(G9),$(ECO_RTL),$(G9_SYNTH_SDC)),$(SYNTHESIS_VERSION))
+
+$(G9)/synth.v: $(G9)/synth.key
+	$(call SYNTHESIZE_GRADE,$(G9),$(ECO_RTL),$(G9_SYNTH_SDC)) > $(G9)/synth.log 2>&1 || { tail -30 $(G9)/synth.log; exit 1; }
+	@grep "FLOW-04[0-9]" $(G9)/synth.log
+	@cat $(G9)/synth_figures.txt
+
+# $(call g9_stage,stage,script,database read,more inputs)
+define g9_stage
+$(G9)/$(1).key: $(3) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(3) $(4),$$(call G9_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
+
+$(G9)/$(1).odb: $(G9)/$(1).key
+	$$(call G9_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(G9)/$(1).log; exit 1; }
+endef
+
+$(eval $(call g9_stage,floorplan,flow/floorplan.tcl,$(G9)/synth.v,$(G9_PINS)))
+$(eval $(call g9_stage,scan,flow/scan_insert.tcl,$(G9)/floorplan.odb))
+$(eval $(call g9_stage,place,flow/place.tcl,$(G9)/scan.odb))
+$(eval $(call g9_stage,cts,flow/cts.tcl,$(G9)/place.odb))
+$(eval $(call g9_stage,route,flow/route.tcl,$(G9)/cts.odb))
+$(eval $(call g9_stage,eco,flow/eco.tcl,$(G9)/route.odb))
+$(eval $(call g9_stage,final,flow/final.tcl,$(G9)/eco.odb))
+
+$(G9_PINS): $(BUILD)/floorplan.odb
+
+floorplan-900: $(G9)/floorplan.odb
+
+place-900: $(G9)/place.odb
+
+cts-900: $(G9)/cts.odb
+
+route-900: $(G9)/route.odb
+
+eco-900: $(G9)/eco.odb
+
+final-900: $(G9)/final.odb

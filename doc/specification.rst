@@ -498,3 +498,206 @@ pins: the floorplan stage writes every pin's edge, order and coordinates to
 ``build/denc/pins.tsv``, from which revision B takes the west, north and
 south pins unchanged and the east pins' order.
 
+
+The 900 MHz grade (release 2.0)
+-------------------------------
+
+Release 2.0 runs the function of release 1.1 at 900 MHz in both revisions,
+as a drop-in for release 1.1: the same outlines (A 282.96 x 176.85 um, B
+254.664 x 176.85 um), every pin on release 1.0's layer, shape, coordinates
+and edge order, and the same supply straps, since the M9 straps are the
+abstract's supply pins. The RTL is release 1.1's; this grade changes no RTL.
+Every other target of this specification holds. This section is the plan
+that the grade's layouts follow; figures from release 1.0 and 1.1 are from
+their sign-off runs, and the layouts' own results are in the runs' records.
+
+Budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.111 ns and ``lite_clk`` at 2.222 ns from the same source,
+with 40 ps of setup and 10 ps of hold uncertainty and 5% on-chip variation
+at SS (0.63 V, 100 C); the macros' typical-only views carry twice the
+derate. The port budgets are times set by the neighbours and keep their
+values, so the time left inside the block shrinks by the whole 139 ps of
+the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside at 1.25 ns
+     - inside at 1.111 ns
+   * - ``base_*`` in and out
+     - 500 ps
+     - 750 ps
+     - 611 ps
+   * - ``target_*``
+     - 560 ps
+     - 690 ps
+     - 551 ps
+   * - ``ops_*``
+     - 625 ps
+     - 625 ps
+     - 486 ps
+   * - ``lite_*`` (``lite_clk``)
+     - 1,250 ps
+     - 1,250 ps
+     - 972 ps
+   * - ``rst_n``, ``scan_en``, scan ports (func)
+     - 500 ps
+     - 750 ps
+     - 611 ps
+
+Every register-to-register path loses the same 139 ps. Release 1.0's and
+1.1's sign-off then leaves these paths short or close at 1.111 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 1.25 ns (SS)
+     - at 1.111 ns, same layout
+     - cause read in the report
+     - plan
+   * - lane compare, bank macro ``rd_out`` to ``res_len``
+     - +96.4 ps (A)
+     - about -43 ps
+     - the bank's clock pin is 52 ps later than the capturing register's;
+       0.80 ns of AND4/OR4 compare logic in small cells
+     - macro clock pins no later than their registers (clock tree, below);
+       synthesis margin
+   * - ``DROPPED`` counter increment
+     - +81.4 ps (B)
+     - about -58 ps
+     - a 32-bit increment built for 1.25 ns, placed apart in revision B
+     - synthesis margin
+   * - emitter walk-back, trace macro ``rd_out`` to the other trace macro's
+       address
+     - +91.6 ps (B)
+     - about -47 ps
+     - macro to macro, so no skew helps; a six-stage ripple of full adders,
+       and 164 ps of hold delay cells (HB1xp67, HB3xp67) from the 15 ps
+       hold margin on the critical pin itself
+     - synthesis margin; the hold margin taken from the reports (below)
+   * - lookup hash
+     - +105.5 ps (B, run b04)
+     - about -34 ps
+     - hash and bucket compare
+     - synthesis margin
+   * - parse recurrence
+     - above +100 ps
+     - close
+     - cost compare of the optimal parse
+     - synthesis margin
+   * - ``ops_tready`` to the emitter's queue
+     - +121.6 ps (A); +257.6 and +330.9 ps at TT and FF
+     - about -10 ps by the TT-to-SS ratio
+     - two HB1xp67 hold cells (65 ps) on the input ahead of a fan-out of
+       37; the budget counts from the mean arrival
+     - hold margin from the reports; synthesis margin on the fan-out
+   * - ``base_tvalid`` to the loader gate's enable
+     - +59.6 ps (A), +14.6 ps (B), release 1.1
+     - about -79 and -124 ps
+     - the enable of a clock gate is captured at the gate's clock pin, about
+       90 ps ahead of the registers' mean arrival from which the budget
+       counts; the enable cone was patched into a placed layout
+     - the enable cone synthesized and placed with the rest, timing driven,
+       at the synthesis margin
+   * - target inputs, AXI4-Lite at 450 MHz
+     - above +170 ps
+     - above +30 ps
+     - short paths
+     - none beyond the synthesis margin
+
+Synthesis
+~~~~~~~~~
+
+The grade's functional constraints are release 1.0's with the two periods
+changed, arranged by mode, clock and interface as before; scan shift keeps
+its 10 ns constraints. Synthesis reads them with a margin file of its own
+that raises the setup uncertainty of both clocks from 40 to 220 ps, a
+``clk`` period of 891 ps. Revision B keeps revision A's netlist and cannot
+restructure it, and in release 1.0 it trailed revision A by 15 to 24 ps of
+setup after placement, so revision A's netlist carries that margin and the
+wires that synthesis only estimates. Trial syntheses of the patched RTL at
+0, 60, 120, 180 and 240 ps more uncertainty all met their estimate, with
+39,469, 39,274, 39,194, 39,061 and 39,258 cells within 0.2% of one area and
+an SLVT share of 1.4 to 3.8%; 180 ps gave 39,061 cells, 38,982 of them logic
+cells and 8,340 flip-flops, so ``MATCH_LEN`` stays at 32.
+
+Floorplan, placement and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script takes the die as given (``DIE_WIDTH``,
+``DIE_HEIGHT``) and places every pin from release 1.0's pin file
+(``PINS_FROM``), the floorplan stage's ``pins.tsv`` of release 1.0, so that
+the pins stay where they are whatever else moves. The macros start at
+release 1.0's places, which a trial moves only for a cause read in its
+reports. The power grid is release 1.0's. At the scaled macro powers
+(3.375 mW for each 64x256 macro and 1.125 mW for each 256x32 macro, 9/8 of
+the 800 MHz figures) and a cell power that grows with the clock, release
+1.0's drop of 1.17% (VDD) and 2.08% (VSS) scales to about 1.3% and 2.4%,
+within the 3%, so the straps keep their places and the abstract its supply
+pins. Placement is release 1.0's timing-driven placement at a density of
+0.55; the first trial runs with scan flops, clock gates, OCV and
+uncertainty in, and must reach placed timing at SS within 5% of the period
+(56 ps) before the clock tree.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.0's (trunks, one tree under them with a skew bound of
+50 ps, a buffer at each macro clock pin), with one change: after the
+builder, each macro clock pin's buffer is hung again from the tree net whose
+arrival, with the buffer's own delay, comes closest to the earliest clock
+arrival among the registers that capture the macro's read data, without
+passing it. The bank macros, whose read data feed the lane compare, are
+then clocked no later than those registers, and the paths into the macros
+keep the difference as setup; a macro is left where it is if no such net
+lies within reach of its pin. Insertion delay stays within 350 ps and skew
+within 80 ps at SS, macro clock pins included, by the project's clock
+check.
+
+Hold margin
+~~~~~~~~~~~
+
+Release 1.0's layout stages repaired hold to 5 ps and its ECO stage to
+15 ps; the 15 ps added about 2,200 delay cells to each revision and put
+delay cells on critical setup paths. The grade's ECO margin is taken from
+two offsets instead: the flow's own hold at FF against sign-off's on the
+same layout (release 1.0: +18.0 against +16.4 ps on A, +17.9 against +17.9
+ps on B, so at most 2 ps), and the few ps by which a top's flat timing reads
+hold inside a block worse than the block alone (4 to 6 ps). The ECO stage
+of the 900 MHz grade therefore repairs hold to 8 ps, and the earlier stages
+keep 5 ps.
+
+Revision B
+~~~~~~~~~~
+
+Revision B of the grade is revision A's final netlist of the grade in
+revision B's outline, built by revision B's scripts as in release 1.0 and
+proved equal to revision A's final netlist register by register; its west,
+north and south pins equal revision A's and its east pins keep their order.
+Its start utilization was 47.9% at 800 MHz. It is tried at placement before
+revision A's netlist is taken as final.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's layouts carry spare cells for metal-only changes, added by the
+placement stage after scan stitching (``flow/spares.tcl``), kept through
+repair, the tree, routing, fill and the ECO stage. Seventeen clusters stand
+at the middle of each of the loader, window, lookup, the four lanes, parse,
+trace, emitter and registers, and at the six points of a 3 x 2 grid over
+the core. Each cluster holds four INVx2, three BUFx2, three NAND2x1, three
+NOR2x1, two each of AOI21x1, OAI21x1, XOR2x1 and AO22x1, and two SDFHx1
+scan flops: 23 cells, 391 in all (1.0% of the 38,982 logic cells), with
+their inputs tied low by five TIELOx1 cells a cluster (85 in all) and their
+outputs open. The kit has no two-input multiplexer, so an AO22 with a spare
+inverter stands in for one. Every spare and tie is named ``spare_*``; the
+gates and their ties are dont_touch, and the flops are left free because the
+tree builder stops on a dont_touch flop. The spare flops are in no chain,
+and the floorplan check's scan rule leaves them out by that prefix.
+Revision B's floorplan removes revision A's spares and its placement adds
+its own by the same script and names.

@@ -59,6 +59,12 @@ set core_height [expr {(-2.0 * $margin * ($aspect - 1.0) \
 set core_height [snap $core_height 0.27]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [snap [expr {$aspect * $die_height}] 0.054]
+
+# A grade that drops into an earlier grade's place takes that die as given,
+# in DIE_WIDTH and DIE_HEIGHT (um); by default the die is sized as above.
+set die_width [flow_setting DIE_WIDTH $die_width]
+set die_height [flow_setting DIE_HEIGHT $die_height]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_width [expr {$die_width - 2 * $margin}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -52,6 +52,40 @@ proc place_pin_row {ports edge from to layer} {
     }
 }
 
+# Pins of an earlier layout
+# A grade that drops into an earlier grade's place keeps its pins: with
+# PINS_FROM naming that layout's pins.tsv, every pin is placed at the centre
+# and on the layer that the file gives, with the size that place_pin_row
+# gives it, after the rows below have placed them by formula.
+proc place_pins_from {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $path]
+    set placed 0
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match "#*" $line] || [string match "edge\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            error "floorplan: unreadable line in $path: $line"
+        }
+        lassign $fields edge order port layer x y
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set width [expr {double([$tech_layer getWidth]) / $dbu}]
+        if {$edge in {west east}} {
+            set size [list 0.084 $width]
+        } else {
+            set size [list $width 0.084]
+        }
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+        incr placed
+    }
+    close $file
+    puts "floorplan: $placed pins placed from $path"
+    return $placed
+}
+
 set side_limit [expr {0.85 * $die_width}]
 set pin_step 0.48
 
@@ -105,6 +139,11 @@ foreach port [get_ports lite_*] {
 }
 set lite_ports [lsort -dictionary $lite_ports]
 place_pin_row $lite_ports south [expr {0.50 * $die_width}] [expr {$side_limit - 1.0}] M5
+
+set pins_from [flow_setting PINS_FROM ""]
+if {$pins_from ne ""} {
+    place_pins_from $pins_from
+}
 
 # Pin file
 # Revision B reads the west, north and south pins back at these coordinates,

@@ -28,6 +28,11 @@ source $flow_dir/scan_stitch.tcl
 # net alone. It is freed for repair_design alone, which then builds its buffer
 # tree.
 global_placement -incremental -density $density
+
+# Spare cells, where the grade asks for them (SPARE_CELLS=1)
+if {[flow_setting SPARE_CELLS 0]} {
+    source $flow_dir/spares.tcl
+}
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
