@@ -1000,8 +1000,13 @@ G9_SDC = constraints/denc_func_900.sdc
 G9_SYNTH_SDC = $(G9_SDC),constraints/denc_synth_900.sdc
 # Release 1.0's die and pins, read from release 1.0's floorplan
 G9_PINS = $(BUILD)/pins.tsv
-G9_SETTINGS_A = DIE_WIDTH=282.96 DIE_HEIGHT=176.85 PINS_FROM=$(G9_PINS) SPARE_CELLS=1
-G9_STAGE = $(G9_SETTINGS_A) $(call LAYOUT_STAGE_GRADE,$(1),$(G9)/$(2).log,$(G9),$(G9)/synth.v,$(G9_SDC))
+
+# Settings by stage
+G9_SET_floorplan = DIE_WIDTH=282.96 DIE_HEIGHT=176.85 PINS_FROM=$(G9_PINS)
+G9_SET_place = SPARE_CELLS=1
+G9_SET_cts = MACRO_CLOCK_EARLY=1
+G9_SET_eco = ECO_HOLD_MARGIN=8
+G9_STAGE = $(G9_SET_$(2)) $(call LAYOUT_STAGE_GRADE,$(1),$(G9)/$(2).log,$(G9),$(G9)/synth.v,$(G9_SDC))
 
 .PHONY: synth-900 floorplan-900 place-900 cts-900 route-900 eco-900 final-900
 
@@ -1045,3 +1050,40 @@ route-900: $(G9)/route.odb
 eco-900: $(G9)/eco.odb
 
 final-900: $(G9)/final.odb
+
+# Revision B of the grade: revision A's final netlist of the grade in
+# revision B's outline, by revision B's scripts, as in release 1.0
+G9B_FROM_A = $(G9)/final.v $(G9)/pins.tsv $(G9)/floorplan.def $(G9)/scan_chains.tsv $(G9)/synth.v
+G9B_STAGE = REVISION_A=$(G9) $(G9_SET_$(2:floorplan=)) \
+    $(call LAYOUT_STAGE_GRADE,$(1),$(G9B)/$(2).log,$(G9B),$(G9)/final.v,$(G9_SDC))
+
+.PHONY: revb-floorplan-900 revb-place-900 revb-cts-900 revb-route-900 revb-eco-900 revb-final-900
+
+# $(call g9b_stage,stage,script,database read,key inputs,after)
+define g9b_stage
+$(G9B)/$(1).key: $(3) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(4),$$(call G9B_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
+
+$(G9B)/$(1).odb: $(G9B)/$(1).key
+	$$(call G9B_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(G9B)/$(1).log; exit 1; }
+	$(5)
+endef
+
+$(eval $(call g9b_stage,floorplan,flow/revb_floorplan.tcl,$(G9)/final.odb,$(G9B_FROM_A),cp $(G9)/synth.v $(G9)/scan_chains.tsv $(G9B)/))
+$(eval $(call g9b_stage,place,flow/revb_place.tcl,$(G9B)/floorplan.odb,$(G9B)/floorplan.odb))
+$(eval $(call g9b_stage,cts,flow/cts.tcl,$(G9B)/place.odb,$(G9B)/place.odb))
+$(eval $(call g9b_stage,route,flow/route.tcl,$(G9B)/cts.odb,$(G9B)/cts.odb))
+$(eval $(call g9b_stage,eco,flow/eco.tcl,$(G9B)/route.odb,$(G9B)/route.odb))
+$(eval $(call g9b_stage,final,flow/final.tcl,$(G9B)/eco.odb,$(G9B)/eco.odb))
+
+revb-floorplan-900: $(G9B)/floorplan.odb
+
+revb-place-900: $(G9B)/place.odb
+
+revb-cts-900: $(G9B)/cts.odb
+
+revb-route-900: $(G9B)/route.odb
+
+revb-eco-900: $(G9B)/eco.odb
+
+revb-final-900: $(G9B)/final.odb

@@ -153,6 +153,146 @@ set_dont_touch [concat $trunk_buffers $delay_buffers]
 puts [format "cts: lite_clk delayed by %d buffers, %.1f ps behind clk on average" [llength $delay_buffers] \
     [expr {[mean_sink_arrival lite_clk] - [mean_sink_arrival clk]}]]
 
+# Macro clock pins ahead of their registers
+# With MACRO_CLOCK_EARLY=1, each macro clock buffer is hung again from the
+# ungated tree net whose arrival, with the buffer's own delay, comes closest
+# to the earliest clock arrival of the registers that capture the macro's
+# worst read paths, without passing it. The lead is bounded by the setup
+# slack of the paths into the macro, less a reserve, and a move that does not
+# bring the macro's arrival nearer the target is undone.
+proc ungated_clock_net {net port} {
+    for {set depth 0} {$depth < 24} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc worst_slack_of {paths} {
+    set worst inf
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+if {[flow_setting MACRO_CLOCK_EARLY 0]} {
+    set macro_reach [expr {[flow_setting MACRO_CLOCK_REACH 60.0] * $dbu}]
+    set macro_reserve [flow_setting MACRO_CLOCK_RESERVE 30.0]
+    set macro_lead [flow_setting MACRO_CLOCK_LEAD 0.0]
+    estimate_parasitics -placement
+
+    # Ungated nets of the clk tree, with their drivers' places
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match macro_clock* $name]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && [ungated_clock_net $net clk]} {
+            lassign [$output getAvgXY] found x y
+            lappend tree_nets [list $net "$name/Y" $x $y]
+        }
+    }
+    puts "cts: [llength $tree_nets] ungated tree nets for the macro clock buffers"
+
+    foreach buffer $macro_clock_buffers {
+        set buffer_name [get_full_name $buffer]
+        set inst [$block findInst $buffer_name]
+        set input [$inst findITerm A]
+        if {![ungated_clock_net [$input getNet] clk]} {
+            puts "cts: $buffer_name is on a gated or other clock, kept"
+            continue
+        }
+        set clock_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_name/Y]] \
+            -filter "direction == input"] 0]
+        set macro [get_name [get_cells -of_objects $clock_pin]]
+        set macro_arrival [pin_arrival [get_full_name $clock_pin]]
+        set buffer_delay [expr {$macro_arrival - [pin_arrival $buffer_name/A]}]
+
+        set outgoing [find_timing_paths -from [get_cells $macro] -path_delay max -group_path_count 20 \
+            -endpoint_path_count 1]
+        set incoming [find_timing_paths -to [get_cells $macro] -path_delay max -group_path_count 20 \
+            -endpoint_path_count 1]
+        if {[llength $outgoing] == 0} {
+            continue
+        }
+        set target inf
+        foreach path $outgoing {
+            set capture [get_property $path endpoint_clock_pin]
+            if {$capture ne "" && ![string match fakeram* [get_property [get_cells -of_objects $capture] ref_name]]} {
+                set target [expr {min($target, [pin_arrival [get_full_name $capture]])}]
+            }
+        }
+        set lead_limit [expr {[worst_slack_of $incoming] - $macro_reserve}]
+        set target [expr {max($target - $macro_lead, $macro_arrival - max(0.0, $lead_limit))}]
+        if {$target == inf || $macro_arrival <= $target} {
+            puts [format "cts: %s clocked at %.1f ps, target %.1f ps, lead limit %.1f ps, kept" $macro \
+                $macro_arrival $target $lead_limit]
+            continue
+        }
+
+        lassign [$input getAvgXY] found buffer_x buffer_y
+        set old_net [$input getNet]
+        set candidates {}
+        foreach candidate $tree_nets {
+            lassign $candidate net driver x y
+            if {$net eq $old_net || abs($x - $buffer_x) + abs($y - $buffer_y) > $macro_reach} {
+                continue
+            }
+            set estimate [expr {[pin_arrival $driver] + $buffer_delay}]
+            if {$estimate <= $target} {
+                lappend candidates [list $net $estimate]
+            }
+        }
+        set floor [expr {$macro_arrival - max(0.0, $lead_limit)}]
+        set moved 0
+        foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 5] {
+            set net [lindex $candidate 0]
+            unset_dont_touch $buffer
+            $input disconnect
+            $input connect $net
+            set_dont_touch $buffer
+            estimate_parasitics -placement
+            set new_arrival [pin_arrival [get_full_name $clock_pin]]
+            if {$new_arrival <= $target + 2.0 && $new_arrival >= $floor} {
+                puts [format "cts: %s clocked at %.1f ps, now %.1f ps from %s, target %.1f ps" $macro \
+                    $macro_arrival $new_arrival [$net getName] $target]
+                set moved 1
+                break
+            }
+        }
+        if {!$moved} {
+            unset_dont_touch $buffer
+            $input disconnect
+            $input connect $old_net
+            set_dont_touch $buffer
+            estimate_parasitics -placement
+            puts [format "cts: %s clocked at %.1f ps, target %.1f ps, none of %d tree nets within reach served" \
+                $macro $macro_arrival $target [llength $candidates]]
+        }
+    }
+}
+
 # Constraints with the tree
 # The port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -67,13 +67,13 @@ puts "eco: [llength $port_buffers] ports get a buffer"
 
 # Repairs
 # The repairs keep to 250 ps of transition, and scan_en is freed for
-# repair_design, as in the routing stage. Hold is repaired here to 15 ps,
-# not the 5 ps of the earlier stages: at the top, flat timing reads hold
-# inside a block a few ps worse than the block's own run, and with 5 ps the
-# fast corner left +9.4 ps (revision A) and +5.9 ps (revision B) on input
-# and scan paths.
+# repair_design, as in the routing stage. Hold is repaired here to 15 ps by
+# default, not the 5 ps of the earlier stages: at the top, flat timing reads
+# hold inside a block a few ps worse than the block's own run, and with 5 ps
+# the fast corner left +9.4 ps (revision A) and +5.9 ps (revision B) on input
+# and scan paths. A grade can set its own margin in ECO_HOLD_MARGIN.
 set_max_transition 250 [current_design]
-set hold_margin 15
+set hold_margin [flow_setting ECO_HOLD_MARGIN 15]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

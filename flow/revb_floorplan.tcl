@@ -96,6 +96,25 @@ if {[llength $tree] == 0} {
 remove_buffers [concat $tree $hold]
 puts "floorplan: [llength $tree] clock tree buffers and [llength $hold] hold buffers of revision A removed"
 
+# Revision A's spare cells
+# They would be placed as loose cells; the placement stage puts revision B's
+# own in their place, under the same names.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr spares
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        odb::dbNet_destroy $net
+    }
+}
+if {$spares} {
+    puts "floorplan: $spares spare cells of revision A removed"
+}
+
 # Die size
 # Revision A's die is read from its floorplan. Revision B keeps its height and
 # south-west corner and loses a tenth of its width, in whole sites, on the east.

@@ -20,6 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 set density 0.55
 global_placement -timing_driven -density $density
 
+# Spare cells, where the grade asks for them (SPARE_CELLS=1)
+if {[flow_setting SPARE_CELLS 0]} {
+    source $flow_dir/spares.tcl
+}
+
 # Repair and legalization
 # scan_en is freed for repair_design alone, as in revision A, so that its
 # buffer tree follows the new placement. The ports keep revision A's buffers.

@@ -42,7 +42,7 @@ foreach unit $spare_units {
     set ys 0.0
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match "$unit/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        if {[regexp "^${unit}\\W" [$inst getName]] && ![[$inst getMaster] isBlock]} {
             lassign [$inst getLocation] x y
             set xs [expr {$xs + $x}]
             set ys [expr {$ys + $y}]

@@ -26,6 +26,7 @@ KEEP_OUT_UM = 2.0           # least space between a macro and any standard cell
 CORNER_UM = 10.0            # clock and core reset pins lie this close to the southwest corner
 CHAIN_COUNT = 16
 CHAIN_LIMIT = 600
+SPARE_PREFIX = "spare_"
 DOMAINS = ("clk", "lite_clk")
 TOP_SIGNAL_LAYER = "M7"
 
@@ -338,7 +339,10 @@ def check_chains(results, placed, chain_file):
         if pin in ("GCLK", "Y") and instance in components:
             drivers[net] = (instance, components[instance][0])
 
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    # Spare flops stand unconnected for metal-only changes and join no chain;
+    # they are known by their name prefix
+    flops = {name for name, (master, _) in components.items()
+             if master.startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
     plain = [name for name, (master, _) in components.items()
              if re.match(r"(DFF|DHL|DLL)", master)]
     if plain:

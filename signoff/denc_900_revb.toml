@@ -1,0 +1,108 @@
+# DENC revision B, release 2.0: revision A 2.0's netlist in revision B's outline
+include = "signoff/denc_900.limits.toml"
+design = "design_900.json"
+
+# The two clocks come from one source, lite_clk rising on every other clk edge.
+related_clocks = [["clk", "lite_clk"]]
+
+# Revision B's outline of release 1.0, 254.664 x 176.85 um, to the site
+[[goal]]
+figure = "die_area_um2"
+min = 45037.2
+max = 45037.4
+
+# The synthesized netlist is revision A's, copied beside revision B's layout.
+[files]
+synth = "build/denc_900_revb/synth.v"
+def = "build/denc_900_revb/final.def"
+gds = "build/denc_900_revb/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/denc_func_900.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/denc_shift.sdc"]
+
+# The kit ships no model of the 64x256 and one of the 256x32 that ORs its writes.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/sim/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Ports that the interface description fixes or leaves unused
+[[allow]]
+what = "constant_output"
+names = [
+    "lite_bresp[0]", "lite_rresp[0]", "ops_tdata[22]", "ops_tdata[23]", "ops_tdata[24]",
+    "ops_tdata[25]", "ops_tdata[26]", "ops_tdata[27]", "ops_tdata[28]", "ops_tdata[29]",
+    "ops_tdata[30]", "ops_tdata[31]", "ops_tdata[44]", "ops_tdata[45]", "ops_tdata[46]",
+    "ops_tdata[47]", "ops_tdata[48]", "ops_tdata[49]", "ops_tdata[50]", "ops_tdata[51]",
+    "ops_tdata[52]", "ops_tdata[53]", "ops_tdata[54]", "ops_tdata[55]", "ops_tdata[56]",
+    "ops_tdata[57]", "ops_tdata[58]", "ops_tdata[59]", "ops_tdata[60]", "ops_tdata[61]",
+    "ops_tdata[62]"
+]
+reason = "reserved operation bits are 0 by the operation format, and the AXI4-Lite responses are OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_wdata[8]",
+    "lite_wdata[9]", "lite_wdata[10]", "lite_wdata[11]", "lite_wdata[12]", "lite_wdata[13]",
+    "lite_wdata[14]", "lite_wdata[15]", "lite_wdata[16]", "lite_wdata[17]", "lite_wdata[18]",
+    "lite_wdata[19]", "lite_wdata[20]", "lite_wdata[21]", "lite_wdata[22]", "lite_wdata[23]",
+    "lite_wdata[24]", "lite_wdata[25]", "lite_wdata[26]", "lite_wdata[27]", "lite_wdata[28]",
+    "lite_wdata[29]", "lite_wdata[30]", "lite_wdata[31]", "lite_wstrb[1]", "lite_wstrb[2]",
+    "lite_wstrb[3]"
+]
+reason = "the two low address bits are ignored, and no register has a writable bit above bit 7, so byte lanes 1 to 3 of the write data and their strobes are unused"
+
+# Against revision A 2.0's final layout
+# Revision B keeps the logic, the ports and the order of the pins along each
+# edge. It does not keep the outline, which loses a tenth of its width, nor
+# the pin shapes, since the east pins move west with the edge. The placement,
+# the clock tree and the netlist's buffers are made anew for the narrower die.
+[frozen]
+start = "build/denc_900/final.def"
+keep = ["logic", "ports", "pin_order"]
+
+# The die is fed from above at every M9 strap, every 43.2 um along it. The
+# narrower die has 12 VDD and 11 VSS straps.
+[power]
+sources.VDD = [
+    ["M9", 6.16, 23.76], ["M9", 6.16, 66.96], ["M9", 6.16, 110.16], ["M9", 6.16, 153.36],
+    ["M9", 27.76, 23.76], ["M9", 27.76, 66.96], ["M9", 27.76, 110.16], ["M9", 27.76, 153.36],
+    ["M9", 49.36, 23.76], ["M9", 49.36, 66.96], ["M9", 49.36, 110.16], ["M9", 49.36, 153.36],
+    ["M9", 70.96, 23.76], ["M9", 70.96, 66.96], ["M9", 70.96, 110.16], ["M9", 70.96, 153.36],
+    ["M9", 92.56, 23.76], ["M9", 92.56, 66.96], ["M9", 92.56, 110.16], ["M9", 92.56, 153.36],
+    ["M9", 114.16, 23.76], ["M9", 114.16, 66.96], ["M9", 114.16, 110.16], ["M9", 114.16, 153.36],
+    ["M9", 135.76, 23.76], ["M9", 135.76, 66.96], ["M9", 135.76, 110.16], ["M9", 135.76, 153.36],
+    ["M9", 157.36, 23.76], ["M9", 157.36, 66.96], ["M9", 157.36, 110.16], ["M9", 157.36, 153.36],
+    ["M9", 178.96, 23.76], ["M9", 178.96, 66.96], ["M9", 178.96, 110.16], ["M9", 178.96, 153.36],
+    ["M9", 200.56, 23.76], ["M9", 200.56, 66.96], ["M9", 200.56, 110.16], ["M9", 200.56, 153.36],
+    ["M9", 222.16, 23.76], ["M9", 222.16, 66.96], ["M9", 222.16, 110.16], ["M9", 222.16, 153.36],
+    ["M9", 243.76, 23.76], ["M9", 243.76, 66.96], ["M9", 243.76, 110.16], ["M9", 243.76, 153.36],
+]
+sources.VSS = [
+    ["M9", 16.96, 23.76], ["M9", 16.96, 66.96], ["M9", 16.96, 110.16], ["M9", 16.96, 153.36],
+    ["M9", 38.56, 23.76], ["M9", 38.56, 66.96], ["M9", 38.56, 110.16], ["M9", 38.56, 153.36],
+    ["M9", 60.16, 23.76], ["M9", 60.16, 66.96], ["M9", 60.16, 110.16], ["M9", 60.16, 153.36],
+    ["M9", 81.76, 23.76], ["M9", 81.76, 66.96], ["M9", 81.76, 110.16], ["M9", 81.76, 153.36],
+    ["M9", 103.36, 23.76], ["M9", 103.36, 66.96], ["M9", 103.36, 110.16], ["M9", 103.36, 153.36],
+    ["M9", 124.96, 23.76], ["M9", 124.96, 66.96], ["M9", 124.96, 110.16], ["M9", 124.96, 153.36],
+    ["M9", 146.56, 23.76], ["M9", 146.56, 66.96], ["M9", 146.56, 110.16], ["M9", 146.56, 153.36],
+    ["M9", 168.16, 23.76], ["M9", 168.16, 66.96], ["M9", 168.16, 110.16], ["M9", 168.16, 153.36],
+    ["M9", 189.76, 23.76], ["M9", 189.76, 66.96], ["M9", 189.76, 110.16], ["M9", 189.76, 153.36],
+    ["M9", 211.36, 23.76], ["M9", 211.36, 66.96], ["M9", 211.36, 110.16], ["M9", 211.36, 153.36],
+    ["M9", 232.96, 23.76], ["M9", 232.96, 66.96], ["M9", 232.96, 110.16], ["M9", 232.96, 153.36],
+]
