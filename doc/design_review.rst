@@ -250,3 +250,170 @@ bench's run (``make eco-probe``).
      - minor
      - The section describes both releases' loader gates.
      - ``gating``
+
+Release 2.0: the 900 MHz grade
+-------------------------------
+
+The plan for the 900 MHz grade (the specification's section on it) was
+worked through case by case before the first layout run, by a reader who had
+only the requirements, the specification and the release's plan. The rows
+below give each case as found, its severity, what the layout did about it,
+and the run that covers it. Figures named "first trial" are from the first
+routed layouts of the grade (run a14 for revision A, b11 for revision B);
+sign-off figures are at SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ``base_tvalid`` into the loader gate's enable is captured at the
+       gate's own clock pin, about 90 ps ahead of the mean arrival from which
+       the 500 ps budget counts, so release 1.1's layouts would miss by 79 ps
+       (A) and 124 ps (B) at 1.111 ns. Placement on ideal clocks does not see
+       the 90 ps.
+     - blocking
+     - The enable cone is synthesized with the rest at the synthesis margin
+       and placed timing driven, next to the west pins, not patched into a
+       placed layout. After the tree the path had +92.4 ps in the flow's
+       report on A, and it is not among the worst paths of either
+       revision's sign-off. No latency was set for placement.
+     - sign-off's slack check on both revisions
+   * - ``ops_tready`` to the emitter is at -17.4 ps by its own SS figure,
+       and release 1.0's path carried two HB1xp67 hold cells (65 ps) on the
+       port stem.
+     - major
+     - The ECO hold margin of 8 ps in place of 15 ps; the stem carries no
+       hold cell in the first trial. It stays the worst path of revision A:
+       +77.5 ps in sign-off.
+     - sign-off's slack check, both revisions
+   * - Target inputs keep about +31 ps only while the window and lookup stay
+       next to the target pins.
+     - minor
+     - The macros and pins keep release 1.0's places; the target paths are
+       not among the worst ten in the first trial.
+     - sign-off's slack check
+   * - The reset-gated ready and valid outputs and ``scan_en`` have no
+       figure in the plan.
+     - minor
+     - Sign-off holds ``scan_en`` at 0 in functional mode by case analysis.
+       ``base_tready`` and ``target_tready`` from the registered reset were
+       at +39.1 and +47.0 ps at placement on ideal clocks and are not among
+       the worst paths after the tree.
+     - sign-off's slack and constrained checks
+   * - The AXI4-Lite ports lose 278 ps at 450 MHz, not 139 ps, so the
+       plan's "above +170 ps" would end at -108 ps.
+     - major
+     - The specification's table now gives the sign-off figures: the worst
+       ``lite_*`` input path was +589.5 ps at 2.5 ns (release 1.0, A), so
+       about +311 ps at 2.222 ns. The first trial's worst ``lite_*`` path is
+       +390.0 ps in the flow's report.
+     - sign-off's slack check
+   * - Paths between ``lite_clk`` and ``clk`` lose 139 ps and have no figure
+       in the plan, and the clock plan covers ``clk`` only.
+     - major
+     - Release 1.0's worst crossing path (``transport_valid`` to the read data
+       register, +387.4 ps) gives about +248 ps. The ``lite_clk`` tree is
+       delayed at its trunk end to the mean arrival of ``clk``, as in release
+       1.0, and the clock check holds both clocks' skew.
+     - sign-off's slack check; the clock check on both layouts
+   * - Every endpoint below +139 ps at 1.25 ns fails on the same layout, not
+       only the five named paths.
+     - major
+     - The grade is laid out anew from a netlist synthesized at 891 ps, so
+       every path is rebuilt rather than carried over; the first trial's
+       worst paths are the ones listed in its record.
+     - the first trial's reports; sign-off's slack check
+   * - The parse recurrence has no figure and cannot be retimed.
+     - major
+     - Synthesis met the 891 ps estimate; the recurrence is not among the
+       worst paths at placement or after routing.
+     - the synthesis report; sign-off's slack check
+   * - The lane compare ends near +9.4 ps at best on the clock shift alone,
+       inside the error of the macros' typical-only view.
+     - major
+     - The compare is rebuilt by the synthesis margin; the clock shift is
+       margin. Its figures rest on the typical view and are marked as
+       estimates.
+     - sign-off's slack check on the ``res_len`` endpoints
+   * - Moving a macro's clock earlier costs setup on every path into it,
+       and "closest without passing" has no lower bound.
+     - major
+     - The lead is bounded by the setup slack of the paths into the macro
+       less 30 ps, and a move that lands later than the target or earlier
+       than that bound is undone.
+     - the tree stage's log; sign-off's slack check
+   * - The macro clock rule could hang a macro on a net under another gate,
+       which would lose edges without any timing report showing it.
+     - blocking
+     - Candidate nets are only those that reach the ``clk`` port through
+       buffers alone, and a macro whose buffer is on any other net is kept.
+       All 14 macros hang on the ungated tree.
+     - the tree stage's log; sign-off's bench and gate-level runs on the
+       final netlist
+   * - Hold out of the macros at FF loses the clock shift, on typical-only
+       views.
+     - major
+     - The macros' read delay is about 240 ps at SS; no hold path out of a
+       macro is among the worst in sign-off. The hold figures are
+       estimates.
+     - sign-off's hold check at FF and SS
+   * - The emitter walk-back between the trace macros, where no clock shift
+       helps, may have no window between hold at FF and setup at SS.
+     - blocking
+     - In the first trial the two directions had +101.8 and +110.2 ps of
+       setup on A in the flow's report, and +51.0 ps on revision B in
+       sign-off, with hold met, so the window exists. No exception is used.
+     - sign-off's slack check, both revisions
+   * - The 8 ps hold margin rests partly on a figure without a report, and
+       was measured on release 1.0's tree.
+     - minor
+     - Measured again on the first trial: the flow's hold at FF was +11.4
+       (A) and +11.7 ps (B) against sign-off's +11.2 and +11.6 ps.
+     - sign-off's hold check at FF
+   * - IR drop at the scaled macro powers has no figure for revision B.
+     - minor
+     - Revision B's release 1.0 drop was 1.15% (VDD) and 2.08% (VSS), below
+       the 2.67% at which 9/8 would pass 3%.
+     - sign-off's IR check on both revisions
+   * - The spare flops' clock is not stated, and free cells may be removed
+       or split by later stages.
+     - major
+     - The spare flops' clock, data, scan and enable pins are tied low,
+       so they are unclocked and join no tree. Ties and tie nets are
+       dont_touch after the first trial showed repair splitting the flops'
+       ties, one per pin. The floorplan check counts the spare cells on both
+       final layouts.
+     - the floorplan check's spare count; sign-off's constrained check
+   * - The spares meet equivalence, revision B's register matching and the
+       reset check.
+     - major
+     - The equivalence check of the placed netlist passes with the spares
+       (dropped as unobservable). Revision B removes revision A's spares and
+       adds its own under the same names.
+     - ``make equivalence-900`` and ``revb-equivalence-900``; the reset
+       check on both final netlists
+   * - Releases 1.0 and 1.1 may not rebuild to their figures if a shared
+       script changes.
+     - major
+     - Every change is a setting whose default is release 1.0's; release
+       1.0's layouts were rebuilt with the changed scripts and compared
+       file for file.
+     - ``make signoff`` on every configuration
+   * - Revision B's placement trial on ideal clocks cannot see the gate and
+       macro clock effects.
+     - major
+     - Revision B was taken through the tree and routing before revision
+       A's netlist was accepted: +51.0 ps in sign-off. Its start
+       utilization from revision A's netlist of the grade is 48.1%.
+     - revision B's sign-off run
+   * - Pin comparison and documents: antenna figures could differ, and the
+       interface description gives only the 800 MHz clocks.
+     - minor
+     - The kit has no antenna rules, so the abstracts carry none; the pins
+       are compared by name, layer and shape. The interface description
+       and the specification give both grades' clocks.
+     - ``make abstract-pins-900``

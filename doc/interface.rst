@@ -26,12 +26,12 @@ edge of ``clk``.
      - in
      - 1
      - southwest
-     - core clock, 800 MHz
+     - core clock, 800 MHz (900 MHz in release 2.0)
    * - ``lite_clk``
      - in
      - 1
      - southwest
-     - register clock, 400 MHz
+     - register clock, 400 MHz (450 MHz in release 2.0)
    * - ``rst_n``
      - in
      - 1

@@ -353,7 +353,8 @@ carries a 10% derate and the figures that depend on it are estimates.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.25 ns and ``lite_clk`` at 2.5 ns from the same source,
+``clk`` runs at 1.25 ns and ``lite_clk`` at 2.5 ns from the same source (1.111
+and 2.222 ns in the 900 MHz grade of release 2.0),
 rising together on every other ``clk`` edge. The paths between them are
 timed and have no synchronizers. A register-domain command reaches the core
 as a level one ``lite_clk`` cycle long, from which the core makes a single
@@ -604,11 +605,22 @@ Every register-to-register path loses the same 139 ps. Release 1.0's and
        counts; the enable cone was patched into a placed layout
      - the enable cone synthesized and placed with the rest, timing driven,
        at the synthesis margin
-   * - target inputs, AXI4-Lite at 450 MHz
+   * - target inputs
      - above +170 ps
      - above +30 ps
-     - short paths
+     - short paths from the north pins
      - none beyond the synthesis margin
+   * - AXI4-Lite inputs to the read data register (``lite_clk``)
+     - +589.5 ps (A)
+     - about +311 ps, since the 2.222 ns period loses 278 ps
+     - address decode
+     - none
+   * - ``clk`` to ``lite_clk``, counters and status to the read data
+     - +387.4 ps (A)
+     - about +248 ps
+     - the read multiplexer
+     - the ``lite_clk`` tree delayed to the mean arrival of ``clk``, as in
+       release 1.0
 
 Synthesis
 ~~~~~~~~~
@@ -694,10 +706,14 @@ the core. Each cluster holds four INVx2, three BUFx2, three NAND2x1, three
 NOR2x1, two each of AOI21x1, OAI21x1, XOR2x1 and AO22x1, and two SDFHx1
 scan flops: 23 cells, 391 in all (1.0% of the 38,982 logic cells), with
 their inputs tied low by five TIELOx1 cells a cluster (85 in all) and their
-outputs open. The kit has no two-input multiplexer, so an AO22 with a spare
-inverter stands in for one. Every spare and tie is named ``spare_*``; the
-gates and their ties are dont_touch, and the flops are left free because the
-tree builder stops on a dont_touch flop. The spare flops are in no chain,
+outputs open. The flops' clock pins are tied low too, so they stand outside
+both clock trees until a fix connects them. The kit has no two-input
+multiplexer, so an AO22 with a spare inverter stands in for one. Every spare
+and tie is named ``spare_*`` after its cluster, kind and index (such as
+``spare_03_nand2x1_1``); the gates, the ties and the tie nets are
+dont_touch, and the flops are left free because the tree builder stops on a
+dont_touch flop. The floorplan check counts the 476 cells on each final
+layout. The spare flops are in no chain,
 and the floorplan check's scan rule leaves them out by that prefix.
 Revision B's floorplan removes revision A's spares and its placement adds
 its own by the same script and names.

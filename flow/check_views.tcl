@@ -73,7 +73,7 @@ close $file
 read_verilog $wrapper
 link_design check_views
 
-set period 1250
+set period [flow_setting VIEW_PERIOD 1250]
 create_clock -name clk -period $period [get_ports clk]
 # An ideal clock would take the block's own tree delay out of its arcs.
 set_propagated_clock [get_clocks clk]

@@ -157,9 +157,10 @@ puts [format "cts: lite_clk delayed by %d buffers, %.1f ps behind clk on average
 # With MACRO_CLOCK_EARLY=1, each macro clock buffer is hung again from the
 # ungated tree net whose arrival, with the buffer's own delay, comes closest
 # to the earliest clock arrival of the registers that capture the macro's
-# worst read paths, without passing it. The lead is bounded by the setup
-# slack of the paths into the macro, less a reserve, and a move that does not
-# bring the macro's arrival nearer the target is undone.
+# worst read paths, without passing it by more than MACRO_CLOCK_WINDOW, so
+# that the macros stay inside the skew bound. The lead is bounded by the
+# setup slack of the paths into the macro, less a reserve, and a move that
+# lands outside the window is undone.
 proc ungated_clock_net {net port} {
     for {set depth 0} {$depth < 24} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -197,6 +198,7 @@ if {[flow_setting MACRO_CLOCK_EARLY 0]} {
     set macro_reach [expr {[flow_setting MACRO_CLOCK_REACH 60.0] * $dbu}]
     set macro_reserve [flow_setting MACRO_CLOCK_RESERVE 30.0]
     set macro_lead [flow_setting MACRO_CLOCK_LEAD 0.0]
+    set macro_window [flow_setting MACRO_CLOCK_WINDOW 20.0]
     estimate_parasitics -placement
 
     # Ungated nets of the clk tree, with their drivers' places
@@ -274,7 +276,7 @@ if {[flow_setting MACRO_CLOCK_EARLY 0]} {
             set_dont_touch $buffer
             estimate_parasitics -placement
             set new_arrival [pin_arrival [get_full_name $clock_pin]]
-            if {$new_arrival <= $target + 2.0 && $new_arrival >= $floor} {
+            if {$new_arrival <= $target + 2.0 && $new_arrival >= max($floor, $target - $macro_window)} {
                 puts [format "cts: %s clocked at %.1f ps, now %.1f ps from %s, target %.1f ps" $macro \
                     $macro_arrival $new_arrival [$net getName] $target]
                 set moved 1

@@ -9,9 +9,10 @@
 # from one. Each cluster holds the mix that a small fix needs. The kit has no
 # two-input multiplexer, so AO22 with a spare inverter stands in for one.
 # Every input is tied low by a tie cell of the cluster and every output is
-# left open. The gates and their tie nets are dont_touch, so that repair
-# neither sizes nor removes them; the flops are left free, since the tree
-# builder stops on a dont_touch flop, and their ties are their own. Every
+# left open. The gates, the ties and the tie nets are dont_touch, so that
+# repair neither sizes, splits nor removes them; the flops are left free,
+# since the tree builder stops on a dont_touch flop, and have ties of their
+# own. Every
 # spare and tie is named spare_*, by which the checks that must treat them
 # apart find them.
 
@@ -111,7 +112,7 @@ foreach {place point} $spare_points {
                     set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie_${share}_$tie_count]
                     $tie setLocation [expr {int($centre_x)}] [expr {int($centre_y + 3 * 270)}]
                     $tie setPlacementStatus PLACED
-                    set net [odb::dbNet_create $block ${prefix}_tie_${share}_$tie_count]
+                    set net [odb::dbNet_create $block ${prefix}_low_${share}_$tie_count]
                     [$tie findITerm L] connect $net
                     lappend spare_ties $tie $share $net
                     incr tie_count
@@ -133,10 +134,8 @@ global_connect
 # Repair leaves the gates and the gates' ties alone
 set_dont_touch [get_cells [lmap inst $spare_cells {$inst getName}]]
 foreach {tie share net} $spare_ties {
-    if {$share eq "gates"} {
-        set_dont_touch [get_cells [$tie getName]]
-        set_dont_touch [get_nets [$net getName]]
-    }
+    set_dont_touch [get_cells [$tie getName]]
+    set_dont_touch [get_nets [$net getName]]
 }
 puts "spares: [llength $spare_cells] gates, [llength $spare_flops] flops and\
     [expr {[llength $spare_ties] / 3}] ties in $cluster clusters"

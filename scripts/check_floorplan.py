@@ -408,6 +408,34 @@ def check_layers(results, placed):
     results.report("routing layers", faults, f"signals on M2 to {TOP_SIGNAL_LAYER}")
 
 
+def check_kept(results, placed, reference_def):
+    """Die and every signal pin as in an earlier layout, into which this one must drop."""
+    if not Path(reference_def).exists():
+        results.report("kept pins", [f"{reference_def} is missing"])
+        return
+    reference = read_def(reference_def)
+    faults = []
+    if placed[0] != reference[0]:
+        faults.append(f"die {placed[0]}, {reference[0]} in {reference_def}")
+    pins, kept = placed[3], reference[3]
+    for name in sorted(set(pins) | set(kept)):
+        if pins.get(name) != kept.get(name):
+            faults.append(f"{name} is {pins.get(name)}, {kept.get(name)} in {reference_def}")
+    results.report("kept pins", faults, f"die and {len(kept)} pins as in {reference_def}")
+
+
+def check_spares(results, placed, expected):
+    """Spare cells, known by their prefix, all present after the stage."""
+    spares = [name for name, (_, location) in placed[2].items() if name.startswith(SPARE_PREFIX)]
+    faults = []
+    if len(spares) != expected:
+        faults.append(f"{len(spares)} spare cells, {expected} expected")
+    loose = [name for name in spares if placed[2][name][1] is None]
+    if loose:
+        faults.append(f"{len(loose)} spare cells are not placed, such as {loose[0]}")
+    results.report("spare cells", faults, f"{len(spares)} cells named {SPARE_PREFIX}*")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/denc", help="folder of the layout stages")
@@ -416,6 +444,8 @@ def main():
     parser.add_argument("--chains", help="chain list (default RESULTS/scan_chains.tsv)")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a",
                         help="revision whose outline targets apply")
+    parser.add_argument("--kept", help="DEF of an earlier layout whose die and pins must be kept")
+    parser.add_argument("--spares", type=int, help="number of spare cells and their ties expected")
     args = parser.parse_args()
 
     results_dir = Path(args.results)
@@ -445,6 +475,10 @@ def main():
     check_pins(results, placed, boxes, target["side_share"])
     check_chains(results, placed, chain_file)
     check_layers(results, placed)
+    if args.kept:
+        check_kept(results, placed, args.kept)
+    if args.spares is not None:
+        check_spares(results, placed, args.spares)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

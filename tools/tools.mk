@@ -47,6 +47,16 @@ EQ_JOB = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
     -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 EQUIVALENCE = (cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml)
 
+# The same in another folder, for other sources and another netlist:
+# $(call REFERENCE_IN,folder,sources), $(call EQ_NETLIST_IN,folder,netlist),
+# $(call EQ_JOB_IN,folder) and $(call EQUIVALENCE_IN,folder)
+REFERENCE_IN = $(GATESYN) ref --top denc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2)
+EQ_NETLIST_IN = python3 tools/eqcheck_netlist.py $(2) $(1)/in/net.v --top denc --remove-port scan_out
+EQ_JOB_IN = sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
+    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml.in > $(1)/job.yaml
+EQUIVALENCE_IN = (cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml)
+
 # Layout stages in a folder of their own, from a netlist of their own:
 # $(call LAYOUT_STAGE_IN,script,log,results folder,netlist)
 LAYOUT_STAGE_IN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(3) \

@@ -1,0 +1,13 @@
+# DENC revision A, release 2.0: power while idle with CTRL.enable set
+include = "signoff/denc_900.toml"
+name = "denc_900_idle"
+
+# The workload run ends its third job at clk edge 15526 (its last operation)
+# and then waits 40 cycles, with CTRL.enable set and no base offered, before
+# it reads the counters. The window is edges 15531 to 15566 of that wait,
+# clk edge N rising at (N - 0.5) x 1.111 ns. Only this configuration's power
+# check is run: make idle-power-900.
+[power]
+workload = "test=workload"
+from_ns = 17254.3855
+to_ns = 17293.2705
