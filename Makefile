@@ -6,6 +6,8 @@ BUILD = build/denc
 ECO_A = build/denc_eco
 ECO_B = build/denc_revb_eco
 ECO_SYNTH_DIR = build/eco
+G9 = build/denc_900
+G9B = build/denc_900_revb
 
 include tools/tools.mk
 
@@ -993,8 +995,6 @@ pictures: $(G9)/final.odb $(G9B)/final.odb
 # release 1.0's pins, by the same stage scripts, which take the grade's
 # settings from the environment. Each revision has its own folder.
 comma := ,
-G9 = build/denc_900
-G9B = build/denc_900_revb
 G9_SDC = constraints/denc_func_900.sdc
 # Synthesis reads the grade's constraints and a margin file of its own
 G9_SYNTH_SDC = $(G9_SDC),constraints/denc_synth_900.sdc
@@ -1201,7 +1201,7 @@ idle-power-900: $(G9)/final.odb $(G9B)/final.odb
 	        > build/signoff/$${config}_idle.log 2>&1 || failed=$$((failed + 1)); \
 	    tail -n 3 build/signoff/$${config}_idle.log; \
 	done; \
-	python3 scripts/idle_power --report build/signoff/idle_power_900.rpt \
+	python3 scripts/idle_power --report build/signoff/idle_power_900.rpt --labels "release 1.1" "2.0" --record-only \
 	    --pair A build/signoff/denc_eco_idle build/signoff/denc_900_idle \
 	    --pair B build/signoff/denc_revb_eco_idle build/signoff/denc_900_revb_idle || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]

@@ -661,13 +661,16 @@ Clock tree
 
 The tree is release 1.0's (trunks, one tree under them with a skew bound of
 50 ps, a buffer at each macro clock pin), with one change: after the
-builder, each macro clock pin's buffer is hung again from the tree net whose
-arrival, with the buffer's own delay, comes closest to the earliest clock
-arrival among the registers that capture the macro's read data, without
-passing it. The bank macros, whose read data feed the lane compare, are
-then clocked no later than those registers, and the paths into the macros
-keep the difference as setup; a macro is left where it is if no such net
-lies within reach of its pin. Insertion delay stays within 350 ps and skew
+builder, each macro clock pin's buffer is hung again from an ungated tree
+net of ``clk`` whose arrival, with the buffer's own delay, lands between the
+earliest clock arrival among the registers that capture the macro's worst
+read paths and 20 ps before it. The bank macros, whose read data feed the
+lane compare, are then clocked no later than those registers, without
+leaving the skew bound. The lead is also bounded by the setup slack of the
+paths into the macro less 30 ps. A macro is left where it is if no net
+within 60 um of its pin serves, or if its buffer hangs under a clock gate.
+A first version without the 20 ps window moved one bank 110 ps ahead of the
+latest register and broke the 80 ps skew bound. Insertion delay stays within 350 ps and skew
 within 80 ps at SS, macro clock pins included, by the project's clock
 check.
 

@@ -185,6 +185,26 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12 and b09
      - as a09, b06, a12 and b09
+   * - a14, b11
+     - release 2.0, scripts of commit 99f8ead
+     - first 900 MHz layouts, through sign-off; PASS but ``record``
+     - +77.5 / +51.0 (sign-off)
+     - 0
+     - +36.2 / +11.2 (A), +36.5 / +11.6 (B)
+     - 0
+     - 0
+     - 48,656 / 50,303
+     - 6,496 / 6,558
+   * - a15, b12
+     - release 2.0, commit da921a4
+     - whole sign-off with ``--record``, PASS on both revisions
+     - +129.4 / +85.9 (sign-off)
+     - 0
+     - +35.0 / +11.3 (A), +33.6 / +11.5 (B)
+     - 0
+     - 0
+     - 49,519 / 51,135
+     - 6,646 / 6,644
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -208,11 +228,15 @@ Records
   and after
 - ``a13-release.rst``: the release run of releases 1.0 and 1.1 on all four
   configurations
+- ``a14-900-trial.rst``: the first layouts of the 900 MHz grade, placement
+  to sign-off, and the two faults found in them
+- ``a15-900-signoff.rst``: release 2.0 signed off on both revisions, beside
+  release 1.1
 
-The pictures are drawn by ``make pictures``. ``place.png`` is revision A
-after placement (release 1.0, which release 1.1 keeps), with the macros,
-the cells and the clock nets. ``final.png`` and ``final_revb.png`` are
-release 1.1's routed layouts of runs a12 and b09. ``final.png`` is the
+The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
+release 2.0 after placement, with the macros, the cells and the clock nets.
+``final.png`` and ``final_revb.png`` are release 2.0's routed layouts of
+runs a15 and b12. ``final.png`` is the
 README's picture and is drawn 560 pixels wide, too narrow for a cell row to
 take a pixel, so it shows the placement density on a 2 um grid in place of
 the cells.

@@ -14,6 +14,36 @@ denc,setup_slack_ns,0.096335
 denc,synth_cells,39467
 denc,timed_endpoints,38234
 denc,wire_length_um,437188
+denc_900,bench_cycles,15599
+denc_900,bench_job_cycles,5136
+denc_900,bench_latency_cycles,5254
+denc_900,cell_area_um2,6645.72
+denc_900,core_area_um2,48073.8
+denc_900,die_area_um2,50041.5
+denc_900,excepted_endpoints,0
+denc_900,exceptions,2
+denc_900,hold_slack_ns,0.011254
+denc_900,period_ns,1.111
+denc_900,power_mw,82.048
+denc_900,setup_slack_ns,0.129431
+denc_900,synth_cells,39061
+denc_900,timed_endpoints,38234
+denc_900,wire_length_um,438317
+denc_900_revb,bench_cycles,15599
+denc_900_revb,bench_job_cycles,5136
+denc_900_revb,bench_latency_cycles,5254
+denc_900_revb,cell_area_um2,6643.54
+denc_900_revb,core_area_um2,43191.9
+denc_900_revb,die_area_um2,45037.3
+denc_900_revb,excepted_endpoints,0
+denc_900_revb,exceptions,2
+denc_900_revb,hold_slack_ns,0.011512
+denc_900_revb,period_ns,1.111
+denc_900_revb,power_mw,81.7116
+denc_900_revb,setup_slack_ns,0.085873
+denc_900_revb,synth_cells,39061
+denc_900_revb,timed_endpoints,38234
+denc_900_revb,wire_length_um,453306
 denc_eco,bench_cycles,15599
 denc_eco,bench_job_cycles,5136
 denc_eco,bench_latency_cycles,5254
