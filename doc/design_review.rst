@@ -260,7 +260,8 @@ only the requirements, the specification and the release's plan. The rows
 below give each case as found, its severity, what the layout did about it,
 and the run that covers it. Figures named "first trial" are from the first
 routed layouts of the grade (run a14 for revision A, b11 for revision B);
-sign-off figures are at SS for setup and FF for hold.
+sign-off figures are those of runs a15 and b12, at SS for setup and FF for
+hold.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +289,7 @@ sign-off figures are at SS for setup and FF for hold.
      - major
      - The ECO hold margin of 8 ps in place of 15 ps; the stem carries no
        hold cell in the first trial. It stays the worst path of revision A:
-       +77.5 ps in sign-off.
+       +129.4 ps in sign-off, and +93.6 ps on revision B.
      - sign-off's slack check, both revisions
    * - Target inputs keep about +31 ps only while the window and lookup stay
        next to the target pins.
@@ -309,8 +310,8 @@ sign-off figures are at SS for setup and FF for hold.
      - major
      - The specification's table now gives the sign-off figures: the worst
        ``lite_*`` input path was +589.5 ps at 2.5 ns (release 1.0, A), so
-       about +311 ps at 2.222 ns. The first trial's worst ``lite_*`` path is
-       +390.0 ps in the flow's report.
+       about +311 ps at 2.222 ns. The worst ``lite_*`` path in sign-off is
+       +303.4 ps on revision A.
      - sign-off's slack check
    * - Paths between ``lite_clk`` and ``clk`` lose 139 ps and have no figure
        in the plan, and the clock plan covers ``clk`` only.
@@ -343,8 +344,9 @@ sign-off figures are at SS for setup and FF for hold.
        and "closest without passing" has no lower bound.
      - major
      - The lead is bounded by the setup slack of the paths into the macro
-       less 30 ps, and a move that lands later than the target or earlier
-       than that bound is undone.
+       less 30 ps, and a macro must land within 20 ps before its target.
+       Without that window one bank went 110 ps ahead and the clock check
+       failed (run a15's record); with it the skew is 41.3 and 43.5 ps.
      - the tree stage's log; sign-off's slack check
    * - The macro clock rule could hang a macro on a net under another gate,
        which would lose edges without any timing report showing it.
@@ -365,19 +367,22 @@ sign-off figures are at SS for setup and FF for hold.
        helps, may have no window between hold at FF and setup at SS.
      - blocking
      - In the first trial the two directions had +101.8 and +110.2 ps of
-       setup on A in the flow's report, and +51.0 ps on revision B in
-       sign-off, with hold met, so the window exists. No exception is used.
+       setup on A in the flow's report, with hold met, so the window exists.
+       It is revision B's worst path in sign-off, at +85.9 ps. No exception
+       is used.
      - sign-off's slack check, both revisions
    * - The 8 ps hold margin rests partly on a figure without a report, and
        was measured on release 1.0's tree.
      - minor
      - Measured again on the first trial: the flow's hold at FF was +11.4
-       (A) and +11.7 ps (B) against sign-off's +11.2 and +11.6 ps.
+       (A) and +11.7 ps (B) against sign-off's +11.2 and +11.6 ps; on runs
+       a15 and b12 sign-off read +11.3 and +11.5 ps.
      - sign-off's hold check at FF
    * - IR drop at the scaled macro powers has no figure for revision B.
      - minor
      - Revision B's release 1.0 drop was 1.15% (VDD) and 2.08% (VSS), below
-       the 2.67% at which 9/8 would pass 3%.
+       the 2.67% at which 9/8 would pass 3%. Sign-off read 1.29% and 2.32% on
+       both revisions of release 2.0.
      - sign-off's IR check on both revisions
    * - The spare flops' clock is not stated, and free cells may be removed
        or split by later stages.
@@ -407,7 +412,8 @@ sign-off figures are at SS for setup and FF for hold.
        macro clock effects.
      - major
      - Revision B was taken through the tree and routing before revision
-       A's netlist was accepted: +51.0 ps in sign-off. Its start
+       A's netlist was accepted: +51.0 ps in sign-off in the first trial,
+       +85.9 ps in run b12. Its start
        utilization from revision A's netlist of the grade is 48.1%.
      - revision B's sign-off run
    * - Pin comparison and documents: antenna figures could differ, and the

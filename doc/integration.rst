@@ -349,3 +349,73 @@ typical only):
 An idle engine of release 1.1 thus saves about 4.2 mW, so eight engines
 save about 34 mW. The macros' stated power is a fixed figure for each
 instance; the top should replace it with its own memory model's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 900 MHz grade of both revisions: release 1.1's function,
+synthesized and laid out anew with ``clk`` at 1.111 ns and ``lite_clk`` at
+2.222 ns, in release 1.0's outlines and with release 1.0's pins (DENC
+specification, The 900 MHz grade). For the top level this means:
+
+- The pins do not move. Both abstracts of release 2.0 have every pin equal
+  to the committed ``handoff/denc.lef`` and ``handoff/denc_revb.lef``, and
+  the same size; revision B's east pins keep the committed order, and the
+  M9 supply straps, which are the abstracts' supply pins, are release
+  1.0's. A top floorplanned for release 1.0 or 1.1 takes the views
+  unchanged. The obstructions follow the new routing.
+- The GDS, netlist, SPEF, Liberty at SS, TT and FF and both mode
+  constraints are new. ``make views-900`` writes them into
+  ``build/views/denc_900/`` and ``build/views/denc_900_revb/``, with files
+  and libraries named ``denc_900`` and ``denc_900_revb``; the cell and
+  module stay ``denc``. The functional constraints are
+  ``denc_900_func.sdc``, at 1,111 and 2,222 ps; scan shift keeps its 10 ns.
+- The port budgets keep their values in ns: 500 ps outside for the bases,
+  560 ps for the target, 625 ps for the operations and 1,250 ps for the
+  AXI4-Lite ports, each counted from the mean clock arrival at the
+  registers. The block meets them with the slack of the table below; the
+  worst port path is ``ops_tready`` into the emitter.
+- The clock tree's insertion delay at SS is 304.1 ps (A) and 300.0 ps (B),
+  against release 1.1's 294.9 and 292.4 ps, so a top balanced to release
+  1.1 sees the block's registers about 9 ps later; skew stays within 44 ps.
+- The macros' stated power is 9/8 of release 1.1's, and the block's power
+  on the workload rises from about 73 to about 82 mW.
+- Each layout carries 476 spare cells in 17 clusters (inverters, buffers,
+  NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and two scan flops each, with their
+  tie cells), named ``spare_*``. Their inputs, the flops' clocks included,
+  are tied low and their outputs are open, so the top's timing and
+  equivalence see nothing of them. A fix that uses them changes metal only.
+
+Figures from sign-off on runs a15 and b12 (timing at SS for setup, FF for
+hold; every figure that rests on the fakeram views is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack at SS, worst path
+     - +129.4 ps (``ops_tready``)
+     - +85.9 ps (trace macro to trace macro)
+   * - ``ops_tready`` to the emitter at SS
+     - +129.4 ps
+     - +93.6 ps
+   * - worst ``lite_*`` path at SS
+     - +303.4 ps
+     - +370.9 ps
+   * - hold slack at SS and FF
+     - +35.0 and +11.3 ps
+     - +33.6 and +11.5 ps
+   * - power on the workload run, TT
+     - 82.048 mW
+     - 81.712 mW
+   * - power while idle with ``CTRL.enable`` set, TT
+     - 70.385 mW
+     - 70.347 mW
+   * - of it, the macros' stated power
+     - 69.4 mW
+     - 69.4 mW
+   * - static IR drop, VDD and VSS
+     - 1.29% and 2.32%
+     - 1.29% and 2.32%
