@@ -205,6 +205,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - 49,519 / 51,135
      - 6,646 / 6,644
+   * - a16, b13
+     - commit 868a58d
+     - release run of releases 1.0, 1.1 and 2.0, PASS on all six
+     - as a09, b06, a12, b09, a15 and b12
+     - 0
+     - as a09, b06, a12, b09, a15 and b12
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15 and b12
+     - as a09, b06, a12, b09, a15 and b12
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -232,6 +242,8 @@ Records
   to sign-off, and the two faults found in them
 - ``a15-900-signoff.rst``: release 2.0 signed off on both revisions, beside
   release 1.1
+- ``a16-release.rst``: the release run of releases 1.0, 1.1 and 2.0 on all
+  six configurations
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.

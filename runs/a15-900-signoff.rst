@@ -22,8 +22,9 @@ check failed on revision A::
     FAIL SS: clk skew 110.5 ps over 80
 
 The rule now accepts a tree net only if the macro lands within 20 ps before
-the earliest register that captures its worst read paths. Seven macros of
-revision A and two of revision B moved; the clock check then read 41.3 and
+the earliest register that captures its worst read paths. Nine macros of
+revision A (the banks of lanes 1 to 3 and index macros 0, 1 and 3) and two
+of revision B (index macro 3 and trace macro 0) moved; the clock check then read 41.3 and
 43.5 ps of skew at SS.
 
 Worst paths at SS (sign-off)::

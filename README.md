@@ -28,7 +28,13 @@ read-back, both abstracts' pins equal to the committed ones in
 [handoff/](handoff/), revision B's east pin order equal to the committed
 file, equivalence of the placed netlist with the RTL, and revision B's
 final netlist proved equal to revision A's register by register.
-[signoff/pending](signoff/pending) is empty.
+[signoff/pending](signoff/pending) is empty. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on commit 868a58d, in a clean
+checkout beside the locked files with an empty build folder, runs a16 and
+b13) gave SIGNOFF PASS for all six configurations of releases 1.0, 1.1 and
+2.0, with `lock` judged and `record` holding every figure to
+`runs/signoff.csv`, and every own check passing
+([runs/a16-release.rst](runs/a16-release.rst)).
 
 **Release 1.1** (the loader's clock gate closed while it waits, as an ECO
 on release 1.0's layouts) keeps its figures from runs a12 and b09 on the
