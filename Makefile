@@ -1022,7 +1022,7 @@ $(G9)/synth.v: $(G9)/synth.key
 
 # $(call g9_stage,stage,script,database read,more inputs)
 define g9_stage
-$(G9)/$(1).key: $(3) FORCE
+$(G9)/$(1).key: $(3) $(4) FORCE
 	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(3) $(4),$$(call G9_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
 
 $(G9)/$(1).odb: $(G9)/$(1).key
@@ -1249,3 +1249,110 @@ check-floorplan-900-fault: $(G9)/place.odb
 	    --kept $(BUILD)/place.def --spares $(G9_SPARES) > $(FLOORPLAN_900_FAULT_DIR)/check.out
 	grep -q '^FAIL kept pins: .*ops_tdata\[0\] is' $(FLOORPLAN_900_FAULT_DIR)/check.out
 	grep -q '^FAIL spare cells: [0-9]* spare cells, $(G9_SPARES) expected' $(FLOORPLAN_900_FAULT_DIR)/check.out
+
+# Release 2.1: the stop after a framing error and the revision field, in
+# metal alone on release 2.0's routed layouts
+# The RTL is release 1.1's with a second patch; it is synthesized at the
+# grade's constraints for the equivalence check and for sign-off, but nothing
+# of that synthesis is laid out. Each revision's change wires spare cells of
+# its delivered layout by its own gate list.
+R21 = build/release21
+R21_PATCHES = $(sort $(wildcard eco/release21/*.patch))
+R21_RTL_DIR = $(R21)/rtl
+R21_RTL = $(patsubst rtl/%,$(R21_RTL_DIR)/%,$(RTL))
+M21 = build/denc_900_eco
+M21B = build/denc_900_revb_eco
+
+.PHONY: rtl-21 synth-21
+
+rtl-21: $(R21)/rtl.done
+
+$(R21)/rtl.key: FORCE
+	$(call content_key,$(RTL) $(wildcard rtl/sim/*.v) $(ECO_PATCHES) $(R21_PATCHES),)
+
+$(R21)/rtl.done: $(R21)/rtl.key
+	@test -n "$(R21_PATCHES)"
+	rm -rf $(R21_RTL_DIR) && mkdir -p $(R21_RTL_DIR)
+	cp -r rtl/. $(R21_RTL_DIR)/
+	@for patch in $(ECO_PATCHES) $(R21_PATCHES); do \
+	    echo "rtl-21: $$patch"; \
+	    patch -d $(R21_RTL_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+synth-21: $(R21)/synth.v
+
+$(R21)/synth.key: $(R21)/rtl.done FORCE
+	$(call content_key,$(R21_RTL) $(subst $(comma), ,$(G9_SYNTH_SDC)) tools/synth.tcl,$(call SYNTHESIZE_GRADE,$(R21),$(R21_RTL),$(G9_SYNTH_SDC)),$(SYNTHESIS_VERSION))
+
+$(R21)/synth.v: $(R21)/synth.key
+	$(call SYNTHESIZE_GRADE,$(R21),$(R21_RTL),$(G9_SYNTH_SDC)) > $(R21)/synth.log 2>&1 || { tail -30 $(R21)/synth.log; exit 1; }
+	@cat $(R21)/synth_figures.txt
+
+# The change's steps on one revision, each keyed by its inputs' content:
+# the start's base against the committed digest, the edit, the equivalence
+# of the edited netlist with the resynthesized RTL, the scratch design with
+# every other net held, the route of the touched nets, the splice into the
+# start, and the final views and checks. The final step's inputs exist only
+# once the equivalence has passed, so a change that is not equivalent writes
+# no result.
+# $(call metal_change,folder,start folder,gate list,digest,label)
+# $(call METAL_STAGE,folder,step,script)
+METAL_STAGE = $(call LAYOUT_STAGE_GRADE,$(3),$(1)/$(2).log,$(1),$(1)/edit.v,$(G9_SDC))
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+define metal_change
+.PHONY: metal-$(5) metal-equivalence-$(5)
+
+metal-$(5): $(1)/final.odb
+
+$(1)/base.ok: $(2)/final.odb eco/release21/$(4) scripts/base_cells.py
+	@mkdir -p $(1)
+	rm -f $(1)/base.ok
+	python3 scripts/base_cells.py --def $(2)/final.def --check eco/release21/$(4)
+	touch $$@
+
+$(1)/edit.key: $(1)/base.ok FORCE
+	$$(call content_key,flow/metal_edit.tcl flow/platform.tcl $(2)/final.def $(3),$$(call METAL_STAGE,$(1),edit,flow/metal_edit.tcl),$(LAYOUT_VERSION))
+
+$(1)/edit.v: $(1)/edit.key
+	rm -f $(1)/final.* $(1)/spliced.def $(1)/routed.def $(1)/scratch.def
+	METAL_START=$(2)/final.def METAL_CHANGE=$(3) $$(call METAL_STAGE,$(1),edit,flow/metal_edit.tcl) > /dev/null 2>&1 \
+	    || { tail -30 $(1)/edit.log; exit 1; }
+	@grep "^metal:" $(1)/edit.log
+
+metal-equivalence-$(5): $(1)/equivalence/passed
+
+$(1)/equivalence/equivalence.key: $(1)/edit.v $(R21)/synth.v FORCE
+	$$(call content_key,$(1)/edit.v $(R21)/synth.v $(EQ_INPUTS) $(EQ_PAIR_INPUTS),,$(EQUIVALENCE_VERSION))
+
+$(1)/equivalence/passed: $(1)/equivalence/equivalence.key
+	rm -rf $(1)/equivalence/in $(1)/equivalence/golden $(1)/equivalence/candidate $(1)/equivalence/passed
+	mkdir -p $(1)/equivalence/in $(1)/equivalence/golden/in $(1)/equivalence/candidate/in
+	$$(call EQ_NETLIST_IN,$(1)/equivalence/golden,$(R21)/synth.v)
+	$$(call EQ_NETLIST_IN,$(1)/equivalence/candidate,$(1)/edit.v)
+	cp $(1)/equivalence/golden/in/net.v $(1)/equivalence/in/golden.v
+	cp $(1)/equivalence/candidate/in/net.v $(1)/equivalence/in/candidate.v
+	$$(call EQ_PAIR_JOB,$(1)/equivalence)
+	$$(call EQ_PAIR,$(1)/equivalence) > $(1)/equivalence/equivalence.out 2>&1 \
+	    || { tail -5 $(1)/equivalence/equivalence.out; echo "metal: the edited netlist is not equivalent to the resynthesized RTL; no result is written"; exit 1; }
+	@tail -1 $(1)/equivalence/equivalence.out
+	touch $$@
+
+$(1)/scratch.def: $(1)/equivalence/passed scripts/hold_nets.py
+	python3 scripts/hold_nets.py --def $(1)/edit.def --touched $(1)/touched.txt --tech-lef $(TECH_LEF) --output $$@
+
+$(1)/routed.def: $(1)/scratch.def flow/metal_route.tcl
+	$$(call METAL_STAGE,$(1),route,flow/metal_route.tcl) > /dev/null 2>&1 || { tail -30 $(1)/route.log; exit 1; }
+
+$(1)/spliced.def: $(1)/routed.def scripts/splice_nets.py
+	python3 scripts/splice_nets.py --start $(2)/final.def --routed $(1)/routed.def --touched $(1)/touched.txt --output $$@
+
+$(1)/final.odb: $(1)/spliced.def flow/metal_final.tcl
+	$$(call METAL_STAGE,$(1),final,flow/metal_final.tcl) > /dev/null 2>&1 || { tail -30 $(1)/final.log; exit 1; }
+	@grep "^metal:" $(1)/final.log
+	@cat $(1)/final.rpt
+endef
+
+$(eval $(call metal_change,$(M21),$(G9),eco/release21/change_a.tsv,base_cells_a.txt,21-a))
+$(eval $(call metal_change,$(M21B),$(G9B),eco/release21/change_b.tsv,base_cells_b.txt,21-b))
