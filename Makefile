@@ -542,7 +542,7 @@ views-eco-b: VIEW_LAYOUT = $(ECO_B)
 views-eco-b: VIEW_EAST_PINS = $(VIEWS_ECO_B)/denc_revb_eco_east_pins.tsv
 views-eco-b: $(ECO_B)/final.odb
 
-views-a views-b views-eco-a views-eco-b views-900-a views-900-b:
+views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -q '^set_driving_cell' $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(VIEW_NAME)_func_model.sdc
@@ -1289,6 +1289,30 @@ $(R21)/synth.v: $(R21)/synth.key
 	$(call SYNTHESIZE_GRADE,$(R21),$(R21_RTL),$(G9_SYNTH_SDC)) > $(R21)/synth.log 2>&1 || { tail -30 $(R21)/synth.log; exit 1; }
 	@cat $(R21)/synth_figures.txt
 
+# Release 2.1's benches: the locked port bench and probe bench with the
+# release's patches, applied to copies in $(R21_TB_DIR); the locked benches
+# stay as they are for releases 1.0 to 2.0. The probe bench takes release
+# 1.1's patch first.
+R21_TB_DIR = $(R21)/tb
+R21_TB_PATCHES = $(sort $(wildcard eco/release21/tb/*.patch))
+
+.PHONY: tb-21
+
+tb-21: $(R21)/tb.done
+
+$(R21)/tb.key: FORCE
+	$(call content_key,tb/denc_tb.sv tb/denc_tb_lite.sv tb/denc_probe_tb.sv $(ECO_TB_PATCHES) $(R21_TB_PATCHES),)
+
+$(R21)/tb.done: $(R21)/tb.key
+	@test -n "$(R21_TB_PATCHES)"
+	rm -rf $(R21_TB_DIR) && mkdir -p $(R21_TB_DIR)
+	cp tb/denc_tb.sv tb/denc_tb_lite.sv tb/denc_probe_tb.sv $(R21_TB_DIR)/
+	@for patch in $(ECO_TB_PATCHES) $(R21_TB_PATCHES); do \
+	    echo "tb-21: $$patch"; \
+	    patch -d $(R21_TB_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
 # The change's steps on one revision, each keyed by its inputs' content:
 # the start's base against the committed digest, the edit, the equivalence
 # of the edited netlist with the resynthesized RTL, the scratch design with
@@ -1300,6 +1324,10 @@ $(R21)/synth.v: $(R21)/synth.key
 # $(call METAL_STAGE,folder,step,script)
 METAL_STAGE = $(call LAYOUT_STAGE_GRADE,$(3),$(1)/$(2).log,$(1),$(1)/edit.v,$(G9_SDC))
 TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+# New wire stays below M5 within 15 um of the spares, so that M5 to M9 keep
+# release 2.0's masks
+METAL_CLOSED_LAYERS = M5,M6,M7
 
 define metal_change
 .PHONY: metal-$(5) metal-equivalence-$(5)
@@ -1340,7 +1368,9 @@ $(1)/equivalence/passed: $(1)/equivalence/equivalence.key
 	touch $$@
 
 $(1)/scratch.def: $(1)/equivalence/passed scripts/hold_nets.py
-	python3 scripts/hold_nets.py --def $(1)/edit.def --touched $(1)/touched.txt --tech-lef $(TECH_LEF) --output $$@
+	python3 scripts/hold_nets.py --def $(1)/edit.def --touched $(1)/touched.txt --detached $(1)/detached.tsv \
+	    --tech-lef $(TECH_LEF) $(addprefix --cell-lef ,$(CELL_LEFS)) \
+	    --closed-layers $(METAL_CLOSED_LAYERS) --spares-used $(1)/spares_used.tsv --output $$@
 
 $(1)/routed.def: $(1)/scratch.def flow/metal_route.tcl
 	$$(call METAL_STAGE,$(1),route,flow/metal_route.tcl) > /dev/null 2>&1 || { tail -30 $(1)/route.log; exit 1; }
@@ -1354,5 +1384,142 @@ $(1)/final.odb: $(1)/spliced.def flow/metal_final.tcl
 	@cat $(1)/final.rpt
 endef
 
-$(eval $(call metal_change,$(M21),$(G9),eco/release21/change_a.tsv,base_cells_a.txt,21-a))
+R21_CHANGE_A = eco/release21/change_a.tsv
+$(eval $(call metal_change,$(M21),$(G9),$(R21_CHANGE_A),base_cells_a.txt,21-a))
 $(eval $(call metal_change,$(M21B),$(G9B),eco/release21/change_b.tsv,base_cells_b.txt,21-b))
+
+# The change's faults: a start whose base differs from the delivered one by
+# one moved filler, and a gate list with one wrong net. Each passes only when
+# the step stops on it, and the wrong mapping leaves no result.
+M21_FAULT_DIR = $(M21)/fault
+
+.PHONY: metal-base-fault metal-mapping-fault
+
+metal-base-fault: $(G9)/final.odb
+	rm -rf $(M21_FAULT_DIR)/base && mkdir -p $(M21_FAULT_DIR)/base
+	sed -f tests/cases/base_filler_moved.sed $(G9)/final.def > $(M21_FAULT_DIR)/base/final.def
+	! python3 scripts/base_cells.py --def $(M21_FAULT_DIR)/base/final.def --check eco/release21/base_cells_a.txt \
+	    > $(M21_FAULT_DIR)/base/check.out
+	grep -q "is not the delivered layout's base" $(M21_FAULT_DIR)/base/check.out
+
+metal-mapping-fault: $(G9)/final.odb $(R21)/synth.v
+	rm -rf $(M21_FAULT_DIR)/mapping && mkdir -p $(M21_FAULT_DIR)/mapping
+	sed -f tests/cases/mapping_wrong_net.sed eco/release21/change_a.tsv > $(M21_FAULT_DIR)/mapping/change.tsv
+	! cmp -s eco/release21/change_a.tsv $(M21_FAULT_DIR)/mapping/change.tsv
+	! $(MAKE) --no-print-directory M21=$(M21_FAULT_DIR)/mapping/layout \
+	    R21_CHANGE_A=$(M21_FAULT_DIR)/mapping/change.tsv $(M21_FAULT_DIR)/mapping/layout/final.odb \
+	    > $(M21_FAULT_DIR)/mapping/make.out 2>&1
+	grep -q "not equivalent to the resynthesized RTL; no result is written" $(M21_FAULT_DIR)/mapping/make.out
+	test ! -e $(M21_FAULT_DIR)/mapping/layout/final.def && test ! -e $(M21_FAULT_DIR)/mapping/layout/spliced.def
+
+# Own checks of both 2.1 layouts: floorplan with release 1.0's die and pins
+# kept and every spare in place, used or free; scan shift through every
+# chain (the chains are release 2.0's, copied beside the layout); control
+# outputs after reset from an all-X start; clock insertion and skew; the
+# SLVT share; revision B against revision A; and the views.
+# $(call r21_checks,revision,folder,release 2.0 folder,release 1.0 layout)
+define r21_checks
+.PHONY: check-floorplan-21-$(1) scan-flush-21-$(1) xcheck-21-$(1) clock-check-21-$(1) vt-share-21-$(1)
+
+check-floorplan-21-$(1): $(2)/final.odb
+	python3 scripts/check_floorplan.py --results $(2) --def $(2)/final.def --floorplan $(3)/floorplan.def \
+	    --chains $(3)/scan_chains.tsv --revision $(1) --kept $(4)/final.def --spares $(G9_SPARES) \
+	    --spares-used $(2)/spares_used.tsv
+
+scan-flush-21-$(1): $(2)/final.odb
+	cp $(3)/scan_chains.tsv $(2)/scan_chains.tsv
+	$$(call ECO_SCAN_FLUSH,$(2))
+
+xcheck-21-$(1): $(2)/final.odb
+	$$(XCHECK) $(2)/final.v --work $(2)/xcheck --report $(2)/xcheck.rpt
+
+clock-check-21-$(1): $(2)/final.odb
+	FUNC_SDC=$(G9_SDC) scripts/clock_tree_check $(2)/final.def --report $(2)/clock_tree.rpt
+
+vt-share-21-$(1): $(2)/final.odb
+	scripts/vt_share $(2)/final.v > $(2)/vt_share.rpt; status=$$$$?; cat $(2)/vt_share.rpt; exit $$$$status
+endef
+
+$(eval $(call r21_checks,a,$(M21),$(G9),$(BUILD)))
+$(eval $(call r21_checks,b,$(M21B),$(G9B),$(REVB)))
+
+M21B_EQ_DIR = $(M21B)/equivalence_a
+VIEWS_21_A = $(VIEWS_ROOT)/denc_900_eco
+VIEWS_21_B = $(VIEWS_ROOT)/denc_900_revb_eco
+
+.PHONY: revb-equivalence-21 revb-pins-21 views-21 abstract-pins-21 east-pins-21
+
+revb-equivalence-21: $(M21B_EQ_DIR)/passed
+
+$(M21B_EQ_DIR)/equivalence.key: $(M21B)/final.odb FORCE
+	$(call content_key,$(M21)/final.v $(M21B)/final.v $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(M21B_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(M21B_EQ_DIR)/passed: $(M21B_EQ_DIR)/equivalence.key $(M21)/final.odb
+	rm -rf $(M21B_EQ_DIR)/in && mkdir -p $(M21B_EQ_DIR)/in
+	cp $(M21)/final.v $(M21B_EQ_DIR)/in/golden.v
+	cp $(M21B)/final.v $(M21B_EQ_DIR)/in/candidate.v
+	$(call EQ_PAIR_JOB,$(M21B_EQ_DIR))
+	$(call EQ_PAIR,$(M21B_EQ_DIR)) > $(M21B_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(M21B_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(M21B_EQ_DIR)/equivalence.out
+	touch $@
+
+revb-pins-21: $(M21)/final.odb $(M21B)/final.odb
+	python3 scripts/check_revb_pins.py --reference $(M21)/final.def --candidate $(M21B)/final.def \
+	    --east-pins $(G9B)/east_pins.tsv
+
+views-21: views-21-a views-21-b
+
+views-21-a: VIEW_NAME = denc_900_eco
+views-21-a: VIEW_LAYOUT = $(M21)
+views-21-a: private FUNC_SDC = $(G9_SDC)
+views-21-a: private VIEW_SETTINGS = VIEW_PERIOD=1111
+views-21-a: $(M21)/final.odb
+
+views-21-b: VIEW_NAME = denc_900_revb_eco
+views-21-b: VIEW_LAYOUT = $(M21B)
+views-21-b: VIEW_EAST_PINS = $(VIEWS_21_B)/denc_900_revb_eco_east_pins.tsv
+views-21-b: private FUNC_SDC = $(G9_SDC)
+views-21-b: private VIEW_SETTINGS = VIEW_PERIOD=1111
+views-21-b: $(M21B)/final.odb
+
+abstract-pins-21:
+	python3 scripts/check_abstract_pins.py --committed handoff/denc.lef --built $(VIEWS_21_A)/denc_900_eco.lef
+	python3 scripts/check_abstract_pins.py --committed handoff/denc_revb.lef --built $(VIEWS_21_B)/denc_900_revb_eco.lef
+
+east-pins-21:
+	test -s $(VIEWS_21_B)/denc_900_revb_eco_east_pins.tsv
+	sed 1d handoff/denc_revb_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_committed.tsv
+	sed 1d $(VIEWS_21_B)/denc_900_revb_eco_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_21.tsv
+	diff $(VIEWS_ROOT)/work/east_pins_committed.tsv $(VIEWS_ROOT)/work/east_pins_21.tsv
+
+# Workload and idle power of release 2.1 beside release 2.0's
+.PHONY: idle-power-21 signoff-21
+
+idle-power-21: $(M21)/final.odb $(M21B)/final.odb
+	@mkdir -p build/signoff; failed=0; for config in denc_900_eco denc_900_revb_eco; do \
+	    signoff run signoff/$${config}_idle.toml --only power -j $(THREADS) --out build/signoff/$${config}_idle \
+	        > build/signoff/$${config}_idle.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/$${config}_idle.log; \
+	done; \
+	python3 scripts/idle_power --report build/signoff/idle_power_21.rpt --labels "release 2.0" "2.1" --record-only \
+	    --pair A build/signoff/denc_900_idle build/signoff/denc_900_eco_idle \
+	    --pair B build/signoff/denc_900_revb_idle build/signoff/denc_900_revb_eco_idle || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The whole sign-off run of both 2.1 layouts and their own checks, each run
+# even when one before it fails
+R21_CHECKS = $(foreach revision,a b,$(addsuffix -$(revision),check-floorplan-21 scan-flush-21 xcheck-21 \
+    clock-check-21 vt-share-21)) metal-base-fault metal-mapping-fault revb-equivalence-21 revb-pins-21 views-21 \
+    abstract-pins-21 east-pins-21 idle-power-21
+
+signoff-21: $(M21)/final.odb $(M21B)/final.odb $(R21)/tb.done
+	@failed=0; \
+	for config in denc_900_eco denc_900_revb_eco; do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out build/signoff/$$config $(SIGNOFF_FLAGS) \
+	        || failed=$$((failed + 1)); \
+	done; \
+	for step in $(R21_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff-21: $$step failed"; }; \
+	done; \
+	echo "signoff-21: $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -436,6 +436,47 @@ def check_spares(results, placed, expected):
     results.report("spare cells", faults, f"{len(spares)} cells named {SPARE_PREFIX}*")
 
 
+def check_spares_used(results, placed, used_file):
+    """Spares that a metal-only change wired, and the rest still free: a used
+    spare's output drives a net and none of its pins is on a tie net, and a
+    free spare has every pin on a tie net and its output open."""
+    used = set()
+    for line in Path(used_file).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            used.add(line.split("\t")[1])
+    connections = placed[4]
+    by_cell = defaultdict(dict)
+    for (instance, pin), net in connections.items():
+        if instance.startswith(SPARE_PREFIX):
+            by_cell[instance][pin] = net
+    outputs = {"Y", "QN"}
+    spares = [name for name in placed[2] if name.startswith(SPARE_PREFIX) and "_tie_" not in name]
+    faults = []
+    missing = sorted(used - set(spares))
+    if missing:
+        faults.append(f"used spares not in the layout: {', '.join(missing[:5])}")
+    net_pins = defaultdict(int)
+    for (_, _), net in connections.items():
+        net_pins[net] += 1
+    free = 0
+    for name in sorted(spares):
+        pins = by_cell.get(name, {})
+        tied = [pin for pin, net in pins.items() if re.match(r"spare_\d+_low_", net)]
+        driven = [pin for pin in pins if pin in outputs]
+        if name in used:
+            if not driven or any(net_pins[pins[pin]] < 2 for pin in driven):
+                faults.append(f"used spare {name} drives nothing")
+            if tied:
+                faults.append(f"used spare {name} keeps {', '.join(sorted(tied))} on a tie")
+        else:
+            free += 1
+            if driven:
+                faults.append(f"free spare {name} drives {pins[driven[0]]}")
+            if len(tied) != len(pins) or not pins:
+                faults.append(f"free spare {name} has pins off its ties")
+    results.report("spare use", faults, f"{len(used)} used ({', '.join(sorted(used))}), {free} free")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/denc", help="folder of the layout stages")
@@ -446,6 +487,7 @@ def main():
                         help="revision whose outline targets apply")
     parser.add_argument("--kept", help="DEF of an earlier layout whose die and pins must be kept")
     parser.add_argument("--spares", type=int, help="number of spare cells and their ties expected")
+    parser.add_argument("--spares-used", help="spares that a metal-only change wired, one a line")
     args = parser.parse_args()
 
     results_dir = Path(args.results)
@@ -479,6 +521,8 @@ def main():
         check_kept(results, placed, args.kept)
     if args.spares is not None:
         check_spares(results, placed, args.spares)
+    if args.spares_used:
+        check_spares_used(results, placed, args.spares_used)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

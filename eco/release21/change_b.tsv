@@ -3,19 +3,21 @@
 #
 # Start condition: CTRL.enable and neither framing bit. The framing flops'
 # QN nets (_07244_, _07245_) carry the bits inverted, and the enable flop's
-# QN net (_07233_) the enable inverted. The loader's start gate (_66208_)
-# leaves the enable's branch for the new net; the CTRL read keeps it.
+# QN net (_07233_) the enable inverted. The enable reaches the loader's
+# start gate through two inverters of repair (rebuffer5355 beside the
+# registers, rebuffer5356 half way); the first leaves the enable's net for
+# the new one, and the CTRL read keeps it.
 gate	framing_any	NAND2x1_ASAP7_75t_R	A=_07244_	B=_07245_	Y=release21_framing_any
 gate	start	NOR2x1_ASAP7_75t_R	A=_07233_	B=release21_framing_any	Y=release21_start_enable
-move	_66208_/C	release21_start_enable
+move	rebuffer5355/A	release21_start_enable
 #
 # Revision field: 0x21 in bits 8 and 13 of a CONFIG read, taken on the edge
-# that accepts the address. net3989 is ~(araddr[7] | araddr[6]), net816,
+# that accepts the address. net5459 is ~(araddr[7] | araddr[6]) after its hold cell, net816,
 # net457, net817 and net315 are araddr[4], [3], [5] and [2] after their
 # buffers, and net1876 is ar_accept. The terms join the read data's next
 # value ahead of its hold cells (hold11713, hold11701).
 gate	low_zero	NOR2x1_ASAP7_75t_R	A=net816	B=net457	Y=release21_low_zero
-gate	high_zero_n	NAND2x1_ASAP7_75t_R	A=net3989	B=release21_low_zero	Y=release21_zero_n
+gate	high_zero_n	NAND2x1_ASAP7_75t_R	A=net5459	B=release21_low_zero	Y=release21_zero_n
 gate	ones_n	NAND2x1_ASAP7_75t_R	A=net817	B=net315	Y=release21_ones_n
 gate	config_read	NOR2x1_ASAP7_75t_R	A=release21_zero_n	B=release21_ones_n	Y=release21_config_read
 gate	revision_8	AO22x1_ASAP7_75t_R	A1=_14520_	A2=_14520_	B1=release21_config_read	B2=net1876	Y=release21_r_data_8

@@ -1,0 +1,14 @@
+# DENC revision B, release 2.1: power while idle with CTRL.enable set
+include = "signoff/denc_900_revb_eco.toml"
+name = "denc_900_revb_eco_idle"
+
+# The workload run ends its third job at clk edge 15526 (its last operation)
+# and then waits 40 cycles, with CTRL.enable set and no base offered, before
+# it reads the counters. The window is edges 15531 to 15566 of that wait,
+# clk edge N rising at (N - 0.5) x 1.112 ns, since the bench's 1 ps
+# resolution rounds each half of the 1.111 ns period to 0.556 ns. Only this
+# configuration's power check is run: make idle-power-21.
+[power]
+workload = "test=workload"
+from_ns = 17269.916
+to_ns = 17308.836
