@@ -48,7 +48,8 @@ BENCH_DIR = $(BUILD)/bench
 define BENCH_LISTS
 import json, sys
 folder = sys.argv[1]
-design = json.load(open("design.json"))
+design_file = sys.argv[2] if len(sys.argv) > 2 else "design.json"
+design = json.load(open(design_file))
 bench = design["bench"]
 models = ["rtl/sim/fakeram7_64x256.v", "rtl/sim/fakeram7_256x32.v", "rtl/sim/ICGx1_ASAP7_75t_R.v"]
 files = [name for name in design["files"] + models if name not in bench["files"]]
@@ -63,7 +64,7 @@ with open(folder + "/runs.txt", "w") as runs:
 with open(folder + "/top.txt", "w") as top:
     top.write(bench["top"] + "\n")
 with open(folder + "/inputs.txt", "w") as inputs:
-    inputs.write("\n".join(["design.json"] + files + bench["files"] + bench["data"]) + "\n")
+    inputs.write("\n".join([design_file] + files + bench["files"] + bench["data"]) + "\n")
 endef
 export BENCH_LISTS
 
@@ -1313,6 +1314,59 @@ $(R21)/tb.done: $(R21)/tb.key
 	done
 	touch $@
 
+# Patched port bench on release 2.1's RTL, in Verilator and in four states,
+# from the release's design description; and the patched probe bench
+R21_BENCH_DIR = $(R21)/bench
+R21_PROBE_DIR = $(R21)/probe
+
+.PHONY: bench-21 probe-21
+
+bench-21: $(R21_BENCH_DIR)/bench.done
+
+$(R21_BENCH_DIR)/inputs.txt: $(R21)/rtl.done $(R21)/tb.done FORCE
+	@mkdir -p $(R21_BENCH_DIR)
+	@python3 -c "$$BENCH_LISTS" $(R21_BENCH_DIR) design_900_eco.json
+
+$(R21_BENCH_DIR)/bench.key: $(R21_BENCH_DIR)/inputs.txt $(BUILD)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(R21_BENCH_DIR)/compile.done: $(R21_BENCH_DIR)/bench.key
+	$(call eco_compile,$(R21_BENCH_DIR),$(R21_BENCH_DIR)/bench.f,$$(cat $(R21_BENCH_DIR)/top.txt))
+	touch $@
+
+$(R21_BENCH_DIR)/bench.done: $(R21_BENCH_DIR)/compile.done
+	rm -f $(R21_BENCH_DIR)/*_state.*.log
+	@passed=0; failed=0; top=$$(cat $(R21_BENCH_DIR)/top.txt); \
+	$(call eco_runs,bench-21,$(R21_BENCH_DIR),$(R21_BENCH_DIR)/obj/V$$top,$(R21_BENCH_DIR)/bench.f,$$top,two_state four_state,$(R21_BENCH_DIR)/runs.txt); \
+	echo "bench-21: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+probe-21: $(R21_PROBE_DIR)/probe.done
+
+$(R21_PROBE_DIR)/probe.f: $(R21_BENCH_DIR)/inputs.txt
+	@mkdir -p $(R21_PROBE_DIR)
+	@{ grep -v '/denc_tb\.sv$$' $(R21_BENCH_DIR)/bench.f; echo $(R21_TB_DIR)/denc_probe_tb.sv; } > $@
+	@printf '+test=%s +period_ns=1.111\n' $(PROBE_RUNS) > $(R21_PROBE_DIR)/runs.txt
+
+$(R21_PROBE_DIR)/compile.done: $(R21_PROBE_DIR)/probe.f
+	$(call eco_compile,$(R21_PROBE_DIR),$(R21_PROBE_DIR)/probe.f,denc_probe_tb)
+	touch $@
+
+$(R21_PROBE_DIR)/probe.done: $(R21_PROBE_DIR)/compile.done
+	rm -f $(R21_PROBE_DIR)/*_state.*.log
+	@passed=0; failed=0; \
+	$(call eco_runs,probe-21,$(R21_PROBE_DIR),$(R21_PROBE_DIR)/obj/Vdenc_probe_tb,$(R21_PROBE_DIR)/probe.f,denc_probe_tb,two_state four_state,$(R21_PROBE_DIR)/runs.txt); \
+	echo "probe-21: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Sign-off's design, bench and mutant checks of release 2.1's RTL, for CI
+.PHONY: ci-signoff-21
+
+ci-signoff-21: $(R21)/rtl.done $(R21)/tb.done
+	signoff run signoff/denc_900_eco.toml --only design,bench,mutants -j $(THREADS) --out build/signoff/ci_21
+
 # The change's steps on one revision, each keyed by its inputs' content:
 # the start's base against the committed digest, the edit, the equivalence
 # of the edited netlist with the resynthesized RTL, the scratch design with
@@ -1399,7 +1453,7 @@ metal-base-fault: $(G9)/final.odb
 	rm -rf $(M21_FAULT_DIR)/base && mkdir -p $(M21_FAULT_DIR)/base
 	sed -f tests/cases/base_filler_moved.sed $(G9)/final.def > $(M21_FAULT_DIR)/base/final.def
 	! python3 scripts/base_cells.py --def $(M21_FAULT_DIR)/base/final.def --check eco/release21/base_cells_a.txt \
-	    > $(M21_FAULT_DIR)/base/check.out
+	    > $(M21_FAULT_DIR)/base/check.out 2>&1
 	grep -q "is not the delivered layout's base" $(M21_FAULT_DIR)/base/check.out
 
 metal-mapping-fault: $(G9)/final.odb $(R21)/synth.v

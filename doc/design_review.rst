@@ -423,3 +423,142 @@ hold.
        are compared by name, layer and shape. The interface description
        and the specification give both grades' clocks.
      - ``make abstract-pins-900``
+
+Release 2.1: the stop after a framing error, in metal alone
+-----------------------------------------------------------
+
+Three faults were found in the plan of release 2.1 before it was written
+down, and the plan folds them in; they are the first three rows. The plan
+was then worked through case by case by a reader who had only the
+requirements, the specification, the interface description, the plan and
+the two gate lists, and who ran no tool. That reading started after the
+first trial route of the change on revision A (which had shown timing,
+equivalence and routing) and ended before the sign-off runs; its findings
+changed the stage before those runs, as the rows say. Sign-off figures are
+those of the release 2.1 runs in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ORing the bare 0x24 decode into ``r_data`` corrupts a pending read:
+       a ``JOBS`` read accepted at edge L0, then 0x24 held with ``arready``
+       low, returns ``JOBS | 0x2100`` at L1.
+     - major
+     - The term is ``ar_accept`` and the decode, as AO22 into the next
+       value of ``r_data[8]`` and ``r_data[13]`` ahead of their hold
+       cells. The reader checked that an accepted 0x24 reads 0x00002120
+       and a held one leaves the response unchanged.
+     - the patched bench's held-0x24 read; sign-off's ``equiv`` and ``rtl``
+   * - A metal change checked only against a rebuild of release 2.0 does
+       not show that it still fits the delivered base layers.
+     - major
+     - A committed digest of each revision's delivered cells (instance,
+       master, origin, orientation, fill included) and of its wiring, from
+       the build of release 2.0's release commit, is compared with the
+       rebuilt start before the change, which stops on any difference. The
+       reader noted that the digest holds no mask geometry beyond the DEF
+       (a kit's cell layout changed under the same name would pass); that
+       stays open.
+     - the stage's base step; ``make metal-base-fault`` (one filler moved)
+   * - A framing bit set on the edge at which the loader leaves its wait
+       was asked for as a test case, but it cannot occur.
+     - minor
+     - The interface description shows why (at least 40 edges apart for
+       a target error, over 4,000 for a base error); the bench asserts
+       that the loader never leaves its wait while an error is on its way
+       to ``STATUS``, and the W1C-meets-error case is tested inside one
+       job. The reader noted that the margin rests on ``MATCH_LEN`` = 32.
+     - the patched bench
+   * - The plan keeps M1, but every new pin connection needs an M1-to-M2
+       via, and the spares' outputs had none.
+     - blocking
+     - M1 cannot be kept: the eight outputs need new vias, and the router
+       moved a few more on the touched nets' pins. The configurations
+       freeze M5 to M9 with the base layers; the specification and the
+       integration notes say which masks change (M1 to M4, with V1 to V3).
+     - sign-off's frozen check on both layouts
+   * - The digest holds cells, not mask geometry, and must come from the
+       delivered layout rather than a later rebuild.
+     - major
+     - The digest now holds the wiring sections of the DEF as well, and
+       both digests were taken from a clean build of release 2.0's release
+       commit. No GDS XOR against a delivered GDS is made, since no
+       delivered GDS is kept apart from the build; listed as open.
+     - the stage's base step
+   * - Touched nets routed whole change the timing of every existing load
+       on them (``ar_accept``, the address bits, the flops' QN nets).
+     - major
+     - The stage keeps each touched net's wires, cuts them back only from
+       the pins that left the net, and adds the new branches; a moved pin
+       takes its own wire. Sign-off's worst setup and hold are those of
+       release 2.0 to the picosecond on both revisions.
+     - sign-off's slack check; the run record's before-and-after table
+   * - The gate lists are applied without checking them against each
+       revision's netlist: names, moved pins' sources and polarities.
+     - major
+     - The stage stops on any net or pin that the layout lacks, and the
+       equivalence of the edited netlist with the resynthesized RTL decides
+       function and polarity before any routing. Revision B's list was
+       derived from its own netlist (its address nets and its enable path
+       differ from A's); the reused names are nets that B kept from A's
+       netlist. A per-net check of polarity by cone was not added.
+     - the stage's equivalence step; ``make metal-mapping-fault``
+   * - The equivalence reference is a fresh synthesis, and revision B's 2.1
+       netlist is never compared with revision A's.
+     - major
+     - Sign-off's ``rtl`` check compares each final netlist with the
+       patched RTL itself, and ``equiv`` with the resynthesized one.
+       ``make revb-equivalence-21`` proves B's 2.1 netlist equal to A's,
+       register by register.
+     - sign-off's ``rtl`` and ``equiv``; ``make revb-equivalence-21``
+   * - The slack table lists endpoint figures, not the paths through the
+       new gates, and leaves out shift mode.
+     - minor
+     - The table gives the worst path through each new gate's output at
+       both corners. Shift mode is timed by sign-off, which passes.
+     - sign-off's slack check in both modes
+   * - The interface does not say which wins when a framing error or a W1C
+       meets the other domain's reset.
+     - minor
+     - The reset wins in both cases: ``core_reset`` clears the bits on the
+       edge it is seen, and a W1C whose command would load on an edge at
+       which ``lite_reset`` is high is lost. The interface description says
+       so.
+     - reading of the RTL; the patched bench's reset cases
+   * - ``start_enable`` is a new long net driven by a NOR2x1.
+     - minor
+     - On A the NOR2 drives the kept branch of release 2.0's ``enable``
+       (about 120 um); slew and load pass sign-off's electrical check. On B
+       the NOR2 drives the first repair inverter beside the registers, and
+       the long branch keeps its inverters.
+     - sign-off's electrical check
+   * - The spares taken are not recorded, and the specification's
+       distances may not match what is built.
+     - minor
+     - The stage writes each spare taken with its place and distance, the
+       specification's table is taken from that file, and the floorplan
+       check lists used and free spares.
+     - ``make check-floorplan-21-a``, ``-b``
+   * - A rebuild that does not reproduce stops the change with no way on.
+     - minor
+     - The flow repeats exactly at a fixed thread count: two clean builds
+       of release 2.0 on this machine gave identical final DEFs. A
+       mismatch fails the run, and nothing is re-baselined.
+     - the release run from an empty build folder
+   * - The project's own checks are not planned for the 2.1 netlists.
+     - minor
+     - ``make signoff-21`` runs the floorplan check with used and free
+       spares, scan shift, reset from X, clock tree, SLVT share, views,
+       abstract pins and east pin order on both layouts.
+     - ``make signoff-21``
+   * - One reset case in the interface mixes ``lite_clk`` and ``clk``
+       edges.
+     - minor
+     - The case now counts in ``clk`` edges, with E a ``clk`` edge at which
+       ``lite_clk`` also rises.
+     - the interface description

@@ -132,7 +132,10 @@ target position of a job has been looked up, the next job's bases may start,
 while the operations of the previous job are still being sent.
 
 ``tlast`` on the wrong beat, or missing on the 512th beat, sets a sticky
-framing bit in ``STATUS``. The job goes on as if ``tlast`` were right.
+framing bit in ``STATUS``. The job goes on as if ``tlast`` were right. In
+release 2.1 the block then stops after that job: the next job's load does
+not start, and ``base_tready`` stays low, until software has cleared both
+framing bits (see Stop after a framing error).
 
 Throughput
 ~~~~~~~~~~
@@ -204,7 +207,9 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - 0 ``enable``
      - RW
      - 1
-     - a new job's load starts only while set; a job under way completes
+     - a new job's load starts only while set, and in release 2.1 only
+       while both framing bits are clear as well; a job under way
+       completes; reads back the value written
    * - 
      - 
      - 1 ``clear``
@@ -234,13 +239,15 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - 1 ``base_framing``
      - W1C
      - 0
-     - ``base_tlast`` was wrong on some job
+     - ``base_tlast`` was wrong on some job; in release 2.1 no new job
+       starts while set
    * - 
      - 
      - 2 ``target_framing``
      - W1C
      - 0
-     - ``target_tlast`` was wrong on some job
+     - ``target_tlast`` was wrong on some job; in release 2.1 no new job
+       starts while set
    * - 0x10
      - ``JOBS``
      - 31 to 0
@@ -273,14 +280,22 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - the block's code, "DENC" in ASCII
    * - 0x24
      - ``CONFIG``
-     - 5 to 0
+     - 5 to 0 ``MATCH_LEN``
      - R
      - ``MATCH_LEN``
      - bytes compared per candidate
+   * - 
+     - 
+     - 15 to 8 ``REVISION``
+     - R
+     - 0x21
+     - release of the function: 0x21 in release 2.1, 0x00 in releases 1.0
+       to 2.0
 
-Unused bits read 0. Counters wrap at 2^32. A read or write at any other
-address gets ``SLVERR`` (response 2'b10) and read data 0, and changes
-nothing. A write to a read-only register is ignored with ``OKAY``.
+With ``MATCH_LEN`` at 32, ``CONFIG`` reads 0x00002120 in release 2.1 and
+0x00000020 in releases 1.0 to 2.0. Unused bits read 0. Counters wrap at
+2^32. A read or write at any other address gets ``SLVERR`` (response 2'b10)
+and read data 0, and changes nothing. A write to a read-only register is ignored with ``OKAY``.
 
 The weights are copied into the core when a job's first base beat is
 accepted, so a write to them, or a register reset, never changes a job under
@@ -309,7 +324,7 @@ Where requests meet on one resource, the outcome is fixed:
    * - ``clear`` written on the cycle a counter counts
      - the counter reads 0 afterwards; that event is lost
    * - W1C of a framing bit on the cycle that the bit is set again
-     - the bit stays set
+     - the bit stays set (in release 2.1 the next job is then held)
    * - register write while a job runs
      - the job keeps the weights that it copied at its start; the next job
        takes the new ones
@@ -372,6 +387,188 @@ cycle on is served.
 A counter read while ``rst_n`` is low returns 0. Operations of a job
 dropped by ``rst_n`` are not sent; the next job starts clean with its first
 base beat. A register reset during a job does not disturb it.
+
+Stop after a framing error
+--------------------------
+
+In release 2.1 a job's load starts only while ``CTRL.enable`` is set and
+both framing bits of ``STATUS`` are clear. The job whose beat had the wrong
+``tlast`` completes as before and sends all its operations. The next job
+then waits, with ``base_tready`` low, until software has cleared both bits
+by W1C. Releases 1.0 to 2.0 never stop, and software tells the releases
+apart by ``CONFIG.REVISION``.
+
+Start checks
+~~~~~~~~~~~~
+
+The block waits for each job in the loader's IDLE state. Let P be the
+``clk`` edge that admits target position 4095 of a job. The lookup's
+release register (``lookup_release``) loads at P, the loader leaves
+HANDOVER for IDLE at P + 1, and from P + 2 on it samples the start
+condition at every ``clk`` edge. We call such an edge a start check; after
+a core reset the first one is the edge after the reset ends. At the first
+start check at which the condition holds, the load starts: ``base_tready``
+rises in the cycle after that edge and toggles from then on, as described
+under Jobs, so the first base beat can be accepted one edge later. While
+the loader waits, ``base_tready`` and ``target_tready`` are both low.
+
+The cases below use three edges. T is the ``clk`` edge that accepts the
+512th target beat, and A the one that accepts the 512th base beat. W is the
+``lite_clk`` edge at which a register write takes effect. A W1C acts on the
+``clk`` edge W + 1, as in every release. A write of ``CTRL.enable`` changes
+the field at W itself, so the start check at W + 1 already sees it.
+
+Why a framing bit is never late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A framing bit is set on the ``clk`` edge after the one that accepts the
+faulty beat. The loader's ``base_framing_error`` register, or the window's
+``target_framing_error`` register, loads at the accepting edge, and the
+register block's sticky bit at the next one. A bit of job N holds job N + 1
+only if it is set before job N + 1's first start check. It always is, by
+at least 40 edges.
+
+Base beats are accepted only during a load, so the latest base error comes
+from the 512th beat, accepted at A, and its bit is set at A + 1. The loader
+stays in FINISH until the last stage of its insert pipeline holds the last
+beat (``s6_valid`` and ``s6_last``), which moves it to HANDOVER and
+registers ``load_done`` at A + 6. The window opens ``target_tready`` after
+A + 7, so the first target beat is accepted at A + 8 at the earliest. The
+prefetch issues position 0 in the next cycle, and after its five stages and
+the queue the position is at the head and admitted at A + 16 at the
+earliest. The lookup admits at most one position an edge, so position 4095
+is admitted at A + 4111 or later, the loader returns to IDLE at A + 4112
+and makes its first start check at A + 4113 or later. That is at least
+4112 edges after the bit is set.
+
+``target_tlast`` is checked in the window, on every real beat, against the
+beat count: ``target_framing_error`` loads at each accepting edge. No real
+beat is taken after the 512th, so the latest target error is set at
+T + 1. With ``MATCH_LEN`` at 32, the window takes a beat only while it
+holds fewer than 32 bytes from the next position to admit, or exactly 32
+while a position is admitted at the same edge. A position is admitted only
+when 32 bytes are held, so from the fourth beat on the window never holds
+fewer than 31. Right after T it
+therefore holds exactly 39 bytes, 4057 to 4095, and the 39 positions 4057
+to 4095 are still to be admitted. At one admission an edge, position 4095
+is admitted at T + 39 or later, the loader returns to IDLE at T + 40 and
+makes its first start check at T + 41 or later, 40 edges after the bit is
+set. A second candidate, a trace hold or a stalled source only delays the
+admissions further.
+
+So a framing bit is never set on the edge of a start check. It can't
+be set while the loader waits either, because both readies are low then.
+
+Cases where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - edges
+     - outcome
+   * - framing bit set on the edge of a start check
+     - the latest bit of a job is set at A + 1 or T + 1, and the next
+       job's first start check is at A + 4113 or T + 41 at the earliest
+     - can't occur (see above)
+   * - W1C of the last set bit on the edge of a start check
+     - the W1C acts at W + 1, which is a start check
+     - the start check at W + 1 samples the bit's old value, so the load
+       starts at W + 2 and ``base_tready`` rises in the cycle after it.
+       While the block is stopped every edge is a start check, so with
+       ``enable`` set a W1C that clears the last bit always starts the load
+       at W + 2
+   * - W1C of one bit while both are set
+     - any
+     - the other bit stays set and the block stays stopped
+   * - new framing error on the edge of the W1C
+     - the W1C acts at W + 1, the edge at which the error sets the bit
+     - the bit stays set, as in release 2.0, and the next job is held
+   * - ``CONFIG`` read while another read's response is pending
+     - a counter read is accepted at a ``lite_clk`` edge, then 0x24 is
+       presented with ``lite_arvalid`` while ``lite_arready`` is low
+     - the response returns the counter's value unchanged, because the
+       read data register loads only at an edge that accepts an address.
+       0x24 is accepted at the first ``lite_clk`` edge after that response
+       is taken, and its response reads 0x00002120
+   * - ``enable`` cleared while stopped
+     - any
+     - the block stays stopped after the W1C. It starts at the first start
+       check at which ``enable`` is set and both bits are clear, whatever
+       the order of the two writes. If the W1C comes last, the load starts
+       at W + 2. If the write of ``enable`` comes last, it starts at W + 1
+   * - ``lite_rst_n`` alone while stopped
+     - any
+     - ``enable`` is set and the weights return to their reset values, but
+       the framing bits keep their values, so the block stays stopped until
+       the W1C
+   * - ``rst_n`` alone while stopped
+     - the reset ends at edge E
+     - both framing bits are cleared, and ``STATUS`` reads 0 from the
+       cycle after the reset is first seen. ``CTRL`` keeps its value. With
+       ``enable`` set, the first start check at E + 1 passes and
+       ``base_tready`` rises in the cycle after it
+   * - access in the first cycle after ``lite_rst_n`` ends
+     - counted in ``clk`` edges: the reset ends at E, a ``clk`` edge at
+       which ``lite_clk`` also rises, and a W1C of both bits is presented
+       in the ``lite_clk`` cycle after E
+     - the write is accepted at ``clk`` edge E + 2, takes effect at E + 4
+       and acts at E + 5, and the load starts at E + 6. A ``STATUS`` read
+       presented in that cycle returns the bits that the reset kept
+   * - access in the first cycle after ``rst_n`` ends
+     - the reset ends at ``clk`` edge E, and a base beat, or a read or W1C
+       of ``STATUS``, is presented in the cycle after E
+     - the beat waits, since ``base_tready`` is still low. It rises in the
+       cycle after E + 1 and the beat is accepted at E + 2. The read
+       returns both framing bits clear, and the W1C changes nothing
+   * - framing error on the edge at which ``rst_n`` is first seen
+     - the faulty beat is accepted at S, and the registered reset is high
+       at S + 1, the edge that would set the bit
+     - the reset wins: both bits are clear after S + 1, and the block
+       starts once ``enable`` is set
+   * - W1C on the edge at which ``lite_rst_n`` is first seen
+     - the W1C's command would load at a ``lite_clk`` edge at which the
+       registered ``lite_rst_n`` is high
+     - the reset wins and the W1C is lost, so the bits stay set and the
+       block stays stopped; software writes the W1C again after the reset
+   * - W1C made while the failing job still runs
+     - the W1C acts after the edge at which the job's last faulty beat sets
+       its bit, and no later than P + 1
+     - both bits are clear at the start check at P + 2, and the next job
+       is not held
+
+For example, take a job with ``target_tlast`` on beat 100 and none on beat
+511. The bit is set on the edge after beat 100 is accepted. Software then
+writes 0x4 to ``STATUS``, and the write takes effect at W = T (T falls on a
+``lite_clk`` edge in this example), so the W1C acts at T + 1, which is also the edge at which the missing ``tlast`` of
+beat 511 sets the bit again. ``STATUS`` reads the bit set afterwards and
+the next job is held. Had the write taken effect one ``lite_clk`` edge
+later (W = T + 2), the W1C would have acted at T + 3, after the last
+error, and the next job would have started at P + 2 without a hold.
+
+Software after a framing error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A driver for release 2.1 reads ``STATUS`` after every job, and on a framing
+bit does the following:
+
+1. Wait until ``STATUS.busy`` reads 0. The failing job's operations have
+   then all been sent, and that job is the last one counted in ``JOBS``.
+   Its operations encode the beats that the block counted, which need not
+   be the job that the sources meant, so the driver discards them and sends
+   the job again.
+2. Clear ``CTRL.enable`` if the sources need more than one step to get
+   back to a job boundary, so that the block can't start early.
+3. Bring the base and target sources back to a job boundary. The held
+   job's bases have not been taken, since ``base_tready`` has been low.
+4. Write 0x6 to ``STATUS``, which clears both bits, and set
+   ``CTRL.enable`` again if it was cleared. The next load starts at W + 2
+   of the W1C, or at W + 1 of the ``enable`` write if that one comes last.
+
+A driver written for releases 1.0 to 2.0 that never writes ``STATUS``
+stops for good at the first framing error in release 2.1, so it should check
+``CONFIG.REVISION`` at start-up.
 
 Scan
 ----

@@ -179,7 +179,9 @@ bits 8m + 7 to 8m hold byte m of the row.
 
 The load ends when the last row and the last index words are written; the
 loader then pulses ``load_done``. It starts the next load only after the
-lookup's ``release`` pulse, while ``enable`` is set.
+lookup's ``release`` pulse, while ``enable`` is set. In release 2.1 the
+loader's enable input is the register block's start condition, which also
+holds it while a framing bit is set.
 
 Window
 ~~~~~~
@@ -379,7 +381,9 @@ Clock gating
 Every unit clocks its registers through its own gate, which is open only in
 the cycles in which the unit has work, and in every cycle of its domain's
 registered reset. Lane and parse registers have no enable of their own, so
-their gates also decide when they load.
+their gates also decide when they load. Release 2.1 changes no gate, and
+the table below holds for it as it stands. Its own section gives the
+reasons.
 
 The loader's gate differs between the releases. In release 1.0 the loader
 counts waiting for bases as work: while ``CTRL.enable`` is set it waits in
@@ -720,3 +724,185 @@ layout. The spare flops are in no chain,
 and the floorplan check's scan rule leaves them out by that prefix.
 Revision B's floorplan removes revision A's spares and its placement adds
 its own by the same script and names.
+
+
+Release 2.1: stop after a framing error and the revision field
+--------------------------------------------------------------
+
+Release 2.1 is release 2.0 with two changes of function, made in metal
+alone on both revisions. First, a framing error stops the block after the
+job that had it. A job's load starts only while ``CTRL.enable`` is set and
+both framing bits of ``STATUS`` are clear, so the failing job completes as
+before and the next one waits, with ``base_tready`` low, until software has
+cleared both bits by W1C. Second, ``CONFIG`` bits 15 to 8 (``REVISION``)
+read 0x21, where releases 1.0 to 2.0 read 0x00, so that software can tell
+the releases apart. The behaviour at the ports and registers, with every
+case where requests meet, is in the interface description under Stop after
+a framing error.
+
+RTL change
+~~~~~~~~~~
+
+The change is a second patch in ``eco/``, applied to the copy of the RTL
+after release 1.1's patch. ``rtl/`` and release 1.1's patch keep their
+content. The change adds no flop, and it touches two modules:
+
+- ``denc_regs`` keeps ``enable`` as an internal register and drives a new
+  output, ``start_enable = enable & ~base_framing & ~target_framing``. The
+  ``CTRL`` read still returns the raw ``enable``, so software reads back
+  what it wrote, stopped or not.
+- In ``denc``, the enable input of ``u_loader`` takes ``start_enable`` in
+  place of ``enable``. The loader keeps release 1.1's RTL. It samples that
+  input only in its IDLE state, so the framing bits hold a job exactly where
+  ``CTRL.enable`` did.
+- ``CONFIG``'s read value becomes ``{16'd0, REVISION, 8'd0} | MATCH_LEN``,
+  with ``REVISION`` a constant of 8'h21, which gives 0x00002120 with ML at
+  32. ``r_data`` loads the read value only at an edge with ``ar_accept``,
+  so the two new ones (bits 8 and 13) enter only with an accepted address
+  0x24, and an address that waits while a response is pending never
+  changes that response.
+
+The start condition joins ``CTRL.enable`` from the ``lite_clk`` domain and
+the two sticky bits from the ``clk`` domain in about three gates beside the
+registers, on the branch of the ``enable`` net that already runs to the
+loader. The clocks are synchronous and the path is timed with the rest of
+the crossing. A framing bit is set at least 40 ``clk`` edges before the
+loader's first start check for the next job, as the interface description
+derives, so the stop needs no extra register.
+
+Clock gating
+~~~~~~~~~~~~
+
+The change touches none of the gates, and each stays as the clock gating
+table gives it:
+
+- The framing bits are set and cleared on the register block's
+  ``core_gated_clk``. Its gate enable already contains
+  ``base_framing_error`` and ``target_framing_error``, which are high in the
+  cycle before the edge that sets a bit, ``w1c_command`` and ``w1c_seen``,
+  of which ``w1c_command`` is high in the cycle before the edge at which
+  ``w1c_pulse`` clears a bit, and ``core_reset``, which clears both. The
+  gate is therefore open on every edge that changes a bit, as in release
+  2.0.
+- ``start_enable`` is combinational. The loader samples it in its state
+  register, which runs on the free ``clk`` together with ``ready`` and
+  ``clear_flags``. The loader's gate enable is ``accept``, the insert
+  pipeline's valid flags, ``clear_flags``, the FINISH state and ``reset``,
+  and none of these uses the start condition. While the block is stopped,
+  the loader waits in IDLE with its gate closed, as in any wait of release
+  1.1, and the load's first gated edge, opened by ``clear_flags``, follows
+  the start check that passes, as before.
+- ``enable`` stays on ``lite_gated_clk``, whose enable is unchanged, and
+  ``r_data``, into which the revision constant loads, runs on the free
+  ``lite_clk``.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps every cell of release 2.0's delivered layouts where it
+stands, fill included, and changes only wiring. The logic is counted on
+release 2.0's netlist of each revision. The enable flop and the two framing
+flops drive only QN, so their nets carry ``~enable``, ``~base_framing`` and
+``~target_framing``, and the loader's start gate (an AND3 of two state bits
+and ``enable``) takes ``enable`` from an inverter beside the registers. The
+start condition then takes two gates::
+
+    framing_any  = NAND2(~base_framing, ~target_framing)
+    start_enable = NOR2(~enable, framing_any)
+
+On revision A ``start_enable`` takes the AND3's ``enable`` pin, and the
+inverter keeps its other load, the ``CTRL`` read. On revision B the enable
+reaches the AND3 through two inverters that repair added (one beside the
+registers, one half way to the loader), so ``start_enable`` takes the first
+inverter's input instead and the long branch stays as it is. The revision bits take six. The netlist
+already holds ``~(araddr[7] | araddr[6])`` (after a buffer on A, a hold
+cell on B) and buffered copies of the other address bits and of
+``ar_accept`` beside the read multiplexer, so the
+decode of 0x24 is four gates, and each of ``r_data[8]`` and ``r_data[13]``
+takes an AO22 between its multiplexer (an AO32 that holds the flop when no
+address is accepted) and its hold cell::
+
+    low_zero     = NOR2(araddr[4], araddr[3])
+    zero_n       = NAND2(~(araddr[7] | araddr[6]), low_zero)
+    ones_n       = NAND2(araddr[5], araddr[2])
+    config_read  = NOR2(zero_n, ones_n)
+    r_data_next  = AO22(mux, mux, config_read, ar_accept)
+
+The AND with ``ar_accept`` keeps a pending response unchanged; the bare
+decode would return 0x00002100 for a counter read followed by an address
+0x24 held while ``arready`` is low. Eight gates in all, three NAND2, three
+NOR2 and two AO22, are exactly the NAND2s, NOR2s and AO22s of one cluster.
+Net names differ between the revisions, since revision B's repair made its
+own buffers, so each revision has its own gate list (``eco/release21/``),
+naming the nets that the gates join. The change's stage takes, for each
+group of gates joined by new nets, the median place of the cells that the
+group joins, and gives each gate the nearest free spare of its kind to that
+place.
+
+.. table:: Spares taken by the change
+
+   ============  =====================  =====================  ==============  ==============
+   Gate          Revision A spare       Revision B spare       A, um from      B, um from
+                                                               group's place   group's place
+   ============  =====================  =====================  ==============  ==============
+   framing_any   spare_10_nand2x1_0     spare_15_nand2x1_0     13.5            6.5
+   start         spare_10_nor2x1_0      spare_15_nor2x1_2      10.9            6.5
+   low_zero      spare_10_nor2x1_2      spare_10_nor2x1_1      1.7             1.3
+   high_zero_n   spare_10_nand2x1_1     spare_15_nand2x1_2     3.3             1.5
+   ones_n        spare_10_nand2x1_2     spare_10_nand2x1_0     4.9             2.3
+   config_read   spare_10_nor2x1_1      spare_10_nor2x1_0      3.2             2.3
+   revision_8    spare_10_ao22x1_1      spare_15_ao22x1_0      4.1             0.7
+   revision_13   spare_10_ao22x1_0      spare_10_ao22x1_1      4.7             2.7
+   ============  =====================  =====================  ==============  ==============
+
+Cluster 10 is the register block's. On revision B the grid cluster 15 stands
+a few microns from cluster 10 beside the narrower die's register block, so
+its spares are as near. Each used spare's inputs leave their tie nets, and
+its output, open until now, drives a new net. Unused pins stay tied, and the
+spare flops stay unused. The floorplan check lists the used and the free
+spares of each revision.
+
+Revision A reroutes 24 nets and revision B 27: the eight new ones, the tie
+nets whose loads are cut (four on A, seven on B, whose spares come from two
+clusters), the two multiplexer outputs that now feed an AO22 in place of
+their hold cells, the ``enable`` net that lost a pin, and the nine register
+and address nets that gained a load. Every other net keeps its wires as
+delivered: the change's route runs in a scratch copy of the layout in which
+each of those nets stands as a special net, and only the touched nets'
+entries are spliced back into the delivered DEF. The touched nets keep
+their own wires too. Each is cut back from a pin that left it to the first
+joint with the rest of the net; a moved pin takes the cut wire with it onto
+its new net (on A the whole branch of ``enable`` to the loader, up to M7,
+becomes ``start_enable``), and a spare's input keeps the tie's via on its
+pin. The router then adds only the branches that join the new pins. Around
+the spares, blockages in the scratch copy keep new wire on M2 to M4.
+
+M5 to M9 keep release 2.0's masks, and sign-off's frozen check holds them,
+with the base layers, the ports, pins, pin order, outline and clock tree.
+M1 cannot be kept. Every pin of an ASAP7 cell is on M1 and is reached by a
+via from M2, and release 2.0 left the spares' outputs without one, so each
+of the eight outputs needs a new via on M1, and the router also moved or
+added vias on other pins of the touched nets: sign-off's frozen check counts
+13 changes on M1 on revision A and 22 on revision B. M2 to M4 carry the new
+branches and the cut wires (23 to 27 changes a layer).
+
+The new paths, from the change's own timing of the routed layout at 1.111 ns
+(flow timing, setup at the slow corner, hold at the fast corner, the worst
+path through each gate's output):
+
+.. table:: Slack of the new paths
+
+   ===================================================  ===========  ==========  ===========  ==========
+   Path                                                 A setup, ps  A hold, ps  B setup, ps  B hold, ps
+   ===================================================  ===========  ==========  ===========  ==========
+   Framing bits to the loader's start (through NAND2)   +473.2       +134.2      +474.1       +138.6
+   ``enable`` to the loader's start (through NOR2)      +385.4       +134.2      +474.1       +112.3
+   ``lite_araddr`` to ``r_data[8]`` (through AO22)      +268.7       +53.0       +325.0       +57.4
+   ``lite_araddr`` to ``r_data[13]`` (through AO22)     +286.6       +43.8       +302.8       +62.4
+   ===================================================  ===========  ==========  ===========  ==========
+
+The address paths keep their hold cells, which follow the AO22. The whole
+layouts' worst slack stays where release 2.0 left it (setup +118.8 and
++80.1 ps, hold at the fast corner +11.6 and +12.1 ps in the flow), because
+no new path is near the limit. Where a change broke timing, other spares
+(buffers as delay) or the route would mend it; no new cell is allowed.
