@@ -327,7 +327,8 @@ eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
 
 # The steps of every landing, each run even when one before it fails
 CI_STEPS = ci-signoff probe probe-faults place equivalence early check-floorplan check-floorplan-fault \
-    eco-ci eco-ci-signoff place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault
+    eco-ci eco-ci-signoff place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault \
+    ci-bench-21 ci-signoff-21
 
 ci:
 	@passed=0; failed=0; \
@@ -353,7 +354,7 @@ signoff: $(BUILD)/final.odb
 	@failed=0; \
 	$(MAKE) --no-print-directory views views-fault || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900; do \
+	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
@@ -1361,8 +1362,16 @@ $(R21_PROBE_DIR)/probe.done: $(R21_PROBE_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
-# Sign-off's design, bench and mutant checks of release 2.1's RTL, for CI
-.PHONY: ci-signoff-21
+# For CI: the patched benches on release 2.1's RTL in Verilator alone, and
+# sign-off's design, bench and mutant checks of that RTL
+.PHONY: ci-bench-21 ci-signoff-21
+
+ci-bench-21: $(R21_BENCH_DIR)/compile.done $(R21_PROBE_DIR)/compile.done
+	@passed=0; failed=0; top=$$(cat $(R21_BENCH_DIR)/top.txt); \
+	$(call eco_runs,ci-bench-21,$(R21_BENCH_DIR),$(R21_BENCH_DIR)/obj/V$$top,,,two_state,$(R21_BENCH_DIR)/runs.txt); \
+	$(call eco_runs,ci-bench-21,$(R21_PROBE_DIR),$(R21_PROBE_DIR)/obj/Vdenc_probe_tb,,,two_state,$(R21_PROBE_DIR)/runs.txt); \
+	echo "ci-bench-21: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
 ci-signoff-21: $(R21)/rtl.done $(R21)/tb.done
 	signoff run signoff/denc_900_eco.toml --only design,bench,mutants -j $(THREADS) --out build/signoff/ci_21

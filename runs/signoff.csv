@@ -29,6 +29,21 @@ denc_900,setup_slack_ns,0.129431
 denc_900,synth_cells,39061
 denc_900,timed_endpoints,38234
 denc_900,wire_length_um,438317
+denc_900_eco,bench_cycles,15599
+denc_900_eco,bench_job_cycles,5136
+denc_900_eco,bench_latency_cycles,5254
+denc_900_eco,cell_area_um2,6645.72
+denc_900_eco,core_area_um2,48073.8
+denc_900_eco,die_area_um2,50041.5
+denc_900_eco,excepted_endpoints,0
+denc_900_eco,exceptions,2
+denc_900_eco,hold_slack_ns,0.011254
+denc_900_eco,period_ns,1.111
+denc_900_eco,power_mw,82.048
+denc_900_eco,setup_slack_ns,0.129857
+denc_900_eco,synth_cells,39075
+denc_900_eco,timed_endpoints,38234
+denc_900_eco,wire_length_um,438389
 denc_900_revb,bench_cycles,15599
 denc_900_revb,bench_job_cycles,5136
 denc_900_revb,bench_latency_cycles,5254
@@ -44,6 +59,21 @@ denc_900_revb,setup_slack_ns,0.085873
 denc_900_revb,synth_cells,39061
 denc_900_revb,timed_endpoints,38234
 denc_900_revb,wire_length_um,453306
+denc_900_revb_eco,bench_cycles,15599
+denc_900_revb_eco,bench_job_cycles,5136
+denc_900_revb_eco,bench_latency_cycles,5254
+denc_900_revb_eco,cell_area_um2,6643.54
+denc_900_revb_eco,core_area_um2,43191.9
+denc_900_revb_eco,die_area_um2,45037.3
+denc_900_revb_eco,excepted_endpoints,0
+denc_900_revb_eco,exceptions,2
+denc_900_revb_eco,hold_slack_ns,0.011512
+denc_900_revb_eco,period_ns,1.111
+denc_900_revb_eco,power_mw,81.7116
+denc_900_revb_eco,setup_slack_ns,0.085873
+denc_900_revb_eco,synth_cells,39075
+denc_900_revb_eco,timed_endpoints,38234
+denc_900_revb_eco,wire_length_um,453380
 denc_eco,bench_cycles,15599
 denc_eco,bench_job_cycles,5136
 denc_eco,bench_latency_cycles,5254
