@@ -344,8 +344,9 @@ ci:
 
 # The hand-off views of both revisions, which sign-off holds to the committed
 # ones, then the whole sign-off run of revision A, its own checks, revision
-# B's run and checks, those of release 1.1's ECO on both revisions and those
-# of release 2.0's layouts, each run even when one before it fails
+# B's run and checks, those of release 1.1's ECO on both revisions, those of
+# release 2.0's layouts and those of release 2.1's, each run even when one
+# before it fails
 SIGNOFF_FLAGS =
 OWN_CHECKS = probe probe-faults check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault \
     clock-check vt-share
@@ -1554,6 +1555,18 @@ east-pins-21:
 	sed 1d handoff/denc_revb_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_committed.tsv
 	sed 1d $(VIEWS_21_B)/denc_900_revb_eco_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_21.tsv
 	diff $(VIEWS_ROOT)/work/east_pins_committed.tsv $(VIEWS_ROOT)/work/east_pins_21.tsv
+
+# Pictures of the changed region of each revision, the touched nets
+# highlighted
+.PHONY: change-pictures
+
+change-pictures: $(M21)/final.odb $(M21B)/final.odb
+	mkdir -p $(PICTURES_DIR)
+	RESULTS_DIR=$(M21) PICTURE=$(PICTURES_DIR)/change_a.png PICTURE_WIDTH=560 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/change_picture.tcl > $(PICTURES_DIR)/change_a.log 2>&1
+	RESULTS_DIR=$(M21B) PICTURE=$(PICTURES_DIR)/change_b.png PICTURE_WIDTH=560 \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/change_picture.tcl > $(PICTURES_DIR)/change_b.log 2>&1
+	ls -l $(PICTURES_DIR)/change_*.png
 
 # Workload and idle power of release 2.1 beside release 2.0's
 .PHONY: idle-power-21 signoff-21
