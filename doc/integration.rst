@@ -419,3 +419,65 @@ hold; every figure that rests on the fakeram views is an estimate):
    * - static IR drop, VDD and VSS
      - 1.29% and 2.32%
      - 1.29% and 2.32%
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two changes of function, made in metal
+alone on both revisions (DENC specification, Release 2.1; interface
+description, Stop after a framing error). For the top level this means:
+
+- The abstracts do not change. Every cell keeps its master and place, fill
+  included, and the pins, outline and supply straps are release 2.0's, so
+  both 2.1 abstracts have every pin equal to the committed
+  ``handoff/denc.lef`` and ``handoff/denc_revb.lef`` and the same size, and
+  revision B's east pins keep the committed order.
+- Only wiring changes, on M1 to M4 with their vias (V1 to V3): new vias on
+  eight spare cells' pins and short branches around the register block's
+  spares, plus on revision A the wire of ``enable``'s branch to the loader,
+  which now carries the start condition. The masks of M5 to M9 and every
+  layer below M1 are release 2.0's. A chip that holds release 2.0 takes
+  release 2.1 as a change of those metal masks.
+- The GDS, netlist, SPEF, Liberty at SS, TT and FF and both mode
+  constraints are new files. ``make views-21`` writes them into
+  ``build/views/denc_900_eco/`` and ``build/views/denc_900_revb_eco/``; the
+  cell and module stay ``denc``, and the constraints are release 2.0's.
+- Software sees two changes. A framing error now holds the next job until
+  both framing bits of ``STATUS`` are cleared by W1C, so a driver must
+  clear them after a failing job; a driver for releases 1.0 to 2.0 that
+  never writes ``STATUS`` stops at the first framing error. ``CONFIG``
+  bits 15 to 8 read 0x21 (0x00 before), so a driver can tell the releases
+  apart: ``CONFIG`` reads 0x00002120.
+
+Figures from sign-off on runs a18 and b15 (timing at SS for setup, FF for
+hold; figures that rest on the fakeram views are estimates). Every one
+equals release 2.0's to the digits shown except the setup slack of
+revision A, which the change's route moved by 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - setup slack at SS, worst path
+     - +129.9 ps (``ops_tready``)
+     - +85.9 ps (trace macro to trace macro)
+   * - hold slack at SS and FF
+     - +35.0 and +11.3 ps
+     - +33.6 and +11.5 ps
+   * - clock insertion and skew at SS (own check)
+     - 304.1 and 41.3 ps
+     - 300.0 and 43.5 ps
+   * - power on the workload run, TT
+     - 82.048 mW
+     - 81.712 mW
+   * - power while idle with ``CTRL.enable`` set, TT
+     - 70.385 mW
+     - 70.347 mW
+   * - static IR drop, VDD and VSS
+     - 1.29% and 2.32%
+     - 1.29% and 2.32%
+   * - cells, cell area
+     - 49,519, 6,645.7 um2
+     - 51,135, 6,643.5 um2

@@ -215,6 +215,37 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15 and b12
      - as a09, b06, a12, b09, a15 and b12
+   * - a17, b14
+     - release 2.1, scripts between 9f73dc8 and b940422
+     - the metal-only change's trials on release 2.0's layouts, the last on
+       both revisions
+     - +118.8 / +80.1
+     - 0
+     - +36.3 / +11.6 (A), +35.1 / +12.1 (B)
+     - 0
+     - 0
+     - 49,519 / 51,135
+     - 6,646 / 6,644
+   * - a18, b15
+     - release 2.1, files of commit 04237ee
+     - whole sign-off with ``--record``, PASS on both revisions
+     - +129.9 / +85.9 (sign-off)
+     - 0
+     - +35.0 / +11.3 (A), +33.6 / +11.5 (B)
+     - 0
+     - 0
+     - 49,519 / 51,135
+     - 6,646 / 6,644
+   * - a19, b16
+     - commit e84c48f
+     - release run of releases 1.0 to 2.1 (see its record)
+     - as a09, b06, a12, b09, a15, b12, a18 and b15
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18 and b15
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18 and b15
+     - as a09, b06, a12, b09, a15, b12, a18 and b15
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -244,11 +275,18 @@ Records
   release 1.1
 - ``a16-release.rst``: the release run of releases 1.0, 1.1 and 2.0 on all
   six configurations
+- ``a17-metal-change.rst``: release 2.1's metal-only change, its trials,
+  and how M5 to M9 came to be kept
+- ``a18-21-signoff.rst``: release 2.1 signed off on both revisions, beside
+  release 2.0
+- ``a19-release.rst``: the release run of releases 1.0 to 2.1 on all eight
+  configurations
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.
 ``final.png`` and ``final_revb.png`` are release 2.0's routed layouts of
-runs a15 and b12. ``final.png`` is the
-README's picture and is drawn 560 pixels wide, too narrow for a cell row to
+runs a15 and b12. ``final.png`` is drawn 560 pixels wide, too narrow for a cell row to
 take a pixel, so it shows the placement density on a 2 um grid in place of
-the cells.
+the cells. ``change_a.png`` and ``change_b.png`` are release 2.1's changed
+regions, drawn by ``make change-pictures`` with the touched nets
+highlighted; ``change_a.png`` is the README's picture.
