@@ -238,7 +238,7 @@ timing views, which are typical-only, are estimates.
      - 6,646 / 6,644
    * - a19, b16
      - commit e84c48f
-     - release run of releases 1.0 to 2.1 (see its record)
+     - release run of releases 1.0 to 2.1, PASS on all eight
      - as a09, b06, a12, b09, a15, b12, a18 and b15
      - 0
      - as a09, b06, a12, b09, a15, b12, a18 and b15

@@ -45,7 +45,14 @@ with their read-back, both abstracts' pins equal to [handoff/](handoff/),
 revision B's east pin order, revision B's 2.1 netlist proved equal to
 revision A's, and the change's two faults (a start whose base differs from
 the committed digest by one filler, and a gate list with one wrong net,
-which writes no result). The release run of all eight configurations from a clean checkout of commit e84c48f is recorded in [runs/](runs/README.rst).
+which writes no result). The release run (commit e84c48f in a clean checkout beside the locked
+files, empty build folder, runs a19 and b16) gave SIGNOFF PASS with
+`--release` for all eight configurations of releases 1.0, 1.1, 2.0 and 2.1,
+with `lock` judged and `record` holding every figure to `runs/signoff.csv`,
+and all 75 own-check steps of `make signoff` passed
+([runs/a19-release.rst](runs/a19-release.rst)). The figures below are those
+of runs a18 and b15 on the build of the files committed as 04237ee, which
+the release run rebuilt to their digits.
 
 **Release 2.0**, the 900 MHz grade of both revisions, stays delivered and
 keeps its figures from runs a15 and b12 (commit da921a4; release run on
