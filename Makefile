@@ -1599,3 +1599,66 @@ signoff-21: $(M21)/final.odb $(M21B)/final.odb $(R21)/tb.done
 	done; \
 	echo "signoff-21: $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Release 3.0: revision C
+# Release 2.1's function at 900 MHz in an outline about a quarter smaller
+# than revision A's: a new layout from release 2.1's synthesis, by revision
+# A's stage scripts with revision C's settings. The die is 241.65 x 151.02 um
+# (1.6:1); the lane block and the index columns stand as in revision A; the
+# trace macros are stacked in the north-east corner, with the emitter and
+# the operation pins south of them; the west, north and south pins keep
+# revision A's places along their edges; and the M5 straps are moved so that
+# two of each net cross every 8.36 um macro.
+R3 = build/denc_900_revc
+R3_SET_floorplan = DIE_WIDTH=241.65 DIE_HEIGHT=151.02 PINS_FROM=$(G9_PINS) PINS_FROM_EDGES="west north south" \
+    TRACE_COLUMN=north-east PDN_M5_OFFSET=3.74
+R3_SET_place = SPARE_CELLS=1
+R3_SET_cts = MACRO_CLOCK_EARLY=1
+R3_SET_eco = ECO_HOLD_MARGIN=8
+R3_STAGE = $(R3_SET_$(2)) $(call LAYOUT_STAGE_GRADE,$(1),$(R3)/$(2).log,$(R3),$(R21)/synth.v,$(G9_SDC))
+
+.PHONY: floorplan-revc outline-route-revc place-revc cts-revc route-revc eco-revc final-revc
+
+# $(call r3_stage,stage,script,database read,more inputs)
+define r3_stage
+$(R3)/$(1).key: $(3) $(4) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(3) $(4),$$(call R3_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
+
+$(R3)/$(1).odb: $(R3)/$(1).key
+	$$(call R3_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(R3)/$(1).log; exit 1; }
+endef
+
+$(eval $(call r3_stage,floorplan,flow/floorplan.tcl,$(R21)/synth.v,$(G9_PINS)))
+$(eval $(call r3_stage,scan,flow/scan_insert.tcl,$(R3)/floorplan.odb))
+$(eval $(call r3_stage,place,flow/place.tcl,$(R3)/scan.odb))
+$(eval $(call r3_stage,cts,flow/cts.tcl,$(R3)/place.odb))
+$(eval $(call r3_stage,route,flow/route.tcl,$(R3)/cts.odb))
+$(eval $(call r3_stage,eco,flow/eco.tcl,$(R3)/route.odb))
+$(eval $(call r3_stage,final,flow/final.tcl,$(R3)/eco.odb))
+
+floorplan-revc: $(R3)/floorplan.odb
+
+place-revc: $(R3)/place.odb
+
+cts-revc: $(R3)/cts.odb
+
+route-revc: $(R3)/route.odb
+
+eco-revc: $(R3)/eco.odb
+
+final-revc: $(R3)/final.odb
+
+# The outline's global route before placement: the scan netlist placed
+# without timing and routed with the routing stage's reserve, and the use of
+# each zone's tracks (lane channels, index channel, row gap, north strip,
+# east column, west gap)
+outline-route-revc: $(R3)/outline_route.rpt
+
+$(R3)/outline.key: $(R3)/scan.odb FORCE
+	$(call content_key,$(call stage_scripts,flow/outline_route.tcl) scripts/outline_zones.py $(R3)/scan.odb,$(call R3_STAGE,flow/outline_route.tcl,outline),$(LAYOUT_VERSION))
+
+$(R3)/outline_route.rpt: $(R3)/outline.key
+	$(call R3_STAGE,flow/outline_route.tcl,outline) > /dev/null 2>&1 || { tail -30 $(R3)/outline.log; exit 1; }
+	@grep -A12 "Final congestion report" $(R3)/outline.log
+	python3 scripts/outline_zones.py --zones $(R3)/outline_zones.tsv --guides $(R3)/outline.guide \
+	    --congestion $(R3)/outline_congestion.rpt --report $@

@@ -146,13 +146,32 @@ foreach lane {0 1 2 3} {
 
 # Trace macros stand in a column near the east edge, pins east toward the
 # emitter and the operation pins, level with the middle of the lane block.
+# TRACE_COLUMN=north-east stacks them instead flush with the core's east and
+# north edges, pins west toward the parse, for a die too narrow for rows
+# beside them; the emitter and the operation pins then go south of the stack.
+set trace_column [flow_setting TRACE_COLUMN middle]
 set lanes_top [expr {$north_row_y + $bank_height}]
 set lanes_middle [expr {($south_row_y + $lanes_top) / 2}]
-set trace_x [snap [expr {$margin + $core_width - $east_gap - $small_width}] 0.054]
-set trace_south_y [snap [expr {$lanes_middle - $lane_row_gap / 2 - $small_height}] $grid]
-set trace_north_y [snap_up [expr {$trace_south_y + $small_height + $lane_row_gap}] $grid]
-place_macro_at [find_macro {^u_trace\W+u_trace0\W+u_ram$}] $trace_x $trace_south_y MY
-place_macro_at [find_macro {^u_trace\W+u_trace1\W+u_ram$}] $trace_x $trace_north_y MY
+switch $trace_column {
+    middle {
+        set trace_x [snap [expr {$margin + $core_width - $east_gap - $small_width}] 0.054]
+        set trace_south_y [snap [expr {$lanes_middle - $lane_row_gap / 2 - $small_height}] $grid]
+        set trace_north_y [snap_up [expr {$trace_south_y + $small_height + $lane_row_gap}] $grid]
+        set trace_orientation MY
+    }
+    north-east {
+        set core_top [expr {$margin + $core_height}]
+        set trace_x [expr {floor(($margin + $core_width - $small_width) / 0.054 + 1e-9) * 0.054}]
+        set trace_north_y [expr {floor(($core_top - $small_height) / $grid + 1e-9) * $grid}]
+        set trace_south_y [expr {floor(($trace_north_y - 2 * $macro_halo - $small_height) / $grid + 1e-9) * $grid}]
+        set trace_orientation R0
+    }
+    default {
+        error "floorplan: unknown TRACE_COLUMN $trace_column"
+    }
+}
+place_macro_at [find_macro {^u_trace\W+u_trace0\W+u_ram$}] $trace_x $trace_south_y $trace_orientation
+place_macro_at [find_macro {^u_trace\W+u_trace1\W+u_ram$}] $trace_x $trace_north_y $trace_orientation
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

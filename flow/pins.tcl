@@ -56,8 +56,10 @@ proc place_pin_row {ports edge from to layer} {
 # A grade that drops into an earlier grade's place keeps its pins: with
 # PINS_FROM naming that layout's pins.tsv, every pin is placed at the centre
 # and on the layer that the file gives, with the size that place_pin_row
-# gives it, after the rows below have placed them by formula.
-proc place_pins_from {path} {
+# gives it, after the rows below have placed them by formula. PINS_FROM_EDGES
+# limits this to some edges, for a die of another size that keeps the pins'
+# places along those edges: north pins then stand on the new north edge.
+proc place_pins_from {path {edges {west north east south}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set file [open $path]
@@ -71,6 +73,12 @@ proc place_pins_from {path} {
             error "floorplan: unreadable line in $path: $line"
         }
         lassign $fields edge order port layer x y
+        if {$edge ni $edges} {
+            continue
+        }
+        if {$edge eq "north" && [llength $edges] < 4} {
+            set y [expr {$::die_height - 0.042}]
+        }
         set tech_layer [[ord::get_db_tech] findLayer $layer]
         set width [expr {double([$tech_layer getWidth]) / $dbu}]
         if {$edge in {west east}} {
@@ -110,9 +118,14 @@ set target_span [expr {[llength $target_ports] * $pin_step}]
 place_pin_row $target_ports north \
     [expr {$target_x - $target_span / 2}] [expr {$target_x + $target_span / 2}] M5
 
-# East: operations
+# East: operations, level with the trace macros, or south of them where
+# the trace column stands in the north-east corner
 set ops_ports [concat [bus ops_tdata 0 63] ops_tvalid ops_tlast ops_tready]
-set ops_y [expr {($trace_south_y + $trace_north_y + $small_height) / 2}]
+if {$trace_column eq "north-east"} {
+    set ops_y [expr {($margin + $trace_south_y - $macro_halo) / 2}]
+} else {
+    set ops_y [expr {($trace_south_y + $trace_north_y + $small_height) / 2}]
+}
 set ops_span [expr {[llength $ops_ports] * $pin_step}]
 place_pin_row $ops_ports east \
     [expr {$ops_y - $ops_span / 2}] [expr {$ops_y + $ops_span / 2}] M4
@@ -142,7 +155,7 @@ place_pin_row $lite_ports south [expr {0.50 * $die_width}] [expr {$side_limit - 
 
 set pins_from [flow_setting PINS_FROM ""]
 if {$pins_from ne ""} {
-    place_pins_from $pins_from
+    place_pins_from $pins_from [flow_setting PINS_FROM_EDGES {west north east south}]
 }
 
 # Pin file
