@@ -1377,6 +1377,64 @@ ci-bench-21: $(R21_BENCH_DIR)/compile.done $(R21_PROBE_DIR)/compile.done
 ci-signoff-21: $(R21)/rtl.done $(R21)/tb.done
 	signoff run signoff/denc_900_eco.toml --only design,bench,mutants -j $(THREADS) --out build/signoff/ci_21
 
+# Faults that the patched port bench's stop and revision runs must catch
+# Each applies a bad-input edit from tests/cases to a copy of release 2.1's
+# register block, compiles the bench on that copy, and passes only when the
+# one run that holds the broken rule fails in two states with the expected
+# message. Each fault takes a whole compile of about nine minutes, nearly all
+# of it in the one C++ file that holds the bench's main process.
+R21_FAULT_DIR = $(R21)/faults
+R21_FAULTS = start_ignores_target w1c_bits_shifted revision_without_accept release_on_one_bit
+R21_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_900_eco.json"))["clocks"][0]["period_ns"])')
+
+FAULT_RUN_start_ignores_target = +test=stop_target_first
+FAULT_MESSAGE_start_ignores_target = ERROR target_framing at beat 0: base_tready high on edge
+FAULT_RUN_w1c_bits_shifted = +test=stop_base_first
+FAULT_MESSAGE_w1c_bits_shifted = ERROR base_framing at beat 0, W1C: slot 1 did not start
+FAULT_RUN_revision_without_accept = +test=revision
+FAULT_MESSAGE_revision_without_accept = ERROR revision, CONFIG offered while a JOBS response waits: register 0x10 reads 0x00002101, expected 0x00000001
+FAULT_RUN_release_on_one_bit = +test=stop_both
+FAULT_MESSAGE_release_on_one_bit = ERROR stop_both: base_tready high on edge
+
+.PHONY: faults-21 $(addprefix fault-21-,$(R21_FAULTS))
+
+define r21_fault
+fault-21-$(1): $(R21_BENCH_DIR)/inputs.txt $(BUILD)/cases.done
+	rm -rf $(R21_FAULT_DIR)/$(1) && mkdir -p $(R21_FAULT_DIR)/$(1)
+	cp -r $(R21_RTL_DIR) $(R21_FAULT_DIR)/$(1)/rtl
+	sed -f tests/cases/$(1).sed $(R21_RTL_DIR)/denc_regs.v > $(R21_FAULT_DIR)/$(1)/rtl/denc_regs.v
+	! cmp -s $(R21_RTL_DIR)/denc_regs.v $(R21_FAULT_DIR)/$(1)/rtl/denc_regs.v
+	sed 's|^$(R21_RTL_DIR)/|$(R21_FAULT_DIR)/$(1)/rtl/|' $(R21_BENCH_DIR)/bench.f > $(R21_FAULT_DIR)/$(1)/bench.f
+	grep -q '^$(R21_FAULT_DIR)/$(1)/rtl/denc_regs\.v$$$$' $(R21_FAULT_DIR)/$(1)/bench.f
+	$$(call eco_compile,$(R21_FAULT_DIR)/$(1),$(R21_FAULT_DIR)/$(1)/bench.f,denc_tb)
+	! $(R21_FAULT_DIR)/$(1)/obj/Vdenc_tb $(FAULT_RUN_$(1)) +period_ns=$$(R21_PERIOD_NS) \
+	    > $(R21_FAULT_DIR)/$(1)/run.log 2>&1
+	grep -F '$(FAULT_MESSAGE_$(1))' $(R21_FAULT_DIR)/$(1)/run.log
+endef
+
+$(foreach fault,$(R21_FAULTS),$(eval $(call r21_fault,$(fault))))
+
+# The four run side by side, since each compile spends nearly all its time
+# on one file; the file list they share is made first.
+faults-21:
+	@$(MAKE) --no-print-directory $(R21_BENCH_DIR)/inputs.txt $(BUILD)/cases.done
+	@mkdir -p $(R21_FAULT_DIR) && rm -f $(R21_FAULT_DIR)/*.status; \
+	for fault in $(R21_FAULTS); do \
+	    { $(MAKE) --no-print-directory --assume-old=$(R21_BENCH_DIR)/inputs.txt --assume-old=$(BUILD)/cases.done \
+	        fault-21-$$fault > $(R21_FAULT_DIR)/$$fault.log 2>&1; echo $$? > $(R21_FAULT_DIR)/$$fault.status; } & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for fault in $(R21_FAULTS); do \
+	    if [ "$$(cat $(R21_FAULT_DIR)/$$fault.status 2>/dev/null)" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "faults-21: $$fault caught"; \
+	    else \
+	        failed=$$((failed + 1)); echo "faults-21: $$fault not caught"; tail -n 20 $(R21_FAULT_DIR)/$$fault.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # The change's steps on one revision, each keyed by its inputs' content:
 # the start's base against the committed digest, the edit, the equivalence
 # of the edited netlist with the resynthesized RTL, the scratch design with
@@ -1475,6 +1533,34 @@ metal-mapping-fault: $(G9)/final.odb $(R21)/synth.v
 	    > $(M21_FAULT_DIR)/mapping/make.out 2>&1
 	grep -q "not equivalent to the resynthesized RTL; no result is written" $(M21_FAULT_DIR)/mapping/make.out
 	test ! -e $(M21_FAULT_DIR)/mapping/layout/final.def && test ! -e $(M21_FAULT_DIR)/mapping/layout/spliced.def
+
+# GDS XOR of each 2.1 layout against its release 2.0 start, flat and layer
+# by layer. Every layer below M1 or from V4 up, and every pin and label, must
+# be equal. The wiring of M1 to M4 and V1 to V3 may differ only within 1 um of
+# a touched net's wiring and cells. The fault moves one cell of revision A's
+# 2.1 GDS by a site.
+# $(call gds_xor,release 2.0 folder,release 2.1 folder,GDS,report)
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+gds_xor = $(GDS_PYTHON) scripts/gds_xor.py --before $(1)/final.gds --after $(3) --before-def $(1)/final.def \
+    --after-def $(2)/final.def --touched $(2)/touched.txt --platform $(FLOW_HOME)/platforms/asap7 \
+    --tech-lef $(TECH_LEF) --highest-metal M4 --margin 1 --threads 4 --report $(4)
+
+.PHONY: gds-xor-21 gds-xor-21-fault
+
+gds-xor-21: $(M21)/final.odb $(M21B)/final.odb
+	@failed=0; \
+	$(call gds_xor,$(G9),$(M21),$(M21)/final.gds,$(M21)/gds_xor.rpt) || failed=$$((failed + 1)); \
+	$(call gds_xor,$(G9B),$(M21B),$(M21B)/final.gds,$(M21B)/gds_xor.rpt) || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+gds-xor-21-fault: $(G9)/final.odb $(M21)/final.odb
+	rm -rf $(M21_FAULT_DIR)/gds && mkdir -p $(M21_FAULT_DIR)/gds
+	$(GDS_PYTHON) scripts/gds_move_cell.py --gds $(M21)/final.gds --move tests/cases/gds_cell_moved.txt \
+	    --output $(M21_FAULT_DIR)/gds/final.gds
+	! $(call gds_xor,$(G9),$(M21),$(M21_FAULT_DIR)/gds/final.gds,$(M21_FAULT_DIR)/gds/gds_xor.rpt) \
+	    > $(M21_FAULT_DIR)/gds/xor.out 2>&1
+	grep "^gds_xor: FAIL" $(M21_FAULT_DIR)/gds/xor.out
+	grep -q "^gds_xor: FAIL: base layer .* where no change is allowed" $(M21_FAULT_DIR)/gds/xor.out
 
 # Own checks of both 2.1 layouts: floorplan with release 1.0's die and pins
 # kept and every spare in place, used or free; scan shift through every
@@ -1585,8 +1671,9 @@ idle-power-21: $(M21)/final.odb $(M21B)/final.odb
 # The whole sign-off run of both 2.1 layouts and their own checks, each run
 # even when one before it fails
 R21_CHECKS = $(foreach revision,a b,$(addsuffix -$(revision),check-floorplan-21 scan-flush-21 xcheck-21 \
-    clock-check-21 vt-share-21)) metal-base-fault metal-mapping-fault revb-equivalence-21 revb-pins-21 views-21 \
-    abstract-pins-21 east-pins-21 idle-power-21
+    clock-check-21 vt-share-21)) metal-base-fault metal-mapping-fault gds-xor-21 gds-xor-21-fault \
+    revb-equivalence-21 revb-pins-21 views-21 \
+    abstract-pins-21 east-pins-21 idle-power-21 faults-21
 
 signoff-21: $(M21)/final.odb $(M21B)/final.odb $(R21)/tb.done
 	@failed=0; \
