@@ -345,8 +345,8 @@ ci:
 # The hand-off views of both revisions, which sign-off holds to the committed
 # ones, then the whole sign-off run of revision A, its own checks, revision
 # B's run and checks, those of release 1.1's ECO on both revisions, those of
-# release 2.0's layouts and those of release 2.1's, each run even when one
-# before it fails
+# release 2.0's layouts, those of release 2.1's and those of revision C, each
+# run even when one before it fails
 SIGNOFF_FLAGS =
 OWN_CHECKS = probe probe-faults check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault \
     clock-check vt-share
@@ -355,7 +355,7 @@ signoff: $(BUILD)/final.odb
 	@failed=0; \
 	$(MAKE) --no-print-directory views views-fault || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21; do \
+	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21 signoff-revc; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
@@ -545,7 +545,7 @@ views-eco-b: VIEW_LAYOUT = $(ECO_B)
 views-eco-b: VIEW_EAST_PINS = $(VIEWS_ECO_B)/denc_revb_eco_east_pins.tsv
 views-eco-b: $(ECO_B)/final.odb
 
-views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b:
+views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b views-revc:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -q '^set_driving_cell' $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(VIEW_NAME)_func_model.sdc
@@ -590,9 +590,10 @@ views-fault:
 	! $(call VIEW_CHECK,$(VIEWS_FAULT_DIR)/arc) > $(VIEWS_FAULT_DIR)/arc/check.out
 	grep '^FAIL model TT: ops_tvalid has no clock-to-output arc' $(VIEWS_FAULT_DIR)/arc/check.out
 
-# Committed copies of the abstracts and of revision B's east pin order for
-# chip integration, which sign-off's rebuilt check holds to the ones just built
-handoff:
+# Committed copies of the abstracts and of revisions B's and C's east pin
+# orders for chip integration, which sign-off's rebuilt check holds to the
+# ones just built
+handoff: handoff-revc
 	mkdir -p handoff
 	cp $(VIEWS_A)/denc.lef handoff/denc.lef
 	cp $(VIEWS_B)/denc_revb.lef handoff/denc_revb.lef
@@ -976,9 +977,10 @@ eco-signoff: $(ECO_A)/final.odb $(ECO_B)/final.odb
 	echo "eco-signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Pictures for runs/: revision A placed, and release 2.0's routed layout of
-# both revisions. Revision A's routed picture is the README's, so it is drawn
-# small, with the placement density in place of the cells.
+# Pictures for runs/: revision A placed, release 2.0's routed layout of
+# revisions A and B, and revision C's routed layout. Revision A's routed
+# picture is the README's, so it and revision C's are drawn small, with the
+# placement density in place of the cells.
 PICTURES_DIR = build/pictures
 DRAW = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl
 
@@ -990,6 +992,8 @@ pictures: $(G9)/final.odb $(G9B)/final.odb
 	RESULTS_DIR=$(G9) STAGE=final PICTURE=$(PICTURES_DIR)/final.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
 	    > $(PICTURES_DIR)/final.log 2>&1
 	RESULTS_DIR=$(G9B) STAGE=final PICTURE=$(PICTURES_DIR)/final_revb.png $(DRAW) > $(PICTURES_DIR)/final_revb.log 2>&1
+	RESULTS_DIR=$(R3) STAGE=final PICTURE=$(PICTURES_DIR)/final_revc.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
+	    > $(PICTURES_DIR)/final_revc.log 2>&1
 	ls -l $(PICTURES_DIR)/*.png
 
 # Release 2.0: the 900 MHz grade of both revisions
@@ -1735,6 +1739,9 @@ eco-revc: $(R3)/eco.odb
 
 final-revc: $(R3)/final.odb
 
+# R3 is set after the pictures target, so its layout is added here
+pictures: $(R3)/final.odb
+
 # The outline's global route before placement: the scan netlist placed
 # without timing and routed with the routing stage's reserve, and the use of
 # each zone's tracks (lane channels, index channel, row gap, north strip,
@@ -1749,3 +1756,171 @@ $(R3)/outline_route.rpt: $(R3)/outline.key
 	@grep -A12 "Final congestion report" $(R3)/outline.log
 	python3 scripts/outline_zones.py --zones $(R3)/outline_zones.tsv --guides $(R3)/outline.guide \
 	    --congestion $(R3)/outline_congestion.rpt --report $@
+
+# Own checks of revision C: floorplan and scan targets with revision A's
+# pins kept along the west, north and south edges and every spare in place;
+# its pins against revision A 2.1's, which also writes the east pin file;
+# its final netlist against revision A 2.1's; scan shift through every
+# chain; control outputs after reset from an all-X start; clock insertion
+# and skew; the SLVT share; the views with the committed abstract and east
+# pins; and the idle power beside revision A 2.1's
+R3_SPARES = 476
+R3_FLOORPLAN_FAULT_DIR = $(R3)/check_floorplan_fault
+R3_PINS_FAULT_DIR = $(R3)/check_pins_fault
+R3_EQ_DIR = $(R3)/equivalence_a21
+VIEWS_REVC = $(VIEWS_ROOT)/denc_900_revc
+
+.PHONY: check-floorplan-revc check-floorplan-place-revc check-floorplan-revc-fault revc-pins revc-pins-fault
+.PHONY: equivalence-revc scan-flush-revc xcheck-revc clock-check-revc vt-share-revc
+.PHONY: views-revc abstract-pins-revc east-pins-revc handoff-revc idle-power-revc signoff-revc early-revc
+
+check-floorplan-revc: $(R3)/final.odb
+	python3 scripts/check_floorplan.py --results $(R3) --def $(R3)/final.def --revision c \
+	    --kept $(G9)/final.def --spares $(R3_SPARES)
+
+check-floorplan-place-revc: $(R3)/place.odb
+	python3 scripts/check_floorplan.py --results $(R3) --revision c --kept $(BUILD)/floorplan.def \
+	    --spares $(R3_SPARES)
+
+# The fault target moves one south pin and drops one spare cell in a copy of
+# the placed DEF, and passes only when the check fails on both
+check-floorplan-revc-fault: $(R3)/place.odb
+	mkdir -p $(R3_FLOORPLAN_FAULT_DIR)
+	sed -f tests/cases/revc_place_faults.sed $(R3)/place.def > $(R3_FLOORPLAN_FAULT_DIR)/place.def
+	! python3 scripts/check_floorplan.py --results $(R3) --def $(R3_FLOORPLAN_FAULT_DIR)/place.def --revision c \
+	    --kept $(BUILD)/floorplan.def --spares $(R3_SPARES) > $(R3_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL kept pins: lite_araddr\[2\] is' $(R3_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL spare cells: [0-9]* spare cells, $(R3_SPARES) expected' $(R3_FLOORPLAN_FAULT_DIR)/check.out
+
+# Pins against revision A 2.1's layout, and the east pin file written from
+# them; the fault target moves one target pin along the north edge in a copy
+# and passes only when the check fails on it
+revc-pins: $(R3)/final.odb
+	python3 scripts/check_revb_pins.py --revision c --reference $(M21)/final.def --candidate $(R3)/final.def \
+	    --write-east-pins $(R3)/east_pins.tsv
+
+revc-pins-fault: $(R3)/final.odb
+	mkdir -p $(R3_PINS_FAULT_DIR)
+	sed -f tests/cases/revc_pin_moved.sed $(R3)/final.def > $(R3_PINS_FAULT_DIR)/final.def
+	! python3 scripts/check_revb_pins.py --revision c --reference $(M21)/final.def \
+	    --candidate $(R3_PINS_FAULT_DIR)/final.def > $(R3_PINS_FAULT_DIR)/check.out
+	grep -q '^FAIL kept pins: target_tdata\[0\]' $(R3_PINS_FAULT_DIR)/check.out
+
+# Revision C's final netlist against revision A 2.1's, register by register
+# with scan held off. Both layouts stitched their own chains, so scan_out is
+# taken off each netlist first.
+equivalence-revc: $(R3_EQ_DIR)/passed
+
+$(R3_EQ_DIR)/equivalence.key: $(R3)/final.odb $(M21)/final.odb FORCE
+	$(call content_key,$(M21)/final.v $(R3)/final.v $(EQ_INPUTS) $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(R3_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(R3_EQ_DIR)/passed: $(R3_EQ_DIR)/equivalence.key
+	rm -rf $(R3_EQ_DIR)/in $(R3_EQ_DIR)/golden $(R3_EQ_DIR)/candidate $(R3_EQ_DIR)/passed
+	mkdir -p $(R3_EQ_DIR)/in $(R3_EQ_DIR)/golden/in $(R3_EQ_DIR)/candidate/in
+	$(call EQ_NETLIST_IN,$(R3_EQ_DIR)/golden,$(M21)/final.v)
+	$(call EQ_NETLIST_IN,$(R3_EQ_DIR)/candidate,$(R3)/final.v)
+	cp $(R3_EQ_DIR)/golden/in/net.v $(R3_EQ_DIR)/in/golden.v
+	cp $(R3_EQ_DIR)/candidate/in/net.v $(R3_EQ_DIR)/in/candidate.v
+	$(call EQ_PAIR_JOB,$(R3_EQ_DIR))
+	$(call EQ_PAIR,$(R3_EQ_DIR)) > $(R3_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(R3_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(R3_EQ_DIR)/equivalence.out
+	touch $@
+
+# The same proof with scan_out left in both netlists must fail: revision C
+# stitches its own chains, so its scan outputs are driven by other flops
+R3_EQ_FAULT_DIR = $(R3)/equivalence_a21_fault
+
+.PHONY: equivalence-revc-fault
+
+equivalence-revc-fault: $(R3)/final.odb $(M21)/final.odb
+	rm -rf $(R3_EQ_FAULT_DIR) && mkdir -p $(R3_EQ_FAULT_DIR)/in
+	cp $(M21)/final.v $(R3_EQ_FAULT_DIR)/in/golden.v
+	cp $(R3)/final.v $(R3_EQ_FAULT_DIR)/in/candidate.v
+	$(call EQ_PAIR_JOB,$(R3_EQ_FAULT_DIR))
+	! $(call EQ_PAIR,$(R3_EQ_FAULT_DIR)) > $(R3_EQ_FAULT_DIR)/equivalence.out 2>&1
+	grep -q 'scan_out' $(R3_EQ_FAULT_DIR)/equivalence.out
+
+scan-flush-revc: $(R3)/final.odb
+	$(call ECO_SCAN_FLUSH,$(R3))
+
+xcheck-revc: $(R3)/final.odb
+	$(XCHECK) $(R3)/final.v --work $(R3)/xcheck --report $(R3)/xcheck.rpt
+
+clock-check-revc: $(R3)/final.odb
+	FUNC_SDC=$(G9_SDC) scripts/clock_tree_check $(R3)/final.def --report $(R3)/clock_tree.rpt
+
+vt-share-revc: $(R3)/final.odb
+	scripts/vt_share $(R3)/final.v > $(R3)/vt_share.rpt; status=$$?; cat $(R3)/vt_share.rpt; exit $$status
+
+# Revision C's views, by the views recipe above, with its east pin file. The
+# abstract and the east pin file are committed in handoff/ by handoff-revc;
+# the abstract's pins and the file must equal the committed ones.
+views-revc: VIEW_NAME = denc_900_revc
+views-revc: VIEW_LAYOUT = $(R3)
+views-revc: VIEW_EAST_PINS = $(VIEWS_REVC)/denc_900_revc_east_pins.tsv
+views-revc: private FUNC_SDC = $(G9_SDC)
+views-revc: private VIEW_SETTINGS = VIEW_PERIOD=1111
+views-revc: $(R3)/final.odb
+
+handoff-revc:
+	mkdir -p handoff
+	cp $(VIEWS_REVC)/denc_900_revc.lef handoff/denc_900_revc.lef
+	cp $(VIEWS_REVC)/denc_900_revc_east_pins.tsv handoff/denc_900_revc_east_pins.tsv
+
+abstract-pins-revc:
+	python3 scripts/check_abstract_pins.py --committed handoff/denc_900_revc.lef --built $(VIEWS_REVC)/denc_900_revc.lef
+
+east-pins-revc:
+	test -s $(VIEWS_REVC)/denc_900_revc_east_pins.tsv
+	sed 1d handoff/denc_900_revc_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_committed_revc.tsv
+	sed 1d $(VIEWS_REVC)/denc_900_revc_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_revc.tsv
+	diff $(VIEWS_ROOT)/work/east_pins_committed_revc.tsv $(VIEWS_ROOT)/work/east_pins_revc.tsv
+
+# Idle power of revision C beside revision A 2.1's, and the workload power
+# of both layouts' whole sign-off runs. Revision A 2.1's idle run belongs to
+# idle-power-21 and is made here only when it is missing. The power runs
+# take four jobs, so that they fit beside a whole sign-off run.
+idle-power-revc: $(R3)/final.odb
+	@mkdir -p build/signoff; failed=0; \
+	if [ ! -f build/signoff/denc_900_eco_idle/report.json ]; then \
+	    signoff run signoff/denc_900_eco_idle.toml --only power -j 4 --out build/signoff/denc_900_eco_idle \
+	        > build/signoff/denc_900_eco_idle.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/denc_900_eco_idle.log; \
+	fi; \
+	signoff run signoff/denc_900_revc_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_idle \
+	    > build/signoff/denc_900_revc_idle.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 3 build/signoff/denc_900_revc_idle.log; \
+	python3 scripts/idle_power --report build/signoff/idle_power_revc.rpt --labels "revision A 2.1" "revision C" \
+	    --record-only --pair C build/signoff/denc_900_eco_idle build/signoff/denc_900_revc_idle \
+	    || failed=$$((failed + 1)); \
+	python3 scripts/idle_power --window workload --report build/signoff/workload_power_revc.rpt \
+	    --labels "revision A 2.1" "revision C" --record-only --pair C build/signoff/denc_900_eco build/signoff/denc_900_revc \
+	    || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The whole sign-off run of revision C and its own checks, each run even
+# when one before it fails
+R3_CHECKS = check-floorplan-revc check-floorplan-place-revc check-floorplan-revc-fault revc-pins revc-pins-fault \
+    equivalence-revc equivalence-revc-fault scan-flush-revc xcheck-revc clock-check-revc vt-share-revc views-revc \
+    abstract-pins-revc east-pins-revc idle-power-revc
+
+signoff-revc: $(R3)/final.odb $(R21)/tb.done
+	@failed=0; \
+	signoff run signoff/denc_900_revc.toml -j $(THREADS) --out build/signoff/denc_900_revc $(SIGNOFF_FLAGS) \
+	    || failed=$$((failed + 1)); \
+	for step in $(R3_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff-revc: $$step failed"; }; \
+	done; \
+	echo "signoff-revc: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Landing check of revision C on its placed layout
+early-revc: $(R3)/place.odb
+	signoff run signoff/denc_900_revc.toml --early $(R3)/place.def -j $(THREADS) --out build/signoff/denc_900_revc.early
+
+# The same zones' use of their tracks by the routed signal wires of the
+# final layout, against all the tracks
+.PHONY: route-zones-revc
+
+route-zones-revc: $(R3)/final.odb $(R3)/outline_route.rpt
+	python3 scripts/outline_zones.py --zones $(R3)/outline_zones.tsv --def $(R3)/final.def --report $(R3)/route_zones.rpt

@@ -85,8 +85,10 @@ source $flow_dir/rc.tcl
 # row. The index macros stand back to back with the lane cells in two columns
 # whose pins face each other across a narrow routing channel that opens north
 # to the window and lookup. The channel widths are set from global-route
-# congestion. Macros stand on a 2.16 um grid from the die's corner, where rows
-# (0.27 um) and M4 tracks (0.048 um) meet, so that their pins land on tracks.
+# congestion. Macro rows stand on a 2.16 um grid from the die's corner, where
+# rows (0.27 um) and M4 tracks (0.048 um) meet, so that their pins, all on
+# M4, land on tracks; across, the columns follow from the gap and channel
+# settings, rounded to the 0.054 um site.
 set grid 2.16
 set macro_halo 2.16
 set west_gap [flow_setting WEST_GAP 5.4]

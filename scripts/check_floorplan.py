@@ -15,10 +15,15 @@ ROOT = Path(__file__).resolve().parent.parent
 # macros over the core), die width over height, and the western share of the
 # north and south edges that holds their pins. Revision B is revision A made
 # one tenth narrower, so its north and south pins are held to revision A's
-# coordinates by the pin check of revision B instead.
+# coordinates by the pin check of revision B instead. Revision C has an exact
+# die within an aspect range, and its west, north and south pins keep
+# revision A's places along their edges, which fill nearly all of its south
+# edge, so they are held by the kept-pin check.
 REVISIONS = {
     "a": {"utilization": 41.0, "aspect": 1.6, "side_share": 0.85},
     "b": {"utilization": 48.0, "aspect": 1.6 * 0.9, "side_share": 1.0},
+    "c": {"utilization": 57.0, "aspect_range": (1.6, 1.7), "die": (241.65, 151.02), "side_share": 1.0,
+          "trace_column": True, "limits": "signoff/denc_900_revc.limits.toml"},
 }
 UTILIZATION_TOLERANCE = 1.0  # percentage points
 ASPECT_TOLERANCE = 0.01     # relative
@@ -138,6 +143,40 @@ def read_def(path):
     return die, rows, components, pins, connections, upper_wires
 
 
+def pin_sides(path, macro):
+    """Sides of a macro's outline, unturned and unmirrored, that its signal pins touch."""
+    sides = set()
+    inside = signal = False
+    width = height = None
+    for line in open(path):
+        words = line.split()
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif not inside:
+            continue
+        elif words[:2] == ["END", macro]:
+            break
+        elif words[:1] == ["SIZE"]:
+            width, height = float(words[1]), float(words[3])
+        elif words[:1] == ["PIN"]:
+            signal = False
+        elif words[:1] == ["USE"]:
+            signal = words[1] == "SIGNAL"
+        elif words[:1] == ["RECT"] and signal and width:
+            x1, y1, x2, y2 = (float(value) for value in words[1:5])
+            if x1 <= 1e-3:
+                sides.add("west")
+            elif x2 >= width - 1e-3:
+                sides.add("east")
+            elif y1 <= 1e-3:
+                sides.add("south")
+            elif y2 >= height - 1e-3:
+                sides.add("north")
+            else:
+                sides.add("inside")
+    return sides
+
+
 def macro_boxes(components, sizes):
     boxes = {}
     for name, (master, location) in components.items():
@@ -179,10 +218,22 @@ def check_outline(results, floorplan, sizes, target):
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
     faults = []
-    if abs(aspect / target["aspect"] - 1) > ASPECT_TOLERANCE:
+    if "aspect_range" in target:
+        low, high = target["aspect_range"]
+        if not low <= aspect <= high:
+            faults.append(f"die {width:.2f} x {height:.2f} um is {aspect:.3f}:1, target {low}:1 to {high}:1")
+    elif abs(aspect / target["aspect"] - 1) > ASPECT_TOLERANCE:
         faults.append(f"die {width:.2f} x {height:.2f} um is {aspect:.3f}:1, "
                       f"target {target['aspect']:.2f}:1 within {ASPECT_TOLERANCE:.0%}")
     results.report("aspect", faults, f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1")
+
+    if "die" in target:
+        wanted_width, wanted_height = target["die"]
+        faults = []
+        if (die[0], die[1], round(width, 3), round(height, 3)) != (0, 0, wanted_width, wanted_height):
+            faults.append(f"die ({', '.join(f'{value:.3f}' for value in die)}), "
+                          f"0 0 {wanted_width} {wanted_height} expected")
+        results.report("die", faults, f"{width:.2f} x {height:.2f} um, {width * height:.2f} um2")
 
     core_x1 = min(r[0] for r in rows)
     core_y1 = min(r[1] for r in rows)
@@ -275,6 +326,32 @@ def check_pins(results, placed, boxes, side_share):
                 faults.append(f"base_tdata[{bit}] is not level with lane {base} "
                               f"({low:.2f} to {high:.2f} um)")
     results.report("base pins", faults, "each base level with its lane cell")
+
+
+def check_trace_column(results, placed, boxes, lef_path):
+    """Trace macros unmirrored with their pins west toward the parse, and the
+    operation pins south of the stack."""
+    pins = placed[3]
+    faults = []
+    sides = pin_sides(lef_path, "fakeram7_256x32")
+    if sides != {"west"}:
+        faults.append(f"the signal pins of fakeram7_256x32 touch its {', '.join(sorted(sides)) or 'no'} side, "
+                      f"not the west alone")
+    trace = {name: box for name, box in boxes.items() if re.match(r"u_trace\W+u_trace\d\W+u_ram$", name)}
+    if len(trace) != 2:
+        faults.append(f"{len(trace)} trace macros placed, 2 expected")
+    for name, box in sorted(trace.items()):
+        if box[4] != "N":
+            faults.append(f"{name} is {box[4]}, trace macros are R0 (N) with their pins west")
+    bottom = min((box[1] for box in trace.values()), default=0.0)
+    operations = {name: pin[1] for name, pin in pins.items() if name.startswith("ops_") and pin}
+    for name, box in sorted(operations.items()):
+        if box[3] > bottom + 1e-3:
+            faults.append(f"{name} reaches y {box[3]:.3f} um, north of the trace stack's foot at {bottom:.3f} um")
+    low = min((box[1] for box in operations.values()), default=0.0)
+    high = max((box[3] for box in operations.values()), default=0.0)
+    results.report("trace column", faults, f"{len(trace)} trace macros R0 with their pins west from y "
+                   f"{bottom:.2f} um, {len(operations)} operation pins from y {low:.2f} to {high:.2f} um")
 
 
 def clock_port(net, drivers, connections, port_nets):
@@ -386,9 +463,9 @@ def check_chains(results, placed, chain_file):
     results.report("chains", faults, detail)
 
 
-def check_layers(results, placed):
+def check_layers(results, placed, limits_file="signoff/denc.limits.toml"):
     faults = []
-    limits = tomllib.loads((ROOT / "signoff/denc.limits.toml").read_text())
+    limits = tomllib.loads((ROOT / limits_file).read_text())
     limit = limits.get("routing", {}).get("top_layer")
     if limit != TOP_SIGNAL_LAYER:
         faults.append(f"the limits give top_layer {limit}, the targets {TOP_SIGNAL_LAYER}")
@@ -422,6 +499,63 @@ def check_kept(results, placed, reference_def):
         if pins.get(name) != kept.get(name):
             faults.append(f"{name} is {pins.get(name)}, {kept.get(name)} in {reference_def}")
     results.report("kept pins", faults, f"die and {len(kept)} pins as in {reference_def}")
+
+
+def describe(pin):
+    layer, box = pin
+    return f"{layer} ({', '.join(f'{value:.3f}' for value in box)})"
+
+
+def check_kept_edges(results, placed, reference_def):
+    """West and south pins as in an earlier layout, north pins at its x on this
+    die's north edge, and the east pins in its order, for a die of another size."""
+    if not Path(reference_def).exists():
+        results.report("kept pins", [f"{reference_def} is missing"])
+        results.report("east order", [f"{reference_def} is missing"])
+        return
+    reference = read_def(reference_def)
+    die, pins = placed[0], placed[3]
+    die_kept, kept = reference[0], reference[3]
+    rise = die[3] - die_kept[3]
+    faults = [f"{name} is not a port of {reference_def}" for name in sorted(set(pins) - set(kept))]
+    counts = {"west": 0, "north": 0, "south": 0}
+    east_kept = []
+    for name, pin in sorted(kept.items()):
+        if pin is None:
+            faults.append(f"{name} has no placed pin in {reference_def}")
+            continue
+        layer, box = pin
+        edge = edge_of(box, die_kept)
+        if edge == "east":
+            east_kept.append(((box[1] + box[3]) / 2, name))
+            continue
+        if edge not in counts:
+            faults.append(f"{name} is inside the die in {reference_def}")
+            continue
+        counts[edge] += 1
+        if edge == "north":
+            box = (box[0], box[1] + rise, box[2], box[3] + rise)
+        wanted = (layer, tuple(round(value, 4) for value in box))
+        if name not in pins or pins[name] is None:
+            faults.append(f"{name} has no placed pin")
+        elif (pins[name][0], tuple(round(value, 4) for value in pins[name][1])) != wanted:
+            faults.append(f"{name} is {describe(pins[name])}, {reference_def} gives {describe(wanted)}")
+        elif edge_of(pins[name][1], die) != edge:
+            faults.append(f"{name} is no longer on the {edge} edge")
+    results.report("kept pins", faults, f"{counts['west']} west and {counts['south']} south pins as in "
+                   f"{reference_def}, {counts['north']} north pins at its x on the north edge")
+
+    east = sorted(((pin[1][1] + pin[1][3]) / 2, name) for name, pin in pins.items()
+                  if pin and edge_of(pin[1], die) == "east")
+    order = [name for _, name in east]
+    order_kept = [name for _, name in sorted(east_kept)]
+    faults = []
+    for position, (name, name_kept) in enumerate(zip(order, order_kept)):
+        if name != name_kept:
+            faults.append(f"east pin {position} is {name}, {name_kept} in {reference_def}")
+    if len(order) != len(order_kept):
+        faults.append(f"{len(order)} east pins, {len(order_kept)} in {reference_def}")
+    results.report("east order", faults, f"{len(order)} east pins in the order of {reference_def}")
 
 
 def check_spares(results, placed, expected):
@@ -485,7 +619,9 @@ def main():
     parser.add_argument("--chains", help="chain list (default RESULTS/scan_chains.tsv)")
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a",
                         help="revision whose outline targets apply")
-    parser.add_argument("--kept", help="DEF of an earlier layout whose die and pins must be kept")
+    parser.add_argument("--kept", help="DEF of an earlier layout whose die and pins must be kept; for "
+                        "revision C, whose west, north and south pins keep their places along their "
+                        "edges and whose east pins keep their order")
     parser.add_argument("--spares", type=int, help="number of spare cells and their ties expected")
     parser.add_argument("--spares-used", help="spares that a metal-only change wired, one a line")
     args = parser.parse_args()
@@ -515,9 +651,13 @@ def main():
     check_outline(results, floorplan, sizes, target)
     boxes = check_macros(results, placed, sizes)
     check_pins(results, placed, boxes, target["side_share"])
+    if target.get("trace_column"):
+        check_trace_column(results, placed, boxes, platform / "lef/fakeram7_256x32.lef")
     check_chains(results, placed, chain_file)
-    check_layers(results, placed)
-    if args.kept:
+    check_layers(results, placed, target.get("limits", "signoff/denc.limits.toml"))
+    if args.kept and args.revision == "c":
+        check_kept_edges(results, placed, args.kept)
+    elif args.kept:
         check_kept(results, placed, args.kept)
     if args.spares is not None:
         check_spares(results, placed, args.spares)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds revision B's pins to revision A's: the kept edges exactly, the east edge in order."""
+"""Holds revision B's or C's pins to revision A's: the kept edges exactly, the east edge in order."""
 
 import argparse
 import re
@@ -9,6 +9,8 @@ from pathlib import Path
 NARROWING = 0.10            # the east edge moves west by this share of revision A's die width
 SITE_UM = 0.054             # the die width is a whole number of sites
 KEPT_EDGES = ("west", "north", "south")
+# Revision C's die, whose west and south edges are revision A's
+REVISION_C_DIE_UM = (241.65, 151.02)
 
 
 class Results:
@@ -141,6 +143,20 @@ def check_outline(results, reference, candidate):
                    f"east edge {microns(moved, units)} um west of revision A's")
 
 
+def check_outline_c(results, reference, candidate):
+    units, die_a = reference[0], reference[1]
+    die_c = candidate[1]
+    width, height = (round(value * units) for value in REVISION_C_DIE_UM)
+    faults = []
+    if candidate[0] != units:
+        faults.append(f"database units {candidate[0]}, revision A has {units}")
+    if die_c != (die_a[0], die_a[1], die_a[0] + width, die_a[1] + height):
+        faults.append(f"die ({', '.join(microns(v, units) for v in die_c)}) is not {REVISION_C_DIE_UM[0]} x "
+                      f"{REVISION_C_DIE_UM[1]} um from revision A's south-west corner")
+    results.report("outline", faults, f"die {microns(die_c[2] - die_c[0], units)} x "
+                   f"{microns(die_c[3] - die_c[1], units)} um, west and south edges as in revision A")
+
+
 def check_ports(results, reference, candidate):
     pins_a, pins_b = reference[2], candidate[2]
     faults = []
@@ -156,9 +172,12 @@ def check_ports(results, reference, candidate):
     results.report("ports", faults, f"{len(pins_b)} signal pins, as in revision A")
 
 
-def check_kept(results, reference, candidate):
+def check_kept(results, reference, candidate, follow_north=False):
+    """Pins of the kept edges as in revision A; with follow_north, the north
+    pins keep their x, layer and shape on a north edge that has moved."""
     units, die_a, pins_a = reference[:3]
     die_b, pins_b = candidate[1], candidate[2]
+    rise = die_b[3] - die_a[3] if follow_north else 0
     faults = []
     counts = dict.fromkeys(KEPT_EDGES, 0)
     for port, shapes in sorted(pins_a.items()):
@@ -169,12 +188,20 @@ def check_kept(results, reference, candidate):
         moved = pins_b.get(port)
         if not moved:
             continue
+        place = "revision A has"
+        if edge == "north" and follow_north:
+            shapes = sorted((layer, (x1, y1 + rise, x2, y2 + rise)) for layer, (x1, y1, x2, y2) in shapes)
+            place = "revision A's on the new north edge is"
         if moved != shapes:
-            faults.append(f"{port} is {describe(moved, units)}, revision A has {describe(shapes, units)}")
+            faults.append(f"{port} is {describe(moved, units)}, {place} {describe(shapes, units)}")
         elif edge_of(moved[0][1], die_b) != edge:
             faults.append(f"{port} is no longer on the {edge} edge")
     detail = ", ".join(f"{count} {edge}" for edge, count in counts.items())
-    results.report("kept pins", faults, f"{detail}, each with revision A's layer and shape")
+    if follow_north:
+        detail += f", each with revision A's layer and shape, the north pins {microns(rise, units)} um in y"
+    else:
+        detail += ", each with revision A's layer and shape"
+    results.report("kept pins", faults, detail)
 
 
 def east_pins(pins, die):
@@ -210,6 +237,42 @@ def check_east(results, reference, candidate):
     return order_b
 
 
+def check_east_order(results, reference, candidate):
+    """East pins in revision A's order, each on the east edge with revision A's layer and size."""
+    units, die_a, pins_a = reference[:3]
+    die_c, pins_c = candidate[1], candidate[2]
+    order_a = east_pins(pins_a, die_a)
+    order_c = east_pins(pins_c, die_c)
+    names_a = [port for port, _ in order_a]
+    names_c = [port for port, _ in order_c]
+    faults = []
+    for position, (name_a, name_c) in enumerate(zip(names_a, names_c)):
+        if name_a != name_c:
+            faults.append(f"east pin {position} is {name_c}, revision A has {name_a}")
+    if len(names_a) != len(names_c):
+        faults.append(f"{len(names_c)} east pins, revision A has {len(names_a)}")
+    sizes_a = {port: [(layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in shapes] for port, shapes in order_a}
+    for port, shapes in order_c:
+        sizes = [(layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in shapes]
+        if port in sizes_a and sizes != sizes_a[port]:
+            faults.append(f"{port} is {describe(shapes, units)}, not of revision A's layer and size")
+    low = min((shapes[0][1][1] for _, shapes in order_c), default=0)
+    high = max((shapes[0][1][3] for _, shapes in order_c), default=0)
+    results.report("east pins", faults, f"{len(order_c)} pins in revision A's order, y {microns(low, units)} "
+                   f"to {microns(high, units)} um")
+    return order_c
+
+
+def write_table(table, order, units):
+    lines = ["# generated by scripts/check_revb_pins.py from revision C's DEF",
+             "edge\torder\tport\tlayer\tx_um\ty_um"]
+    for position, (port, shapes) in enumerate(order):
+        layer, (x1, y1, x2, y2) = shapes[0]
+        lines.append(f"east\t{position}\t{port}\t{layer}\t{(x1 + x2) / 2 / units:.3f}\t{(y1 + y2) / 2 / units:.3f}")
+    table.write_text("\n".join(lines) + "\n")
+    print(f"wrote {table}: {len(order)} east pins")
+
+
 def check_table(results, table, order, units):
     faults = []
     if not table.exists():
@@ -242,6 +305,10 @@ def main():
     parser.add_argument("--candidate", default="build/denc_revb/final.def", help="revision B's DEF")
     parser.add_argument("--east-pins", default="build/denc_revb/east_pins.tsv",
                         help="revision B's east pin order for the top level")
+    parser.add_argument("--revision", choices=("b", "c"), default="b",
+                        help="revision C keeps revision A's west and south edges and a die of its own, "
+                        "its north pins move with the north edge, and its east pins keep only their order")
+    parser.add_argument("--write-east-pins", help="revision C: file to write the east pin order to")
     args = parser.parse_args()
 
     results = Results()
@@ -258,11 +325,19 @@ def main():
         print(f"{results.passed} passed, {results.failed} failed")
         return 1
 
-    check_outline(results, reference, candidate)
-    check_ports(results, reference, candidate)
-    check_kept(results, reference, candidate)
-    order = check_east(results, reference, candidate)
-    check_table(results, Path(args.east_pins), order, candidate[0])
+    if args.revision == "c":
+        check_outline_c(results, reference, candidate)
+        check_ports(results, reference, candidate)
+        check_kept(results, reference, candidate, follow_north=True)
+        order = check_east_order(results, reference, candidate)
+        if args.write_east_pins:
+            write_table(Path(args.write_east_pins), order, candidate[0])
+    else:
+        check_outline(results, reference, candidate)
+        check_ports(results, reference, candidate)
+        check_kept(results, reference, candidate)
+        order = check_east(results, reference, candidate)
+        check_table(results, Path(args.east_pins), order, candidate[0])
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Use of each floorplan zone's tracks in a global route.
+"""Use of each floorplan zone's tracks in a global route, or in a routed DEF.
 
 Reads the zones written by flow/outline_route.tcl, the router's guides and
 its congestion report, and writes one row per zone and layer: the guides'
 length along the layer's direction inside the zone, the tracks' length there
 less the quarter held back for the detailed router, their ratio, and the
 gcells of the congestion report inside the zone with their worst usage over
-capacity. Any line that it cannot read stops it.
+capacity. With --def in place of the guides and the congestion report, it
+counts the signal wires of a routed layout instead, against all the tracks.
+Any line that it cannot read stops it.
 """
 
 import argparse
@@ -79,6 +81,60 @@ def read_congestion(path):
     return markers
 
 
+def read_wires(path):
+    """Signal wire segments of a routed DEF's NETS section, as guides"""
+    wires = []
+    units = None
+    inside = False
+    layer = None
+    last = None
+    for line in open(path):
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = int(match.group(1))
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        words = line.replace("(", " ( ").replace(")", " ) ").split()
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                layer = words[index + 1]
+                last = None
+                index += 2
+                continue
+            if word == "RECT" or word == "VIRTUAL":
+                index = words.index(")", index) + 1
+                continue
+            if word == "(" and layer is None:
+                index = words.index(")", index) + 1
+                continue
+            if word == "(":
+                close = words.index(")", index)
+                point = words[index + 1:close]
+                if len(point) < 2:
+                    fail("unreadable wire in " + path + ": " + line.strip())
+                x = last[0] if point[0] == "*" else int(point[0])
+                y = last[1] if point[1] == "*" else int(point[1])
+                if last is not None and layer in LAYERS:
+                    wires.append((layer, min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)))
+                last = (x, y)
+                index = close + 1
+                continue
+            if word.startswith("-"):
+                layer = None
+                last = None
+            index += 1
+    if units is None or not wires:
+        fail("no units or no signal wires in " + path)
+    return [(layer, x0 / units, y0 / units, x1 / units, y1 / units) for layer, x0, y0, x1, y1 in wires]
+
+
 def overlap(a0, a1, b0, b1):
     return max(0.0, min(a1, b1) - max(a0, b0))
 
@@ -86,18 +142,27 @@ def overlap(a0, a1, b0, b1):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--zones", required=True)
-    parser.add_argument("--guides", required=True)
-    parser.add_argument("--congestion", required=True)
+    parser.add_argument("--guides")
+    parser.add_argument("--congestion")
+    parser.add_argument("--def", dest="def_file", help="a routed DEF, counted in place of the guides")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     zones = read_zones(args.zones)
-    guides = read_guides(args.guides, args.dbu)
-    markers = read_congestion(args.congestion)
+    if args.def_file:
+        guides = read_wires(args.def_file)
+        markers = []
+        reserve = 0.0
+    elif args.guides and args.congestion:
+        guides = read_guides(args.guides, args.dbu)
+        markers = read_congestion(args.congestion)
+        reserve = RESERVE
+    else:
+        fail("give --guides and --congestion, or --def")
 
     rows = ["# written by scripts/outline_zones.py",
-            "%-16s %-5s %9s %9s %6s %8s %6s" % ("zone", "layer", "guide_um", "track_um", "use",
+            "%-16s %-5s %9s %9s %6s %8s %6s" % ("zone", "layer", "wire_um" if args.def_file else "guide_um", "track_um", "use",
                                                 "reserve", "worst")]
     for name, (x0, y0, x1, y1) in zones:
         if x1 <= x0 or y1 <= y0:
@@ -112,10 +177,16 @@ def main():
                 if guide_layer != layer:
                     continue
                 if direction == "H":
+                    if gy1 == gy0:
+                        length += overlap(gx0, gx1, x0, x1) if y0 <= gy0 <= y1 else 0.0
+                        continue
                     across = overlap(gy0, gy1, y0, y1)
                     if across > 0:
                         length += overlap(gx0, gx1, x0, x1) * across / (gy1 - gy0)
                 else:
+                    if gx1 == gx0:
+                        length += overlap(gy0, gy1, y0, y1) if x0 <= gx0 <= x1 else 0.0
+                        continue
                     across = overlap(gx0, gx1, x0, x1)
                     if across > 0:
                         length += overlap(gy0, gy1, y0, y1) * across / (gx1 - gx0)
@@ -123,7 +194,7 @@ def main():
                 tracks = (y1 - y0) / pitch * (x1 - x0)
             else:
                 tracks = (x1 - x0) / pitch * (y1 - y0)
-            tracks *= 1.0 - RESERVE
+            tracks *= 1.0 - reserve
             first = layer == "M2"
             rows.append("%-16s %-5s %9.0f %9.0f %5.0f%% %8s %6s" % (
                 name, layer, length, tracks, 100.0 * length / tracks,
