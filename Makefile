@@ -325,19 +325,76 @@ ci-signoff:
 eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
 	signoff run signoff/denc_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_ci
 
-# The steps of every landing, each run even when one before it fails
-CI_STEPS = ci-signoff probe probe-faults place equivalence early check-floorplan check-floorplan-fault \
-    eco-ci eco-ci-signoff place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault \
-    ci-bench-21 ci-signoff-21
+# The steps of every landing
+# The files that several lanes need are made first, in one step, because two
+# makes that build one file at once race. The lanes then run side by side
+# and take those files as made (--assume-old). Each lane runs its steps in
+# order, each even when one before it fails, and logs to build/ci/LANE.log.
+CI_DIR = build/ci
+CI_SHARED = $(BUILD)/cases.done $(BUILD)/floorplan.odb $(ECO_SYNTH_DIR)/rtl.done $(R21)/rtl.done $(R21)/tb.done
+CI_LANES = signoff signoff-21 bench-21 probe eco layout revc
 
+# Lanes and their threads
+# Most of a bench compile is one large C++ file, so the bench lanes take two
+# threads. The shared step and the layout lanes keep the default, so that
+# make ci in a working tree keeps its layouts' keys. The probe bench and its
+# faults share a lane, because the faults' own make rewrites the bench's
+# file lists.
+CI_THREADS_signoff = 4
+CI_STEPS_signoff = ci-signoff
+CI_THREADS_signoff-21 = 4
+CI_STEPS_signoff-21 = ci-signoff-21
+CI_THREADS_bench-21 = 2
+CI_STEPS_bench-21 = ci-bench-21
+CI_THREADS_probe = 2
+CI_STEPS_probe = probe probe-faults
+CI_THREADS_eco = 2
+CI_STEPS_eco = eco-ci eco-ci-signoff
+CI_THREADS_layout = 8
+CI_STEPS_layout = place equivalence early check-floorplan check-floorplan-fault \
+    place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault
+CI_THREADS_revc = 8
+CI_STEPS_revc = place-revc early-revc check-floorplan-place-revc check-floorplan-revc-fault
+
+CI_STEPS = ci-shared $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
+CI_OLD = $(addprefix --assume-old=,$(CI_SHARED) $(G9_PINS))
+
+.PHONY: ci-shared
+
+ci-shared:
+	@$(MAKE) --no-print-directory $(CI_SHARED)
+
+# A lane's steps, each step's result and time in LANE.steps, and the end of
+# a failing step's log in STEP.tail: lane NAME THREADS MAKE-OPTIONS STEP...
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR); \
+	lane() { \
+	    name=$$1; threads=$$2; options=$$3; shift 3; log=$(CI_DIR)/$$name.log; : > $$log; \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); first=$$(($$(wc -l < $$log) + 1)); \
+	        echo "ci: $$step (THREADS=$$threads)" >> $$log; \
+	        if $(MAKE) --no-print-directory THREADS=$$threads $$options $$step >> $$log 2>&1; then \
+	            result=passed; \
+	        else \
+	            result=failed; tail -n +$$first $$log | tail -n 40 > $(CI_DIR)/$$step.tail; \
+	        fi; \
+	        seconds=$$(($$(date +%s) - start)); \
+	        echo "$$step $$result $$seconds" >> $(CI_DIR)/$$name.steps; \
+	        echo "ci: $$name: $$step $$result, $$seconds s"; \
+	    done; \
+	}; \
+	lane shared $(CI_THREADS_layout) "" ci-shared; \
+	$(foreach name,$(CI_LANES),lane $(name) $(CI_THREADS_$(name)) "$(CI_OLD)" $(CI_STEPS_$(name)) &) \
+	wait; \
+	for name in shared $(CI_LANES); do \
+	    echo "ci: lane $$name: $$(awk '{ total += $$3 } END { print total }' $(CI_DIR)/$$name.steps) s"; \
+	done; \
+	passed=$$(cat $(CI_DIR)/*.steps | grep -c ' passed '); \
+	failed=$$(($(words $(CI_STEPS)) - passed)); \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	    fi; \
+	    grep -q "^$$step passed " $(CI_DIR)/*.steps && continue; \
+	    echo "ci: $$step failed"; \
+	    if [ -s $(CI_DIR)/$$step.tail ]; then sed 's/^/    /' $(CI_DIR)/$$step.tail; else echo "    no result"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
