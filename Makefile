@@ -1981,3 +1981,24 @@ early-revc: $(R3)/place.odb
 
 route-zones-revc: $(R3)/final.odb $(R3)/outline_route.rpt
 	python3 scripts/outline_zones.py --zones $(R3)/outline_zones.tsv --def $(R3)/final.def --report $(R3)/route_zones.rpt
+
+# The same outline route on revision A's release 2.0 floorplan, and the
+# zones' use by revision A's release 2.1 routed wires, for comparison with
+# revision C; run in a folder of its own beside revision A's layout
+A_OUTLINE = build/denc_900_outline
+A_OUTLINE_STAGE = $(call LAYOUT_STAGE_GRADE,flow/outline_route.tcl,$(A_OUTLINE)/outline.log,$(A_OUTLINE),$(G9)/synth.v,$(G9_SDC))
+
+.PHONY: outline-route-a
+
+outline-route-a: $(A_OUTLINE)/route_zones.rpt
+
+$(A_OUTLINE)/outline.key: $(G9)/scan.odb $(M21)/final.odb FORCE
+	$(call content_key,$(call stage_scripts,flow/outline_route.tcl) scripts/outline_zones.py $(G9)/scan.odb $(M21)/final.def,$(A_OUTLINE_STAGE),$(LAYOUT_VERSION))
+
+$(A_OUTLINE)/route_zones.rpt: $(A_OUTLINE)/outline.key
+	cp $(G9)/scan.odb $(A_OUTLINE)/scan.odb
+	$(A_OUTLINE_STAGE) > /dev/null 2>&1 || { tail -30 $(A_OUTLINE)/outline.log; exit 1; }
+	@grep -A12 "Final congestion report" $(A_OUTLINE)/outline.log
+	python3 scripts/outline_zones.py --zones $(A_OUTLINE)/outline_zones.tsv --guides $(A_OUTLINE)/outline.guide \
+	    --congestion $(A_OUTLINE)/outline_congestion.rpt --report $(A_OUTLINE)/outline_route.rpt
+	python3 scripts/outline_zones.py --zones $(A_OUTLINE)/outline_zones.tsv --def $(M21)/final.def --report $@

@@ -562,3 +562,331 @@ those of the release 2.1 runs in the run records.
      - The case now counts in ``clk`` edges, with E a ``clk`` edge at which
        ``lite_clk`` also rises.
      - the interface description
+
+Release 3.0: revision C
+-----------------------
+
+The plan of revision C was reviewed before layout by a reader who had the
+requirements, the plan, the locked limits and release 2.0's scripts and run
+records, and who recomputed the outline's budgets from the kit's macro sizes
+and the floorplan script's settings. The four rows below are the faults that
+this review found, each folded into the plan before work started. The first
+outline route and a first trial from placement to the final layout ran
+before the specification's section on revision C was written down. Rows
+from a later reading of that section are added after these four. Timing
+figures are the flow's own at SS from that first trial unless they are
+called sign-off's, which come from the first sign-off run of revision C on
+the same final layout. Figures of paths through the macros and of IR drop
+rest on the macros' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The east column was budgeted at 20 um and is about 16 um. A lane cell
+       is 90.5 um and the index zone 31.36 um, so lane 3's halo ends about
+       222 um into a 237.3 um core, and with the trace macros at revision
+       B's place the strip beside them is about 5.5 um, under the 10 um
+       minimum row piece. The emitter, which revision B keeps beside the
+       trace macros, has no rows there.
+     - major
+     - The specification derives the width by column from the script's
+       settings: lane 3's halo ends at x = 222.09 um, the trace column
+       stands at 231.12 to 239.48 um, and the 6.87 um strip between them
+       holds no rows. The trace macros are stacked flush with the north-east
+       corner, pins west, and the operation pins stand south of the stack
+       beside the emitter's strip. The west gap is not trimmed, because that
+       would give only a 10.11 um strip and would move the index zone from
+       under the target pins and index 0 and 2 off their second M5 straps.
+       The walk-back is budgeted with its wire, about 180 um of net on the
+       worst path. It had +22.6 ps at placement and +101.9 ps on the final
+       layout.
+     - the place stage's ``place_timing.rpt`` of the first trial
+       (+22.6 ps); sign-off's slack check on revision C, first sign-off run
+       of revision C (walk-back +109.5 ps at SS, the block's worst path
+       +71.4 ps)
+   * - At 36,500 um2 the fixed width of about 230.4 um exceeds the core at
+       1.5:1 by 0.8 um, and 1.7:1 frees only about 14 um while taking
+       4.5 um from the north strip, so the fallback from 1.5 to 1.7:1
+       cannot absorb wider channels. Revisions A and B already routed their
+       channels at or near capacity.
+     - major
+     - The range is 1.6 to 1.7:1, and the die is 1.6:1 at the area limit,
+       241.65 x 151.02 um. One global route of the outline with revision
+       A's channel settings ran before the first placement trial, beside the
+       same route of revision A's floorplan: 80 tracks over the capacity
+       less the reserve against 246, the lane channels' M3 at 79 to 96%
+       against 82 to 96%, the row gap 65 gcells into the reserve against
+       196, the index channel 2 against 22. No channel or row gap is
+       narrowed. A die that routing cannot fit is a miss to record after
+       three attempts, never a moved limit.
+     - ``make outline-route-revc``; the first trial's timed route (four gcell
+       edges into the reserve, all in the row gap, and no detailed route
+       violation); sign-off's routing check, first sign-off run of revision
+       C
+   * - The IR drop was estimated by scaling with core area, which gives
+       about 3.2% on VSS, yet revision B's smaller core measured 2.32%. The
+       worst point sits on an 8.36 um index macro crossed by one VSS strap
+       against two VDD straps, and revision A's feed list puts its top row
+       (y = 153.36 um) off revision C's die.
+     - major
+     - The M5 pairs move from an offset of 0.3 um to 3.74 um
+       (``PDN_M5_OFFSET``), so that every index and trace macro is crossed
+       by two straps of each net (revision A: 2/1, 1/1, 2/1, 1/1, 1/2 and
+       1/2). No strap is widened unless revision C's own IR map shows drop.
+       The feed list is written from revision C's own straps by revision
+       A's rule, three points on each of the 22 M9 straps at y = 23.76,
+       66.96 and 110.16 um.
+     - sign-off's IR check on revision C, first sign-off run of revision C:
+       VDD 1.57% at the upper trace macro (x = 235.30, y = 127.01 um), VSS
+       2.12% at index 1 (x = 120.93, y = 25.10 um), against revision A
+       2.1's 1.29% and 2.32%, estimates
+   * - Spreading the pins over revision C's shorter edges would put base
+       3's pins into the north strip and base 1's into the row gap, while
+       all of revision A's 259 west, 67 north and 135 south pins fit the new
+       die at their places. The east edge is the one that the trace stack
+       covers.
+     - minor
+     - The west, north and south pins keep revision A's layers and
+       coordinates along their edges (``PINS_FROM_EDGES``), the north pins
+       on the new north edge. The 67 operation pins keep revision A's order
+       at 0.48 um pitch south of the trace stack, from y = 13.31 to
+       44.99 um.
+     - the floorplan check's pin comparison with revision A
+       (``make revc-pins``) on the first trial's final layout: 259 west, 67
+       north and 135 south pins kept, the 67 operation pins in order
+   * - The outline route shows what the channels use, not what they need, and
+       its placement had no timing, clock tree, repair buffers or hold cells.
+       The row gap's worst gcell is at 114% of the capacity less the reserve
+       and the index channel's at 100%, so neither has headroom. At 1.6:1 and
+       36,494 um2 the die is as tall as the limit allows, so any height the
+       row gap needs comes out of the north strip. The basis of the lane
+       channels' 79 to 96% of M3 is not stated (as a share of all tracks it
+       would be 105 to 128% of the capacity less the reserve, above the row
+       gap). The route gives no reserve figure for the north strip, whose M3
+       use rose from 21% to 48%, or for the 11.19 um passage between lane 3's
+       odd bank (east edge at x = 219.93 um) and the trace stack
+       (x = 231.12 um), which carries the lower trace macro's pin wiring
+       beside lane 3 and the walk-back's 52 and 51 um nets. Nothing supports
+       the sentence that the height a narrower row gap would free is not
+       needed, and the first trial's routed figures are not given.
+     - minor
+     - The specification now states the basis of each figure. The outline
+       route's shares are the route guides' length over the zone's tracks
+       less the reserve, and a guide covers a whole gcell wherever a net
+       enters one, so the lane channels' 79 to 96% is a guide measure and
+       not the wires' share. The first trial's figures by zone are added. Its
+       timed global route put four gcell edges into the reserve, all in the
+       row gap at x = 65 to 98 um, one track each (worst 8 on 7), and none
+       in the north strip, the index channel or the passage beside the
+       trace stack. The detailed route ended with no violation. Its wires
+       take 21 to 30% of the lane channels' M3 tracks (revision A 2.1: 25
+       to 36%), 16% of the north strip's and 8% of the passage's (13% of
+       its M5). The sentence on the row gap now rests on these figures: the
+       north strip, which would get the height, has no gcell in the reserve
+       in either route, and the row gap, the one zone that reaches the
+       reserve in the first trial's route, is not narrowed.
+     - the route stage's ``route_congestion.rpt`` and ``route_drc.rpt`` of
+       the first trial (``make final-revc``), with its final DEF's wires
+       counted by zone (``make route-zones-revc``, and ``make
+       outline-route-a`` for revision A's); ``make outline-route-revc`` for
+       the untimed comparison; sign-off's routing check, first sign-off run of revision
+       C
+   * - The width budget cannot be recomputed from its stated settings. It puts
+       the macros on a 2.16 um grid, but only their y coordinates and the
+       trace column's x (231.12 um) lie on it. Lane 0's banks at x = 7.560 and
+       64.800 um follow from the margin and the 5.4 um west gap, and 102.384,
+       116.748, 129.438 and 186.678 um are multiples of the 0.054 um site
+       only. Snapping x to the grid would move lane 0 to 6.48 or 8.64 um and
+       shift each column after it.
+     - minor
+     - The specification now says that every macro's y lies on the 2.16 um
+       grid from the die's corner and every x on the 0.054 um site only. The
+       lane and index columns take x from the margin, the west gap, the
+       macro widths and the channel settings, each rounded to the site, and
+       the trace column takes the core's east edge less its width. Only
+       64.800 and 231.120 um fall on the 2.16 um grid, by chance. The width
+       table follows from these settings.
+     - the specification's macro table against the first trial's floorplan
+       log, whose 14 places it matches
+   * - The walk-back's +101.9 ps is one placement's measurement, and no later
+       run is held to it. Its worst pair is the upper macro to its own
+       address, although the step logic stands beside that macro's read pins
+       (cells at x = 220 to 229 um and y = 114 to 134 um, pins at y = 105.9 to
+       122.3 um), because one gate sits in the row gap beside the lower macro
+       and adds nets of 52 and 51 um. The lower macro's pairs (+122.2 and
+       +123.1 ps) need 40 um or more of wire up to the step logic and back
+       while it stays in the north strip, so the order of the four directions
+       is set by where that one gate lands. The table folds the wire into
+       545.2 ps for 16 gates and gives only its own 17 ps, not the delay its
+       load adds. The stage figures do not reconcile. The path had +22.6 ps at
+       placement, before the two HB1xp67 (133.9 ps) on the address pin
+       existed, and +101.9 ps on the final layout with them, a gain of about
+       213 ps on the rest of the path that the section does not explain.
+       Placement timed with more than the 40 ps of setup uncertainty would
+       explain it, but the section does not say so.
+     - minor
+     - Not done: the placement region, which is a change of the placement
+       script. The measured slack does not call for it. Sign-off reads the
+       worst direction at +109.5 ps at SS, and the block's worst path is
+       ``ops_tready`` at +71.4 ps. From routing on every direction has
+       100 ps or more. The specification now gives the wire its own line
+       (182 um of net, 17.1 ps of its own delay and 122.2 ps with the load
+       it adds, against the same path timed with pin loads alone), the four
+       directions at placement, clock tree, route and final (+22.6, +71.7,
+       +98.6 and +147.7 ps at placement, +101.9, +105.9, +122.2 and
+       +123.1 ps final), and each stage's setup: 40 ps of setup uncertainty
+       at every stage and in sign-off, and at placement ideal clocks,
+       estimated wires and no setup repair yet. The stage figures reconcile.
+       One of the two HB1xp67 was already on the address pin at placement,
+       the clock tree stage's setup repair took 144.5 ps off the step logic
+       (its NAND2 upsized, a 25-load inverter split), and the ECO stage's
+       delay cell took 21.4 ps (+123.3 ps after routing). Not done either: a
+       report of the four directions by the stages themselves, which is a
+       script change. The figures were read from each stage's database with
+       that stage's own setup.
+     - the place, clock tree, route and final databases of the first trial,
+       each timed with its stage's setup; sign-off's slack check on
+       revision C, first sign-off run of revision C (+109.5 and +114.3 ps
+       for the upper macro's two directions)
+   * - ``ops_tready`` is the first trial's worst path (the ten worst, +64.2 to
+       +78.5 ps, all end in the emitter's queue). That is 65 ps below revision
+       A's +129.4 ps and 29 ps below revision B's +93.6 ps in release 2.0's
+       sign-off, although the pins (x = 241.65 um, y = 13.31 to 44.99 um) now
+       stand within 20 um of the queue's rows (x = 222.09 to 239.49 um). The
+       section gives no cause. The other port groups have no figure at all:
+       the target inputs, now 2.2 to 37 um from the north strip's rows, and
+       ``base_tvalid`` into the loader gate's enable, release 2.0's blocking
+       case, which placement on ideal clocks misses by about 90 ps. The place
+       stage's worst path, in the loader at -17.9 ps, is not named.
+     - minor
+     - No layout change, because every port meets its budget. Sign-off reads
+       ``ops_tready`` at +71.4 ps (revision A 2.1: +129.9 ps). The
+       specification now names the cause from the path reports. Distance is
+       not it: the 114 register inputs that ``ops_tready`` reaches lie 15 um
+       from the pin on average and 47 um at most (revision A: 36 and 65 um).
+       Of the 54.6 ps lost in the flow's timing, 31.3 ps are delay cells on the
+       input (an HB1xp67 as input buffer and an HB2xp67 from hold repair,
+       100.0 ps against 68.7 ps), 25.2 ps the worst register's logic (the
+       queue count's increment) and 9.6 ps its setup time. The queue's clock,
+       47.0 ps ahead of the mean arrival against 58.0 ps, gives back
+       11.0 ps. The delay cells serve hold at FF, where the queue's clock
+       arrives 21.8 ps after the mean arrival. Each port group's worst path
+       at SS is given with its pin-to-register distance, among them
+       ``base_tvalid`` to the loader gate's enable at +123.9 ps over 171 um,
+       and the loader path at placement is named (``u_loader/s2_sum[33]``
+       to ``u_loader/idx_addr[15]``, -17.9 ps, +54.0 ps after the clock tree
+       stage).
+     - sign-off's port timing on revision C, first sign-off run of revision
+       C (``ops_tready`` +71.4 ps, the other groups +123.9 ps or more); the
+       final stage's database for the breakdown
+   * - The IR plan changes only the M5 straps over the narrow macros, while
+       the feed and the load change much more than between revisions A and B.
+       Revision C's 22 M9 straps with three rows give 66 feed points, against
+       about 104 on revision A (26 straps at the same pitch, four rows), for
+       the same netlist and macro power, so each point carries about 1.6 times
+       the current. The last row (y = 110.16 um) leaves 38.7 um of core above
+       it, where revision A's top stretch was 21.3 um and its fourth row
+       (y = 153.36 um) ran through its north strip. That strip now holds the
+       window, lookup, parse, trace write buffer and most of the emitter in
+       7,899 um2 of rows (226.8 x 34.83 um), against about 16,900 um2 in
+       revision A (278.64 x 60.75 um), and its M3 use rose from 21% to 48%. No
+       VDD M9 strap lies east of x = 222.16 um, so the upper trace macro
+       (x = 231.12 to 239.48 um, top 37.7 um above the last row) draws VDD
+       sideways through M8 from the strap 9 to 17 um west of it. The worst
+       point is therefore likely to move to the north-east corner on VDD,
+       which the plan does not address, and no revision C figure is given
+       although the first trial's final layout exists. The 2/2 count is also
+       close. The only pair arrangement consistent with revision A's 2/1 on
+       index 0 and 2 puts each VSS strap 0.192 um east of its VDD strap, and
+       then the second VSS strap on index 1 and 3 ends only 0.1 to 0.16 um
+       inside their east edge (x = 125.108 um), near the strap at index 0's
+       edge that revision A's table did not count. The new top's feed phase is
+       not fixed either. A first row more than 17.1 um above the core's south
+       edge leaves three rows and up to 43.2 um unfed at one end.
+     - major
+     - Sign-off's IR check ran on the first trial's final layout with the
+       66-point list, 33 points a rail. The worst VDD point did move to the
+       north-east corner, onto the upper trace macro (x = 235.30,
+       y = 127.01 um), at 1.57% (revision A 2.1: 1.29%, on index 1). The
+       worst VSS point stays on the index column, on index 1 (x = 120.93,
+       y = 25.10 um), at 2.12% (revision A 2.1: 2.32%, on index 0). Both are
+       within the 3%, so none of the three remedies is taken, and the
+       specification states both points as estimates. The strap table now
+       counts the vias: each narrow macro has 110 M4-to-M5 vias on each
+       net, 55 on each of its two straps, the VSS strap 0.16 um inside the
+       east edge of index 1 and 3 included (revision A: 55 on a net with one
+       strap). Not done: the check with the feed rows at the worst phase of
+       the top's 43.2 um pitch, which needs a second feed list and another
+       IR run. The specification states the phase that the figures hold for
+       (rows at y = 23.76, 66.96 and 110.16 um) and that a top feeding at
+       another phase must check the drop again.
+     - sign-off's IR check on revision C, first sign-off run of revision C
+       (VDD 1.57%, VSS 2.12%); the check at the worst phase is not run
+   * - The hold need at the macro inputs is not planned. The specification
+       gives the macro's 50 ps hold time only in the walk-back section, and
+       does not say that the typical-only view applies it at SS and FF alike
+       or how the derate acts on it. At FF a short path into a macro must then
+       arrive at least 60 ps after the macro's clock (50 ps and 10 ps of
+       uncertainty), less the macro clock's early lead, and the ECO stage
+       repairs it to 68 ps. In the first trial two HB1xp67 on the upper trace
+       macro's address pin meet this for the write position, and the walk-back
+       passes through them: 133.9 ps at SS, more than its whole slack of
+       +101.9 ps. The section gives no count of delay cells at macro pins (the
+       ECO stage added 752 cells, from 49,394 to 50,146), and the 8 ps margin
+       comes from revision A's and B's offsets, with none measured on revision
+       C.
+     - minor
+     - The specification's revision C section now has a hold margin part
+       that states the need once. The views put a 50 ps hold time on every
+       macro input, and the derate acts on the macros' delays, not on their
+       checks, so the 50 ps holds at SS, TT and FF alike, and a path into a
+       macro must arrive 60 ps after its clock at FF (68 ps with the ECO
+       stage's margin). Sign-off's worst macro input hold is +21.2 ps at FF
+       and +112.2 ps at SS. The final layout has 1,956 delay cells directly
+       ahead of macro inputs (1,659 at banks, 286 at index macros, 11 at
+       trace macros), 67 of them from the ECO stage's 752. Not done: moving
+       the trace address's delay onto the write position's branch, and a
+       count by macro type in the ECO stage's report, both script changes.
+       The ECO cell on the walk-back costs it 21.4 ps, and the walk-back
+       keeps +109.5 ps in sign-off. Revision C's offset at FF was read from
+       its first sign-off: sign-off's worst hold is +10.8 ps against the
+       flow's +11.5 ps, and the worst register path reads +11.5 ps in both.
+       Sign-off's +10.8 ps covers the top's 4 to 6 ps, so 8 ps is kept.
+     - sign-off's hold check at SS and FF on revision C, first sign-off run
+       of revision C (+10.8 ps at FF); the ECO stage's report (+11.5 ps at
+       FF); the walk-back's figures by stage
+   * - The proof against revision A's release 2.1 netlist compares the outputs
+       as well as the registers. Revision C stitches its 16 chains by its
+       placement, so ``scan_out[k]`` is driven by a different flop than in
+       revision A, and with ``scan_en`` at 0 the two outputs carry different
+       registers' values. The proof fails unless ``scan_out`` is taken off
+       both netlists, which revision B never needed because it kept revision
+       A's chain order. The plan also does not say how the spares are treated.
+       Both netlists hold 34 spare flops of the same names, with clocks and
+       inputs tied low and outputs open, and the eight cells of cluster 10
+       that release 2.1's metal change wired (``spare_10_nand2x1_0`` and the
+       rest) are logic in revision A but tied cells of the same names in
+       revision C.
+     - minor
+     - The specification now states what ``make equivalence-revc`` does. It
+       takes ``scan_out`` off copies of both netlists, holds ``scan_en`` at
+       0, lists both clocks with glitches on clocks and resets not looked
+       for, compares the 14 macros at their pins, and pairs registers by
+       name: 8,386 on each side, the 12 clock gates and the 34 spare flops
+       included, none unpaired or renamed. The spare flops have their clocks
+       and inputs tied low in both netlists. The tap cells are left out,
+       unused spare gates drive no compare point, and cluster 10's cells,
+       logic in revision A and tied spares in revision C, are compared
+       through the registers and outputs they feed. The check passes. A run
+       of the same job on uncut copies of both netlists found 15 of the 16
+       ``scan_out`` outputs different, all but the ``lite_clk`` chain's. Not
+       done: a fault target that keeps ``scan_out``, which is a change to
+       the Makefile. The chains are covered by the scan flush simulation and the floorplan
+       check's chain rule.
+     - ``make equivalence-revc`` (equivalent, 8,386 registers paired);
+       ``make scan-flush-revc`` on revision C (16 chains pass)

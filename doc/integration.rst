@@ -4,8 +4,10 @@ DENC integration notes
 These notes are for the top level that places eight DENC engines. DENC is
 delivered in two revisions with the same logic and the same ports:
 revision A, and revision B, whose outline is one tenth narrower because the
-entropy coder east of it has grown. The figures come from the layout flow of
-this repository; where a run gave them, the run is named in ``runs/``.
+entropy coder east of it has grown. Revision C, a smaller outline for a new
+top level, has its section at the end. The figures come from the layout
+flow of this repository; where a run gave them, the run is named in
+``runs/``.
 
 Outline
 -------
@@ -481,3 +483,222 @@ revision A, which the change's route moved by 0.4 ps.
    * - cells, cell area
      - 49,519, 6,645.7 um2
      - 51,135, 6,643.5 um2
+
+Revision C (release 3.0)
+------------------------
+
+Revision C is release 2.1's function at 900 MHz in a new outline, about a
+quarter smaller than revision A's, for a new top level (DENC specification,
+Revision C (release 3.0)). It is a new layout, not a change of revision
+A's or B's masks, and the top takes it as a block of its own outline and
+east pins. The ports, the registers, the timing budgets and the behaviour
+are release 2.1's, and ``CONFIG`` reads 0x00002120 as in release 2.1, so
+software sees no difference.
+
+Outline
+~~~~~~~
+
+The die is 241.65 x 151.02 um (36,494 um2, 1.6:1), with its origin at the
+southwest corner. The core lies 2.16 um inside the die on the west, south
+and east edges and holds 543 rows of 0.27 um, which end at y = 148.77 um,
+2.25 um below the north edge. The twelve lane and index macros stand where
+revision A has them, and the two trace macros are stacked at the east edge
+in the north-east corner, from y = 58.32 to 147.84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - core (um)
+     - aspect
+   * - A (releases 1.0 to 2.1)
+     - 282.96 x 176.85
+     - 278.64 x 172.53
+     - 1.6:1
+   * - C (release 3.0)
+     - 241.65 x 151.02
+     - 237.33 x 146.61
+     - 1.6:1
+
+Pins
+~~~~
+
+The west, north and south pins keep revision A's layers and their places
+along their edges, so the top keeps its bus positions on those three edges.
+The north pins stand on revision C's north edge. The operation pins keep
+revision A's order and 0.48 um pitch and stand on the east edge south of the
+trace stack, beside the emitter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - centres in revision C
+   * - west
+     - ``base_*``
+     - 259
+     - M4
+     - y from 2.364 to 111.420 um, as in revision A
+   * - north
+     - ``target_*``
+     - 67
+     - M5
+     - x from 97.884 to 129.564 um, as in revision A, at y = 150.978 um
+   * - east
+     - ``ops_*``
+     - 67
+     - M4
+     - y from 13.308 to 44.988 um at x = 241.608 um, in revision A's order
+   * - south
+     - AXI4-Lite, ``lite_rst_n``, ``scan_*``
+     - 132
+     - M5
+     - x from 15.852 to 239.004 um, as in revision A
+   * - southwest corner
+     - ``clk``, ``lite_clk``, ``rst_n``
+     - 3
+     - M5
+     - x 2.652, 3.660 and 4.668 um, as in revision A
+
+The top takes the east pins from ``handoff/denc_900_revc_east_pins.tsv``,
+which ``make views-revc`` writes, in the columns of revision B's file. Here
+``y_um`` is revision C's own height and ``revision_a_y_um`` the same pin's
+height in revision A. For example, the line
+``ops_tdata[0]  0  M4  241.608  13.308  40.812`` (tabs shown as spaces) says
+that ``ops_tdata[0]`` is the southernmost east pin, 13.308 um above the south
+edge, where revision A has it at 40.812 um. ``ops_tready`` is the northernmost,
+at y = 44.988 um. The committed abstract ``handoff/denc_900_revc.lef`` holds
+every pin as placed.
+
+Clocks
+~~~~~~
+
+``clk`` and ``lite_clk`` keep their rules and their corner. The tree is
+revision A's, built again for revision C's floorplan by the same script and
+to the same limits. The top balances its clock to the block's insertion
+delay, which the block's own check measures over every sink, macro clock
+pins included (``make clock-check-revc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - revision C, earliest to latest
+     - skew
+     - revision A 2.1, earliest to latest
+     - skew
+   * - SS
+     - 257.2 to 295.5 ps
+     - 38.3 ps
+     - 262.8 to 304.1 ps
+     - 41.3 ps
+   * - TT
+     - 194.2 to 231.2 ps
+     - 36.9 ps
+     - 204.1 to 237.2 ps
+     - 33.2 ps
+   * - FF
+     - 161.7 to 198.1 ps
+     - 36.4 ps
+     - 170.2 to 202.8 ps
+     - 32.7 ps
+
+A top balanced to revision A 2.1 would thus see revision C's registers about
+9 ps earlier at SS. The mean arrival at the port registers, from which the
+port budgets count, is 275.0 ps for ``clk`` and 265.9 ps for ``lite_clk`` at
+SS in sign-off (284.5 and 297.1 ps in revision A 2.1). The timing models
+carry revision C's own latency.
+
+Power
+~~~~~
+
+The M9 straps are the supply pins, as in revision A: 1.6 um wide at a
+21.6 um pitch, VDD and VSS alternating, the first a VDD strap at x = 6.16 um,
+each running from y = 2.151 to 148.779 um. Revision C has 11 VDD straps
+(x = 6.16 to 222.16 um) and 11 VSS straps (x = 16.96 to 232.96 um).
+
+The feed points follow revision A's rule. Each strap is cut into 43.2 um
+pieces from its south end, and a point stands at the centre of every piece
+that lies on the strap. That gives three points a strap, at y = 23.76, 66.96
+and 110.16 um, 33 for each net, as listed under ``[power] sources`` in
+``signoff/denc_900_revc.toml``. Revision A's fourth row, at y = 153.36 um,
+lies off this die. The top must feed every strap at these points. Where it
+can't, it must give the block its own feed points, because the IR figures
+below hold only for the points that sign-off fed.
+
+Sign-off's IR check on run c02 gave 1.57% (11 mV) on VDD, worst at the upper
+trace macro (235.30, 127.01 um), and 2.12% (14.8 mV) on VSS, worst at index
+macro 1 (120.93, 25.10 um). Revision A 2.1 gave 1.29% and 2.32%. These are
+estimates, since the macros' power is a stated figure (3.375 mW for each
+64x256 macro, 1.125 mW for each 256x32 macro). They count from the block's
+M9 pins and are the block's share of the 3% limit per rail, as for revisions
+A and B.
+
+Views
+~~~~~
+
+``make views-revc`` writes revision C's views into
+``build/views/denc_900_revc/``: the abstract LEF, Liberty at SS, TT and FF,
+the final netlist, SPEF for each corner, the functional constraints
+(``denc_900_revc_func.sdc``, at 1,111 and 2,222 ps) and the shift
+constraints, the GDS and the east pin file, with a ``README.txt`` that lists
+them. The files and libraries are named ``denc_900_revc``, and the cell and
+the module stay ``denc``. The abstract's supply pins are revision C's M9
+straps. The ports without timing arcs are those of the table under
+Hand-off views, and the fakeram macros are outlines and pin names only in
+the GDS, as in the other revisions. ``make views-revc`` reads the views back
+as ``make views`` does.
+
+Equivalence with release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C's final netlist is proved equivalent to revision A's final
+netlist of release 2.1, register by register in functional mode, with
+``scan_en`` at 0 and the 14 macros compared at their pins
+(``make equivalence-revc``). Sign-off's own equivalence check proves it
+equal to release 2.1's synthesis, and its frozen check holds the ports and
+the order of the pins along each edge to revision A 2.1's layout. Revision C
+stitched its own 16 scan chains by placement, with revision A's chain
+lengths (15 chains on ``clk`` of 550 or 551 flops and one on ``lite_clk`` of
+76), so the scan outputs were left out of the comparison and the order of
+the flops in each chain differs from revision A's. ``make final-revc``
+writes the chains to ``build/denc_900_revc/scan_chains.tsv``.
+
+Hand-off figures of revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from sign-off on run c02 and from the block's clock check (timing
+at SS for setup, FF for hold; figures that rest on the fakeram views are
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision C
+     - revision A 2.1
+   * - setup slack, functional mode, SS / TT / FF
+     - +71.4 / +191.6 / +249.5 ps
+     - +129.9 / +218.2 / +261.4 ps
+   * - hold slack, functional mode, SS / TT / FF
+     - +36.0 / +21.7 / +10.8 ps
+     - +35.0 / +21.8 / +11.3 ps
+   * - worst setup path
+     - ``ops_tready`` into the emitter
+     - ``ops_tready`` into the emitter
+   * - ``clk`` insertion delay and skew at SS (own check)
+     - 295.5 and 38.3 ps
+     - 304.1 and 41.3 ps
+   * - static IR drop, VDD and VSS
+     - 1.57% and 2.12%
+     - 1.29% and 2.32%
+   * - power on the workload run, TT
+     - 81.805 mW
+     - 82.048 mW
+   * - cells, cell area
+     - 50,146, 6,592.6 um2
+     - 49,519, 6,645.7 um2

@@ -906,3 +906,1002 @@ layouts' worst slack stays where release 2.0 left it (setup +118.8 and
 +80.1 ps, hold at the fast corner +11.6 and +12.1 ps in the flow), because
 no new path is near the limit. Where a change broke timing, other spares
 (buffers as delay) or the route would mend it; no new cell is allowed.
+
+
+Revision C (release 3.0)
+------------------------
+
+Revision C puts release 2.1's function, at 900 MHz, into a new outline for
+the next die, about a quarter smaller than revision A's. It is a new layout,
+not an ECO. The RTL is release 2.1's patched copy (``CONFIG.REVISION`` still
+reads 0x21), synthesized with the 900 MHz grade's constraints and margin, and
+laid out by revision A's stage scripts with revision C's settings (the table
+at the end of this section). Every target of the 900 MHz grade holds, and the
+die is at most the specification's 36,500 um2. Its final netlist is proved
+equal to revision A's release 2.1 netlist register by register in functional
+mode.
+
+The lane block and the index columns stand exactly where revision A has them.
+The trace macros move into a stack in the north-east corner, the emitter's
+operation pins go south of that stack, and the M5 straps are shifted so that
+every narrow macro gets two straps of each net. The figures below come from
+the outline's global route and from the first trial from placement to the
+final layout (``make final-revc``), in the flow's own timing at SS. Figures
+called sign-off's come from the first sign-off run of revision C on that
+final layout, which passed every check but the run record. The figures of
+paths that start or end at a macro, and the IR figures, rest on the macros'
+typical-only views and are estimates.
+
+Die and core
+~~~~~~~~~~~~
+
+Release 2.1's synthesis gives 39,075 cells, 38,981 of them logic cells and
+8,340 flip-flops, of 5,102.8 um2 by their layout sizes. The 14 macros take
+14,555.5 um2: eight banks of 33.25 x 46.8 um and six index and trace macros
+of 8.36 x 42.0 um. The die is the largest 1.6:1 rectangle inside the
+specification's 36,500 um2 limit, 241.65 x 151.02 um (4,475 sites across),
+which is 36,494.0 um2 at an aspect of 1.600. The sign-off configuration holds
+that area as an exact goal. With the usual 2.16 um margin the core is
+237.33 x 146.70 um. It holds 543 rows of 0.27 um, so the top row ends at
+y = 148.77 um. The starting utilization is 56.5%, where revision A started at
+40.9%, and after placement the cells and taps fill 39.6% of the rows that
+remain between the macros and their halos.
+
+The die is sized from the area limit rather than from a utilization because
+the width is what binds. The macro columns fix about 230.4 um of the core's
+width whatever the area, so the die takes the whole allowance, and at 1.6:1
+this leaves 6.9 um beside the trace column. An aspect of up to 1.7:1 is
+allowed, which gives a die of about 249.1 x 146.5 um and about 14 um beside
+the trace column, enough for rows there. It would also take
+4.5 um from the north strip, where the window, the lookup, the parse, the
+trace write buffer and most of the emitter are placed. A trace stack in the
+corner needs no rows beside it, so we keep 1.6:1.
+
+Width budget
+~~~~~~~~~~~~
+
+The floorplan script's settings are revision A's: a west gap of 5.4 um, lane
+channels of 24.0 um, an index channel of 6.0 um, and a halo of 2.16 um around
+every macro. Every macro's y lies on a 2.16 um grid from the die's corner.
+The x coordinates lie on the 0.054 um site only. The lane and index columns
+take theirs from the margin, the west gap, the bank and index widths and the
+channel settings, each rounded to the site, and the trace column takes the
+core's east edge less its width. Of the x coordinates in the macro table
+below, only 64.800 and 231.120 um fall on the 2.16 um grid, and that by
+chance. Going east from the die's west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width, um
+     - east end, x in um
+   * - margin
+     - 2.16
+     - 2.16
+   * - west gap
+     - 5.40
+     - 7.56
+   * - lanes 0 and 2 (even bank, channel, odd bank)
+     - 90.49
+     - 98.05
+   * - index zone (halos, index macro, channel, index macro, halos)
+     - 31.39
+     - 129.44
+   * - lanes 1 and 3
+     - 90.49
+     - 219.93
+   * - lane 3's halo
+     - 2.16
+     - 222.09
+   * - strip without rows
+     - 6.87
+     - 228.96
+   * - trace column's halo
+     - 2.16
+     - 231.12
+   * - trace column
+     - 8.36
+     - 239.48
+   * - margin
+     - 2.17
+     - 241.65
+
+A lane cell is 33.25 + 24.0 + 33.25 = 90.5 um. The index zone is
+4.32 + 8.36 + 6.0 + 8.36 + 4.32 = 31.36 um, plus 0.03 um where lane 1's x is
+rounded to the site. The strip between lane 3's halo and the trace column's
+halo is 6.87 um wide, under the floorplan's 10 um minimum row piece (shorter
+pieces would get no tap and are dropped), so it holds no rows over the height
+of lane 3, from y = 62.64 to 113.94 um. Rows do reach the trace column's halo
+in the row gap (y = 51.30 to 62.64 um) and in the north strip (from
+y = 113.94 um), and four rows lie in the gap between the two trace macros.
+South of the stack, the east strip from x = 222.10 um to the core edge
+(17.4 um) has full rows from y = 2.16 to 56.16 um. This is the emitter's
+strip, and the operation pins stand beside it.
+
+The outline route found the west gap nearly empty (2% of its M2 tracks and
+12% of its M3 tracks used), and it may shrink to the halo. We keep it at
+5.4 um. Trimming 3.24 um would widen the strip beside lane 3
+to 10.11 um, just over the minimum row piece, and give a sliver of rows
+there. It would also move the lane block and the index columns off revision
+A's x. At revision A's x the 67 target pins
+(x = 97.88 to 129.56 um) stand exactly over the index zone, whose channel
+opens north to the window and the lookup, and the M5 offset below puts two
+straps of each net on both index columns and on the trace column at once.
+Moved 3.24 um west, index 0 and 2 would be left with one strap of each net,
+and a new offset would have to suit both columns and the trace column again.
+
+Height budget
+~~~~~~~~~~~~~
+
+Going north from the die's south edge, the rows of macros are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - height, um
+     - north end, y in um
+   * - margin
+     - 2.16
+     - 2.16
+   * - south lane row (lanes 0 and 1, index 0 and 1 at y = 4.32 to 46.32)
+     - 46.80
+     - 48.96
+   * - row gap (cell rows from y = 51.30 to 62.64)
+     - 15.84
+     - 64.80
+   * - north lane row (lanes 2 and 3, index 2 and 3 at y = 66.96 to 108.96)
+     - 46.80
+     - 111.60
+   * - north strip (cell rows from y = 113.94 to 148.77)
+     - 37.26
+     - 148.86
+   * - margin
+     - 2.16
+     - 151.02
+
+The row gap is set to 15.12 um and comes out at 15.84 um, because the north
+row is rounded up to the 2.16 um grid. The trace stack stands east of all
+this, from y = 58.32 to 147.84 um. The upper macro is flush with the core's
+north edge on the 2.16 um grid, and the lower one stands at least two halos
+(4.32 um) below it on the same grid, which makes the gap between them
+5.52 um. The lower macro's halo ends at y = 56.16 um, and the emitter's strip
+runs from y = 2.16 um up to it.
+
+Macros
+~~~~~~
+
+Each lane sits in its channel between its even bank (MY, pins east) and its
+odd bank (R0, pins west), so both pin edges face the lane. The index macros
+stand back to back with the lane cells, index 0 and 2 mirrored and index 1
+and 3 not, so their pins face each other across the index channel. The trace
+macros are R0, with their pins west toward the parse. No macro is rotated by
+90 degrees. Places are the lower left corners, from the floorplan log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x, um
+     - y, um
+   * - ``u_lane0/u_bank_even/u_ram``
+     - MY
+     - 7.560
+     - 2.160
+   * - ``u_lane0/u_bank_odd/u_ram``
+     - R0
+     - 64.800
+     - 2.160
+   * - ``u_lane1/u_bank_even/u_ram``
+     - MY
+     - 129.438
+     - 2.160
+   * - ``u_lane1/u_bank_odd/u_ram``
+     - R0
+     - 186.678
+     - 2.160
+   * - ``u_lane2/u_bank_even/u_ram``
+     - MY
+     - 7.560
+     - 64.800
+   * - ``u_lane2/u_bank_odd/u_ram``
+     - R0
+     - 64.800
+     - 64.800
+   * - ``u_lane3/u_bank_even/u_ram``
+     - MY
+     - 129.438
+     - 64.800
+   * - ``u_lane3/u_bank_odd/u_ram``
+     - R0
+     - 186.678
+     - 64.800
+   * - ``u_lookup/u_index0/u_ram``
+     - MY
+     - 102.384
+     - 4.320
+   * - ``u_lookup/u_index1/u_ram``
+     - R0
+     - 116.748
+     - 4.320
+   * - ``u_lookup/u_index2/u_ram``
+     - MY
+     - 102.384
+     - 66.960
+   * - ``u_lookup/u_index3/u_ram``
+     - R0
+     - 116.748
+     - 66.960
+   * - ``u_trace/u_trace0/u_ram``
+     - R0
+     - 231.120
+     - 58.320
+   * - ``u_trace/u_trace1/u_ram``
+     - R0
+     - 231.120
+     - 105.840
+
+The twelve lane and index macros have revision A's places to the nanometre.
+
+Pins
+~~~~
+
+The west, north and south pins are placed from revision A's pin file
+(``build/denc/pins.tsv``, which releases 2.0 and 2.1 also keep), on those
+three edges only. All 461 of them fit revision C's die at their places, so
+the top keeps its bus positions on those edges. Each pin keeps its layer and
+its coordinate along its edge, and the north pins stand on the new north
+edge. The 67 operation pins keep revision A's order and 0.48 um pitch on the
+east edge, centred on the emitter's strip south of the trace stack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - revision A
+     - revision C
+   * - west
+     - ``base_*``
+     - 259
+     - M4
+     - y = 2.36 to 111.42 um
+     - the same
+   * - north
+     - ``target_*``
+     - 67
+     - M5
+     - x = 97.88 to 129.56 um at y = 176.808 um
+     - the same x at y = 150.978 um
+   * - south
+     - ``lite_*``, ``scan_*``, ``clk``, ``lite_clk``, ``rst_n``
+     - 135
+     - M5
+     - x = 2.65 to 239.00 um
+     - the same
+   * - east
+     - ``ops_*``
+     - 67
+     - M4
+     - y = 40.81 to 72.49 um
+     - y = 13.31 to 44.99 um, same order
+
+``clk``, ``lite_clk`` and ``rst_n`` are the first three south pins, at
+x = 2.65, 3.66 and 4.67 um, in the south-west corner. The new east
+coordinates go to the top level with revision C's abstract.
+
+Outline route
+~~~~~~~~~~~~~
+
+Before the first placement trial the outline was routed globally once, with
+revision A's channel settings (``make outline-route-revc``). The scan
+netlist is placed without timing at the placement stage's density of 0.55
+and routed with the routing stage's reserve, a quarter of the tracks on M2 to
+M7 held back for the detailed router. For each zone of the floorplan and each
+layer, the report gives the length of the route guides as a share of the
+zone's tracks less the reserve. It also counts the gcells whose use goes into
+the reserve and gives the worst of them as a share of the capacity less the
+reserve. A guide covers a whole gcell wherever a net enters one on that
+layer, so the guide share runs well above the share that the wires take, and
+it serves only to compare floorplans routed the same way. For comparison,
+release 2.0's netlist, 14 cells smaller than release 2.1's, is placed and
+routed the same way in revision A's floorplan of release 2.0 (``make
+outline-route-a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision C
+     - revision A, same route
+   * - tracks over the capacity less the reserve (gcell edges)
+     - 80 (75)
+     - 246 (229)
+   * - lane channels, M3 guides over the tracks less the reserve
+     - 79 to 96%
+     - 82 to 96%
+   * - row gap, gcells into the reserve (worst use)
+     - 65 (114%)
+     - 196 (117%)
+   * - index channel, gcells into the reserve (worst use)
+     - 2 (100%)
+     - 22 (112%)
+   * - north strip, gcells into the reserve
+     - 0
+     - 0
+   * - east column, with the passage beside lane 3, gcells into the reserve
+     - 0
+     - 0
+   * - north strip, M3 guides over the tracks less the reserve
+     - 48%
+     - 21%
+   * - west gap, M3 guides over the tracks less the reserve
+     - 12%
+     - 11%
+   * - wire length
+     - 466,299 um
+     - 469,376 um
+
+The first trial's own route is timed and comes after the clock tree and its
+repair. Its global route put four gcell edges into the reserve, all in the
+row gap between x = 65 and 98 um and each one track over (the worst 8
+tracks on 7), and none in any other zone. The detailed route ended with no
+violation, and sign-off's routing check passed. The routed wires of the
+first trial's final layout, counted by zone in its DEF as a share of all the
+zone's tracks (``make route-zones-revc``), are given below beside revision
+A's final layout of release 2.1 in its own zones (``make outline-route-a``).
+The passage beside lane 3 runs from lane 3's odd bank
+to the trace column (x = 219.93 to 231.12 um, y = 64.80 to 111.60 um) and
+carries the lower trace macro's pin wiring and the walk-back's two long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone, layer
+     - revision C, first trial
+     - revision A, release 2.1
+   * - lane channels, M3
+     - 21 to 30%
+     - 25 to 36%
+   * - lane channels, M4
+     - 34 to 40%
+     - 38 to 42%
+   * - index channel, M3
+     - 15%
+     - 13%
+   * - row gap, M2 / M3 / M4
+     - 21% / 20% / 42%
+     - 13% / 14% / 35%
+   * - north strip, M3
+     - 16%
+     - 7%, in a strip 63.1 um high against 37.2 um
+   * - passage beside lane 3, M3 / M5
+     - 8% / 13%
+     - no such zone
+   * - emitter's strip south of the trace stack, M3
+     - 4%
+     - no such zone
+   * - west gap, M3
+     - 11%
+     - 12%
+
+The row gap goes into the reserve in both routes of revision C, so it is not
+narrowed. The height that a narrower row gap would
+free would go to the north strip, which has no gcell in the reserve in
+either route and whose wires take 16% of its M3 tracks, so the strip does
+not need it. The lane channels and the index channel keep revision A's
+widths too, because the first trial routed them without a gcell in the
+reserve at the area limit.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the south-west corner. The tree is revision A's of
+release 2.0, built by the same script with the same settings: trunks, one
+tree under them with a 50 ps skew bound, a buffer at each macro clock pin,
+and each macro clock pin hung again early from the ungated tree. The farthest
+sink is the upper trace macro's clock pin at (231.1, 147.3) um, 375.7 um from
+the ``clk`` pin along x and y, where revision A's farthest sink of release
+2.0 is 362.7 um away. The farthest registers are the emitter's mark vector
+in the north-east corner, 366.5 um away.
+
+Insertion delay must be at most 350 ps and skew at most 80 ps at SS, over
+every sink, macro clock pins included, as the project's clock check measures
+them (``make clock-check-revc``). The check times the rising edge from the
+clock port to every register and macro clock pin of the first trial's final
+layout, with extracted parasitics and without OCV derates, and skew is taken
+over both clocks together. Revision C is well inside both limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` (8,278 sinks, 14 of them macros)
+     - ``lite_clk`` (76 sinks)
+     - skew, both clocks
+   * - SS
+     - 257.2 to 295.5 ps
+     - 259.9 to 271.8 ps
+     - 38.3 ps
+   * - TT
+     - 194.2 to 231.2 ps
+     - 199.0 to 209.7 ps
+     - 36.9 ps
+   * - FF
+     - 161.7 to 198.1 ps
+     - 166.1 to 178.1 ps
+     - 36.4 ps
+   * - SS, revision A of release 2.1
+     - 262.8 to 304.1 ps
+     - 290.5 to 302.6 ps
+     - 41.3 ps
+
+At every corner the earliest sink is ``u_lane1/target_q[111]`` and the latest
+is the clock pin of lane 2's even bank (``u_lane2/u_bank_even/u_ram``), not
+the farthest sink, since insertion follows the tree's depth more than its
+length. The clock tree stage's own report at SS, with the OCV derates on
+both ends, reads higher than the check does. On revision A of release 2.0 it
+read 336.3 ps and 73.4 ps where the check on the final layout gave 304.1 ps
+and 41.3 ps. The stage's report of the first trial, next to revision A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, edge
+     - revision C, latency and skew
+     - revision A of release 2.0, same report
+   * - ``clk``, rising
+     - 256.7 to 326.5 ps, 69.8 ps
+     - 262.9 to 336.3 ps, 73.4 ps
+   * - ``clk``, falling
+     - 263.2 to 337.1 ps, 74.0 ps
+     - 274.9 to 351.8 ps, 76.9 ps
+   * - ``lite_clk``, rising
+     - 266.5 to 307.7 ps, 41.2 ps
+     - 292.0 to 336.3 ps, 44.3 ps
+   * - ``lite_clk``, falling
+     - 284.1 to 331.7 ps, 47.6 ps
+     - 314.6 to 367.1 ps, 52.6 ps
+
+These are the flow's own figures, not the check's.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is revision A's: M1 and M2 rails, M5 and M6 straps, and the M8 and
+M9 mesh whose M9 straps are the block's supply pins. The macro powers are the
+900 MHz grade's, 3.375 mW for each 64x256 macro and 1.125 mW for each 256x32
+macro. Revision A's worst drop (VSS, 2.32%) sits on an index macro that one
+VSS strap of M5 crosses, against two VDD straps. The M5 pairs (0.12 um
+straps, 0.072 um apart, on a 5.4 um pitch) can put one or two straps of a net
+on an 8.36 um macro, depending on where the pairs fall. In revision C they
+are moved from an offset of 0.3 um to 3.74 um, so that two straps of each net
+cross every narrow macro. The first VDD strap is then at x = 5.90 um, and the
+pairs cross index 0 and 2 at x = 103.1 and 108.5 um, index 1 and 3 at 119.3
+and 124.7 um, and the trace column at 232.7 and 238.1 um.
+
+The straps connect to a macro through M4-to-M5 vias on its M4 supply pins,
+so the table below counts both, read from the final DEFs. Each strap that
+crosses a 256x32 macro lands 55 vias on the pins of its net. The second VSS
+strap of index 1 and 3 (centre x = 124.89 um) ends 0.16 um inside their
+east edge and still lands all 55.
+
+.. list-table:: M5 straps and M4-to-M5 vias on each narrow macro (VDD / VSS)
+   :header-rows: 1
+
+   * - macro
+     - revision A of release 2.1, straps
+     - vias
+     - revision C, straps
+     - vias
+   * - ``u_lookup/u_index0/u_ram``
+     - 2 / 1
+     - 110 / 55
+     - 2 / 2
+     - 110 / 110
+   * - ``u_lookup/u_index1/u_ram``
+     - 1 / 1
+     - 55 / 55
+     - 2 / 2
+     - 110 / 110
+   * - ``u_lookup/u_index2/u_ram``
+     - 2 / 1
+     - 110 / 55
+     - 2 / 2
+     - 110 / 110
+   * - ``u_lookup/u_index3/u_ram``
+     - 1 / 1
+     - 55 / 55
+     - 2 / 2
+     - 110 / 110
+   * - ``u_trace/u_trace0/u_ram``
+     - 1 / 2
+     - 55 / 110
+     - 2 / 2
+     - 110 / 110
+   * - ``u_trace/u_trace1/u_ram``
+     - 1 / 2
+     - 55 / 110
+     - 2 / 2
+     - 110 / 110
+
+No strap is made wider. The feed points follow revision A's rule. The top
+level feeds the block from above at every M9 strap, every 43.2 um along it,
+so each strap is cut into 43.2 um pieces from its south end and gets a point
+at the centre of every piece that lies on it. On revision C's 22 M9 straps
+(11 of each net, VDD from x = 6.16 um and VSS from x = 16.96 um on a 21.6 um
+pitch) that gives three points a strap, at y = 23.76, 66.96 and 110.16 um,
+66 in all and 33 a rail. ``scripts/power_sources.py`` writes them from
+revision C's final DEF into the sign-off configuration. Revision A's list is
+not reused, because its fourth row, at y = 153.36 um, lies off revision C's
+die.
+
+The drop is judged by sign-off's IR check, static, with those points as
+ideal supplies, the cells' power from the workload run and the macros at the
+powers above, 81.8 mW in all. In the first sign-off run of revision C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - worst point
+     - revision A of release 2.1
+   * - VDD
+     - 1.57% (11.0 mV)
+     - upper trace macro, ``u_trace/u_trace1/u_ram``, at x = 235.30,
+       y = 127.01 um
+     - 1.29%, on ``u_lookup/u_index1/u_ram`` at x = 120.93, y = 25.49 um
+   * - VSS
+     - 2.12% (14.8 mV)
+     - ``u_lookup/u_index1/u_ram`` at x = 120.93, y = 25.10 um
+     - 2.32%, on ``u_lookup/u_index0/u_ram`` at x = 106.56, y = 25.10 um
+
+The VSS drop falls by 0.2 points now that every index macro has two VSS
+straps, and it stays on the index column. The VDD drop moves to the
+north-east corner. No VDD M9 strap lies east of x = 222.16 um, so the upper
+trace macro, whose top edge is 37.7 um above the last feed row, draws VDD
+sideways through M8 from that strap, while a VSS strap (x = 232.96 um) runs
+over the trace column. Both rails stay within the specification's 3%, with
+0.88 points left on VSS, so the grid keeps its straps and no feed row is
+added. The macros' power views are typical only, so both figures are
+estimates. They hold for feed rows at y = 23.76, 66.96 and 110.16 um. The
+check with the rows at another phase of the 43.2 um pitch has not been run,
+and a top that feeds the block at another phase must check the drop with
+its own points.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries the spare cells of release 2.0, added by the same
+placement step, so that revision C can take a metal-only change as release
+2.1 did. The 17 clusters stand at the middle of each unit and on the 3 x 2
+grid over revision C's own core, each with release 2.0's 23 cells and five
+ties. The final layout of the first trial has 476 instances named
+``spare_*``, 391 spare cells (1.0% of the 38,981 logic cells) and 85 ties,
+as in release 2.0.
+
+Emitter walk-back
+~~~~~~~~~~~~~~~~~
+
+The walk-back step runs from a trace macro's read data through the emitter's
+step logic (the entry decode and a six-stage ripple of full adders) and the
+trace unit's address multiplexer to the address pins. The multiplexer gives
+the emitter's address to whichever macro is full, so the path exists from
+each macro's read data to both macros' addresses. In revisions A and B the
+trace macros had at least 19 um of rows beside them. In revision C the
+macros stand stacked at the east edge with their pins west, and the only
+rows beside them are in the row gap, the north strip, the sliver between the
+two macros and the emitter's strip south of the stack. In the first trial
+the placer put the walk-back's registers and step logic in the north strip
+at x = 220 to 229 um and y = 114 to 134 um, beside the upper macro's read
+pins (y = 105.9 to 122.3 um), and one gate of the path in the row gap beside
+the lower macro's read pins. The emitter's
+mark vector also lies in the north-east corner (326 of its 440 flip-flops
+are north of y = 113 um), and its operation queue lies south of the stack
+by the operation pins.
+
+The wire is the new part of the budget. The worst path, from the upper
+macro's ``rd_out[31]`` to its own ``addr_in[7]``, runs through 182 um of
+routed nets. Most of it is in two nets of 52.5 and 51.0 um, from the NAND2
+beside the upper macro's read pins down to an AND2 in the row gap beside the
+lower macro (x = 227.7, y = 62.4 um) and back up. The wires' own delay is
+17.1 ps, but their load also slows the gates that drive them. Timed with pin
+loads alone, the same path is 122.2 ps faster, and the two long nets account
+for 28.4 ps of that, in their own delay and at their two drivers. The budget of that path at
+1.111 ns, from the final layout of the first trial with its extracted
+parasitics, in the final stage's timing setup at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,111.0
+   * - setup uncertainty
+     - -40.0
+   * - macro setup time
+     - -50.0
+   * - clock, one macro launching and capturing (reconvergence removes the
+       derate)
+     - -0.2
+   * - macro clock to ``rd_out``
+     - -239.8
+   * - step logic, 16 gates at their pin loads
+     - -455.8
+   * - two HB1xp67 on the address pin, at their pin loads
+     - -101.1
+   * - wire, 182 um: its own delay (17.1 ps) and the load it adds to the
+       gates
+     - -122.2
+   * - slack
+     - +101.9
+
+The first HB1xp67 (``rebuffer3314``) is a buffer that placement put on the
+address. The second (``hold13015``) is a delay cell that the ECO stage added
+for the short path from the write position into the macro's hold time (see
+Hold margin below), and the walk-back passes through it. The walk-back's own
+hold at FF is +258.6 ps.
+
+Each stage times the four directions with its own setup. Setup uncertainty
+is 40 ps at every stage and in sign-off. Placement uses ideal clocks and
+wires estimated from the placement, and it has made no setup repair yet. The
+clock tree stage uses propagated clocks and estimated wires, and the stages
+from routing on use extracted parasitics. The stages' reports list only the
+ten worst paths, so the figures below were read from each stage's database
+with that stage's setup. Sign-off lists the worst path into each pin, and 14
+of the 16 address pins take theirs from the upper macro, so it gives the
+upper macro's two directions only.
+
+.. list-table:: Walk-back slack at SS, from one trace macro's read data to
+   an address (first trial)
+   :header-rows: 1
+
+   * - stage
+     - upper to upper
+     - upper to lower
+     - lower to upper
+     - lower to lower
+   * - place
+     - +22.6 ps
+     - +71.7 ps
+     - +98.6 ps
+     - +147.7 ps
+   * - clock tree
+     - +85.2 ps
+     - +77.8 ps
+     - +101.4 ps
+     - +108.2 ps
+   * - route
+     - +123.3 ps
+     - +105.8 ps
+     - +127.3 ps
+     - +123.2 ps
+   * - ECO and final
+     - +101.9 ps
+     - +105.9 ps
+     - +122.2 ps
+     - +123.1 ps
+   * - sign-off, first run
+     - +109.5 ps
+     - +114.3 ps
+     - not listed
+     - not listed
+
+The final figures compare with +101.8 and +110.2 ps in revision A's first
+trial of release 2.0 and +85.9 ps for revision B in sign-off. The order of
+the four directions changes from stage to stage with the gates that repair
+moves, but from routing on every direction has 100 ps or more. The upper
+macro's own direction gains 79.3 ps between placement and the final layout.
+At placement the NAND2 that drives the 52.5 um net was an xp5 and one
+inverter drove 25 loads, so the step logic took 689.7 ps. The clock tree
+stage's setup repair upsized the NAND2, split the inverter's loads and
+remapped two gates, and on the final layout the step logic takes 545.2 ps,
+144.5 ps less. ``rebuffer3314`` was already on the address at placement
+and took 68.9 ps with its wire there, against 133.9 ps for both cells on the
+final layout. The ECO stage's delay cell took the direction from +123.3 ps
+after routing to +101.9 ps. With the 0.2 ps of clock, the sum
++22.6 + 144.5 - 65.0 - 0.2 gives the final +101.9 ps.
+
+At placement the paths from the upper macro's read data into the emitter's
+registers followed the walk-back at +48.5 to +52.4 ps. The block's worst path
+was in the loader at -17.9 ps, from ``u_loader/s2_sum[33]`` through the
+anchor hash's adder to the index address register ``u_loader/idx_addr[15]``,
+within the 56 ps that placement may leave before the clock tree. The first
+trial's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS
+     - hold at FF
+     - cells
+     - SLVT
+   * - place (ideal clocks)
+     - -17.9 ps
+     - not timed
+     - 46,704
+     - not counted
+   * - clock tree
+     - +54.0 ps
+     - +8.8 ps
+     - 47,563
+     - 2.9%
+   * - route
+     - +64.2 ps
+     - -2.9 ps
+     - 49,394
+     - 2.8%
+   * - ECO and final
+     - +64.2 ps
+     - +11.5 ps
+     - 50,146
+     - 2.8%
+   * - sign-off, first run
+     - +71.4 ps
+     - +10.8 ps
+     - 50,146
+     - 2.8%
+
+Port timing
+~~~~~~~~~~~
+
+Sign-off times each port against its budget from the mean clock arrival at
+the registers (at SS the clock pin of ``u_lane3/target_q[194]``).
+The worst path of each port group in the first sign-off run at SS, with the
+distance from the pin to the register along x and y:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - worst path
+     - slack
+     - distance
+   * - ``ops_tready``
+     - to ``u_emitter/queue_count[0]``
+     - +71.4 ps
+     - 24 um
+   * - ``ops_tdata``
+     - from ``u_emitter/out_op[15]``
+     - +214.1 ps
+     - 29 um
+   * - ``ops_tvalid``, ``ops_tlast``
+     - from ``core_reset``
+     - +195.5, +173.4 ps
+     - 128, 127 um
+   * - ``target_tdata``
+     - to ``u_window/beat_q[50]``
+     - +233.5 ps
+     - 54 um
+   * - ``target_tvalid``
+     - to ``u_window/win_count[5]``
+     - +135.9 ps
+     - 110 um
+   * - ``target_tlast``
+     - to ``u_window/target_framing_error``
+     - +180.5 ps
+     - 40 um
+   * - ``target_tready``
+     - from ``core_reset``
+     - +156.5 ps
+     - 91 um
+   * - ``base_tdata``
+     - to ``u_loader/row_buffer[407]``
+     - +153.2 ps
+     - 183 um
+   * - ``base_tvalid``
+     - to the enable of the loader's clock gate
+     - +123.9 ps
+     - 171 um
+   * - ``base_tlast``
+     - to ``u_loader/base_framing_error``
+     - +258.1 ps
+     - 146 um
+   * - ``base_tready``
+     - from ``core_reset``
+     - +153.7 ps
+     - 134 um
+   * - ``lite_*`` inputs (``lite_clk``)
+     - ``lite_araddr[2]`` to ``u_regs/r_data[14]``
+     - +391.9 ps
+     - 113 um
+   * - ``lite_*`` outputs (``lite_clk``)
+     - from ``lite_reset`` to ``lite_wready``
+     - +556.9 ps
+     - 64 um
+   * - ``rst_n``
+     - to ``core_reset``
+     - +335.5 ps
+     - 187 um
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - ``scan_in[13]`` in, ``scan_out[7]`` out
+     - +255.7, +242.6 ps
+     - 135, 106 um
+
+``ops_tready`` is the block's worst path, +71.4 ps against +129.9 ps in
+revision A's release 2.1 sign-off, although its loads are nearer its pin.
+The 114 register inputs that it reaches lie 15 um from the pin on average
+and at most 47 um, against 36 and 65 um in revision A. The loss is in the cells on
+the input and in the register that the worst path ends at. The flow's final
+timing of both layouts at SS (+64.2 and +118.8 ps) splits the 54.6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision C
+     - revision A of release 2.1
+     - change
+   * - delay cells on the input
+     - 100.0 ps: an HB1xp67 as the input buffer and an HB2xp67 from the
+       clock tree stage's hold repair
+     - 68.7 ps: an HB2xp67 and a BUFx3 input buffer
+     - -31.3 ps
+   * - logic to the worst register
+     - 194.2 ps, five gates of the queue count's increment
+     - 169.0 ps, five gates into a queue data bit (``queue0[35]``)
+     - -25.2 ps
+   * - register setup time
+     - 39.6 ps
+     - 30.0 ps
+     - -9.6 ps
+   * - capturing clock against the mean arrival
+     - 47.0 ps early
+     - 58.0 ps early
+     - +11.0 ps
+   * - pin and its wire
+     - 1.0 ps
+     - 1.5 ps
+     - +0.5 ps
+
+The delay cells are there for hold at FF. The minimum input delay of 0 ps
+counts from the mean arrival, and at FF the queue's clock arrives 21.8 ps
+after it. Without the HB2xp67 (27.8 ps at FF) the input would have about
++3 ps of hold against the flow's +31.1 ps.
+
+``base_tvalid`` into the enable of the loader's clock gate, release 2.0's
+blocking case, has +123.9 ps in sign-off and +122.0 ps in the flow. The
+enable is captured at the gate's clock pin, which the tree reaches at
+96.0 ps at SS, 200.9 ps ahead of the mean arrival from which the budget
+counts. Placement, on ideal clocks, reads this path too well by about that
+much, and only the stages from the clock tree on time it as it is.
+
+Hold margin
+~~~~~~~~~~~
+
+The macros' typical-only views give every input pin (address, write data,
+chip enable and write enable) a hold time and a setup time of 50 ps. The one
+view serves both corners, and the derate acts on the macros' delays (clock
+to ``rd_out``, 0.90 early and 1.10 late), not on their checks. So the 50 ps
+applies unchanged at SS, TT and FF. At FF a path into a macro must arrive at
+least 60 ps after the macro's clock (the hold time and 10 ps of uncertainty),
+and the ECO stage repairs it to 68 ps with its 8 ps margin. In the first
+sign-off run the worst hold into a macro input is +21.2 ps at FF (a bank's
+``wd_in``) and +112.2 ps at SS.
+
+Meeting it takes delay cells at the macro inputs. The final layout of the
+first trial has 5,530 delay cells in all, of which 1,956 stand directly
+ahead of a macro input. The clock tree stage added 1,153 of these, the
+routing stage 736 and the ECO stage 67 of its 752.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - input pins
+     - pins with delay cells
+     - delay cells
+   * - eight 64x256 banks
+     - 2,112
+     - 1,255
+     - 1,659
+   * - four 256x32 index macros
+     - 168
+     - 152
+     - 286
+   * - two 256x32 trace macros
+     - 84
+     - 11
+     - 11
+
+The ECO stage keeps the 900 MHz grade's margin of 8 ps, which must cover the
+offset between the flow's hold and sign-off's and the 4 to 6 ps by which a
+top's flat timing reads hold inside the block worse. On revision C the
+offset is small. The flow's worst hold at FF is +11.5 ps and sign-off's
++10.8 ps. Both read +11.5 ps on the worst register path
+(``u_loader/s5_bucket[6]`` to ``u_loader/bucket_valid[681]``), and sign-off's
+worst is a port path, ``scan_in[3]`` into lane 0's chain, which the flow
+reads at +17.5 ps. Sign-off's +10.8 ps leaves room for the top's 4 to 6 ps,
+so the margin stays at 8 ps.
+
+Equivalence with revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C's final netlist is proved equal to revision A's final netlist of
+release 2.1 by the equivalence checker (``make equivalence-revc``), register
+by register in functional mode. Each layout stitched its own chains by
+placement, so ``scan_out[k]`` is driven by different flip-flops in the two.
+The check therefore takes ``scan_out`` off copies of both netlists (the
+port becomes a wire) and holds ``scan_en`` at 0. Both clocks are listed, and
+glitches on clocks and resets are not looked for. The 14 macros are compared
+at their pins. Registers are paired by name, 8,386 on each side, the 12
+clock gates and the 34 spare flip-flops included, with none unpaired or
+renamed. The spare flip-flops have their clocks and inputs tied low in both
+netlists. The tap cells, which carry no logic, are left out (5,219 in
+revision A's netlist and 3,065 in revision C's), and the unused spare gates
+drive no compare point, so they enter no comparison. The eight cells of cluster 10 that release 2.1's
+metal change wired are logic in revision A and tied spares in revision C,
+and they are compared through the registers and outputs that they feed, not
+by name. The check passes on the first trial. The scan chains are checked
+apart from it, by the scan flush simulation through all 16 chains
+(``make scan-flush-revc``) and by the floorplan check's chain rule.
+
+Settings of the stage scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision C uses revision A's scripts. Everything that differs is a make
+variable read by one script, and each variable's default gives release 1.0's
+revision A exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - script
+     - default
+     - revision A, releases 2.0 and 2.1
+     - revision C
+   * - ``DIE_WIDTH``, ``DIE_HEIGHT``
+     - ``flow/floorplan.tcl``
+     - die sized from the synthesized area at 41% and 1.6:1
+     - 282.96, 176.85 um
+     - 241.65, 151.02 um
+   * - ``PINS_FROM``
+     - ``flow/pins.tcl``
+     - none, every pin placed by formula
+     - ``build/denc/pins.tsv``
+     - ``build/denc/pins.tsv``
+   * - ``PINS_FROM_EDGES``
+     - ``flow/pins.tcl``
+     - ``west north east south``
+     - default
+     - ``west north south``, north pins on the new north edge
+   * - ``TRACE_COLUMN``
+     - ``flow/floorplan.tcl``
+     - ``middle``, a column ``EAST_GAP`` from the east edge, level with the
+       lane block, pins east
+     - default
+     - ``north-east``, stacked in the corner, pins west, operation pins
+       south of the stack
+   * - ``PDN_M5_OFFSET``
+     - ``flow/power_grid.tcl``
+     - 0.3 um
+     - default
+     - 3.74 um
+   * - ``SPARE_CELLS``
+     - ``flow/place.tcl``
+     - 0, no spares
+     - 1
+     - 1
+   * - ``MACRO_CLOCK_EARLY``
+     - ``flow/cts.tcl``
+     - 0, macro clock pins left where the builder put them
+     - 1
+     - 1
+   * - ``ECO_HOLD_MARGIN``
+     - ``flow/eco.tcl``
+     - 15 ps
+     - 8 ps
+     - 8 ps
+
+The floorplan's channel settings (``WEST_GAP`` 5.4, ``LANE_CHANNEL`` 24.0,
+``INDEX_CHANNEL`` 6.0 and ``LANE_ROW_GAP`` 15.12 um) stay at their defaults,
+which are revision A's, and ``EAST_GAP`` is not used with the north-east
+stack.

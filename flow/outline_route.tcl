@@ -5,10 +5,12 @@
 # without timing or repair, and routed with the routing stage's reserve. The
 # router's log gives each layer's usage and overflow, and the zones of the
 # floorplan (the lane channels, the index channel, the row gap, the north
-# strip, the east column and the west gap) are written out, so that
-# scripts/outline_zones.py can report each zone's use of its tracks and its
-# gcells that dip into the reserve; a channel is then never narrowed below
-# what routing needs. Nothing is written back to the database.
+# strip, the east column, the passage between lane 3 and the trace column,
+# the east strip south of the trace column and the west gap) are written
+# out, so that scripts/outline_zones.py can report each zone's use of its
+# tracks and its gcells that dip into the reserve; a channel is then never
+# narrowed below what routing needs. Nothing is written back to the
+# database.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/platform.tcl
@@ -62,6 +64,8 @@ lassign [macro_box {^u_trace\W+u_trace0\W}] tx0 ty0 tx1 ty1
 lappend zones "row gap" [list $cx0 $ay1 $dx1 $by0]
 lappend zones "north strip" [list $cx0 $by1 $tx0 $cy1]
 lappend zones "east column" [list $dx1 $cy0 $cx1 $cy1]
+lappend zones "lane 3 passage" [list $dx1 $dy0 $tx0 $dy1]
+lappend zones "east strip south" [list $dx1 $cy0 $cx1 $ty0]
 lappend zones "west gap" [list $cx0 $cy0 $ax0 $by1]
 
 # Zones, for scripts/outline_zones.py, which reads them with the congestion

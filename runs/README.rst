@@ -246,6 +246,26 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15, b12, a18 and b15
      - as a09, b06, a12, b09, a15, b12, a18 and b15
+   * - c01
+     - revision C, release 2.1's synthesis, files of commit a39d924
+     - outline route, first layout and its sign-off; PASS but ``record``
+     - +71.4 (sign-off)
+     - 0
+     - +36.0 / +10.8
+     - 0
+     - 0
+     - 50,146
+     - 6,593
+   * - c02
+     - revision C, files of commit a39d924 (layout of c01)
+     - whole sign-off with ``--record``, PASS
+     - +71.4 (sign-off)
+     - 0
+     - +36.0 / +10.8
+     - 0
+     - 0
+     - 50,146
+     - 6,593
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -281,6 +301,8 @@ Records
   release 2.0
 - ``a19-release.rst``: the release run of releases 1.0 to 2.1 on all eight
   configurations
+- ``c01-revision-c.rst``: revision C's outline route, its first layout, and
+  its sign-off (runs c01 and c02), beside revision A 2.1
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.
@@ -289,4 +311,6 @@ runs a15 and b12. ``final.png`` is drawn 560 pixels wide, too narrow for a cell 
 take a pixel, so it shows the placement density on a 2 um grid in place of
 the cells. ``change_a.png`` and ``change_b.png`` are release 2.1's changed
 regions, drawn by ``make change-pictures`` with the touched nets
-highlighted; ``change_a.png`` is the README's picture.
+highlighted; ``change_a.png`` is the README's picture. ``final_revc.png``
+is revision C's routed layout of runs c01 and c02, drawn 560 pixels wide
+with the placement density like ``final.png``.

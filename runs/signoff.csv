@@ -74,6 +74,21 @@ denc_900_revb_eco,setup_slack_ns,0.085873
 denc_900_revb_eco,synth_cells,39075
 denc_900_revb_eco,timed_endpoints,38234
 denc_900_revb_eco,wire_length_um,453380
+denc_900_revc,bench_cycles,15599
+denc_900_revc,bench_job_cycles,5136
+denc_900_revc,bench_latency_cycles,5254
+denc_900_revc,cell_area_um2,6592.64
+denc_900_revc,core_area_um2,34795
+denc_900_revc,die_area_um2,36494
+denc_900_revc,excepted_endpoints,0
+denc_900_revc,exceptions,2
+denc_900_revc,hold_slack_ns,0.010829
+denc_900_revc,period_ns,1.111
+denc_900_revc,power_mw,81.8055
+denc_900_revc,setup_slack_ns,0.071353
+denc_900_revc,synth_cells,39075
+denc_900_revc,timed_endpoints,38234
+denc_900_revc,wire_length_um,430321
 denc_eco,bench_cycles,15599
 denc_eco,bench_job_cycles,5136
 denc_eco,bench_latency_cycles,5254
