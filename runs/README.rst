@@ -246,6 +246,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15, b12, a18 and b15
      - as a09, b06, a12, b09, a15, b12, a18 and b15
+   * - a20, b17, c03
+     - commit 4bfa907
+     - release run of releases 1.0 to 3.0, PASS on all nine
+     - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
+     - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
    * - c01
      - revision C, release 2.1's synthesis, files of commit a39d924
      - outline route, first layout and its sign-off; PASS but ``record``
@@ -301,6 +311,8 @@ Records
   release 2.0
 - ``a19-release.rst``: the release run of releases 1.0 to 2.1 on all eight
   configurations
+- ``a20-release.rst``: the release run of releases 1.0 to 3.0 on all nine
+  configurations, with every own check of ``make signoff``
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1
 

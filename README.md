@@ -27,8 +27,13 @@ two of each net cross every narrow macro. The RTL is release 2.1's, unchanged.
 passed, with `--record`, on the build of the files committed as a39d924,
 whose layout later commits leave unchanged), and every own check of
 revision C in `make signoff-revc`'s list passed, each run by its target.
-The release run of all nine configurations from a clean checkout beside the
-locked files is not yet made on this commit.
+The release run (commit 4bfa907 in a clean checkout beside the locked
+files, empty build folder, runs a20, b17 and c03) gave SIGNOFF PASS with
+`--release` for all nine configurations of releases 1.0 to 3.0, with `lock`
+judged and `record` holding every figure to `runs/signoff.csv`, and all 93
+own-check steps of `make signoff` passed
+([runs/a20-release.rst](runs/a20-release.rst)). **Release 3.0 is declared
+on commit 4bfa907**; the commits after it add only this record.
 
 Open, and not checked by any run:
 
