@@ -2002,3 +2002,46 @@ $(A_OUTLINE)/route_zones.rpt: $(A_OUTLINE)/outline.key
 	python3 scripts/outline_zones.py --zones $(A_OUTLINE)/outline_zones.tsv --guides $(A_OUTLINE)/outline.guide \
 	    --congestion $(A_OUTLINE)/outline_congestion.rpt --report $(A_OUTLINE)/outline_route.rpt
 	python3 scripts/outline_zones.py --zones $(A_OUTLINE)/outline_zones.tsv --def $(M21)/final.def --report $@
+
+# Power by group, unit and macro duty, from sign-off's power runs: release
+# 3.0's workload and idle window (signoff-revc and idle-power-revc make them),
+# and the same beside release 3.1's. A missing run folder fails the report,
+# so power-breakdown-revc-lp fails until release 3.1's runs exist.
+.PHONY: power-breakdown-revc power-breakdown-revc-lp power-breakdown-fault
+
+POWER_REVC = build/signoff/denc_900_revc
+POWER_DUTY_PLAN = tests/cases/macro_duty_plan.tsv
+POWER_RUNS_REVC = --run "release 3.0 workload" $(POWER_REVC) --run "release 3.0 idle window" $(POWER_REVC)_idle
+
+power-breakdown-revc:
+	python3 scripts/power_breakdown.py $(POWER_RUNS_REVC) --expect-duty $(POWER_DUTY_PLAN) \
+	    --report build/signoff/power_breakdown_revc.rpt
+
+power-breakdown-revc-lp:
+	python3 scripts/power_breakdown.py $(POWER_RUNS_REVC) \
+	    --run "release 3.1 workload" build/signoff/denc_900_revc_lp \
+	    --run "release 3.1 idle window" build/signoff/denc_900_revc_lp_idle \
+	    --expect-duty $(POWER_DUTY_PLAN) --report build/signoff/power_breakdown_revc_lp.rpt
+
+# The fault target runs the script on two broken copies of release 3.0's
+# workload run, one without a trace macro's instance power and one without a
+# bank's ce_in activity, and passes only when it fails on both
+POWER_FAULT_DIR = build/signoff/power_breakdown_fault
+
+power-breakdown-fault:
+	rm -rf $(POWER_FAULT_DIR)
+	for case in macro_removed ce_removed; do \
+	    mkdir -p $(POWER_FAULT_DIR)/$$case/power $(POWER_FAULT_DIR)/$$case/activity && \
+	    cp $(POWER_REVC)/report.json $(POWER_FAULT_DIR)/$$case/ && \
+	    cp $(POWER_REVC)/activity/run.log $(POWER_FAULT_DIR)/$$case/activity/ || exit 1; \
+	done
+	sed -f tests/cases/power_macro_removed.sed $(POWER_REVC)/power/instances.tsv \
+	    > $(POWER_FAULT_DIR)/macro_removed/power/instances.tsv
+	cp $(POWER_REVC)/activity/activity.tcl $(POWER_FAULT_DIR)/macro_removed/activity/
+	cp $(POWER_REVC)/power/instances.tsv $(POWER_FAULT_DIR)/ce_removed/power/
+	sed -f tests/cases/power_ce_removed.sed $(POWER_REVC)/activity/activity.tcl \
+	    > $(POWER_FAULT_DIR)/ce_removed/activity/activity.tcl
+	! python3 scripts/power_breakdown.py --run "macro removed" $(POWER_FAULT_DIR)/macro_removed \
+	    --run "ce_in removed" $(POWER_FAULT_DIR)/ce_removed --report $(POWER_FAULT_DIR)/check.rpt > /dev/null
+	grep -q '^FAIL macro removed: macro Liberty power sums to [0-9.]* mW' $(POWER_FAULT_DIR)/check.rpt
+	grep -q '^FAIL ce_in removed: .* no activity for u_lane2/u_bank_odd/u_ram/ce_in$$' $(POWER_FAULT_DIR)/check.rpt
