@@ -2003,6 +2003,43 @@ $(A_OUTLINE)/route_zones.rpt: $(A_OUTLINE)/outline.key
 	    --congestion $(A_OUTLINE)/outline_congestion.rpt --report $(A_OUTLINE)/outline_route.rpt
 	python3 scripts/outline_zones.py --zones $(A_OUTLINE)/outline_zones.tsv --def $(M21)/final.def --report $@
 
+# Release 3.1: revision C with each macro's clock gated by its accesses
+# (specification, "Power recovery (release 3.1)"). The RTL is release 2.1's
+# with a third patch, applied to a copy; it is synthesized at the 900 MHz
+# grade's constraints and laid out by revision C's scripts and settings, with
+# each macro's gate placed at its clock pin and hung early from the tree.
+R31 = build/release31
+R31_PATCHES = $(sort $(wildcard eco/release31/*.patch))
+R31_RTL_DIR = $(R31)/rtl
+R31_RTL = $(patsubst rtl/%,$(R31_RTL_DIR)/%,$(RTL))
+L31 = build/denc_900_revc_lp
+
+.PHONY: rtl-31 synth-31
+
+rtl-31: $(R31)/rtl.done
+
+$(R31)/rtl.key: FORCE
+	$(call content_key,$(RTL) $(wildcard rtl/sim/*.v) $(ECO_PATCHES) $(R21_PATCHES) $(R31_PATCHES),)
+
+$(R31)/rtl.done: $(R31)/rtl.key
+	@test -n "$(R31_PATCHES)"
+	rm -rf $(R31_RTL_DIR) && mkdir -p $(R31_RTL_DIR)
+	cp -r rtl/. $(R31_RTL_DIR)/
+	@for patch in $(ECO_PATCHES) $(R21_PATCHES) $(R31_PATCHES); do \
+	    echo "rtl-31: $$patch"; \
+	    patch -d $(R31_RTL_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+synth-31: $(R31)/synth.v
+
+$(R31)/synth.key: $(R31)/rtl.done FORCE
+	$(call content_key,$(R31_RTL) $(subst $(comma), ,$(G9_SYNTH_SDC)) tools/synth.tcl,$(call SYNTHESIZE_GRADE,$(R31),$(R31_RTL),$(G9_SYNTH_SDC)),$(SYNTHESIS_VERSION))
+
+$(R31)/synth.v: $(R31)/synth.key
+	$(call SYNTHESIZE_GRADE,$(R31),$(R31_RTL),$(G9_SYNTH_SDC)) > $(R31)/synth.log 2>&1 || { tail -30 $(R31)/synth.log; exit 1; }
+	@cat $(R31)/synth_figures.txt
+
 # Power by group, unit and macro duty, from sign-off's power runs: release
 # 3.0's workload and idle window (signoff-revc and idle-power-revc make them),
 # and the same beside release 3.1's. A missing run folder fails the report,
