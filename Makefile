@@ -2040,6 +2040,45 @@ $(R31)/synth.v: $(R31)/synth.key
 	$(call SYNTHESIZE_GRADE,$(R31),$(R31_RTL),$(G9_SYNTH_SDC)) > $(R31)/synth.log 2>&1 || { tail -30 $(R31)/synth.log; exit 1; }
 	@cat $(R31)/synth_figures.txt
 
+# Layout: revision C's settings, and in the tree stage each macro's gate at
+# its clock pin, hung early with its own delay counted
+L31_SET_floorplan = $(R3_SET_floorplan)
+L31_SET_place = $(R3_SET_place) PLACE_REPAIR_SETUP=1
+L31_SET_cts = $(R3_SET_cts) MACRO_CLOCK_GATES=1
+L31_SET_eco = $(R3_SET_eco)
+L31_STAGE = $(L31_SET_$(2)) $(call LAYOUT_STAGE_GRADE,$(1),$(L31)/$(2).log,$(L31),$(R31)/synth.v,$(G9_SDC))
+
+.PHONY: floorplan-revc-lp place-revc-lp cts-revc-lp route-revc-lp eco-revc-lp final-revc-lp
+
+# $(call l31_stage,stage,script,database read,more inputs)
+define l31_stage
+$(L31)/$(1).key: $(3) $(4) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(3) $(4),$$(call L31_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
+
+$(L31)/$(1).odb: $(L31)/$(1).key
+	$$(call L31_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(L31)/$(1).log; exit 1; }
+endef
+
+$(eval $(call l31_stage,floorplan,flow/floorplan.tcl,$(R31)/synth.v,$(G9_PINS)))
+$(eval $(call l31_stage,scan,flow/scan_insert.tcl,$(L31)/floorplan.odb))
+$(eval $(call l31_stage,place,flow/place.tcl,$(L31)/scan.odb))
+$(eval $(call l31_stage,cts,flow/cts.tcl,$(L31)/place.odb))
+$(eval $(call l31_stage,route,flow/route.tcl,$(L31)/cts.odb))
+$(eval $(call l31_stage,eco,flow/eco.tcl,$(L31)/route.odb))
+$(eval $(call l31_stage,final,flow/final.tcl,$(L31)/eco.odb))
+
+floorplan-revc-lp: $(L31)/floorplan.odb
+
+place-revc-lp: $(L31)/place.odb
+
+cts-revc-lp: $(L31)/cts.odb
+
+route-revc-lp: $(L31)/route.odb
+
+eco-revc-lp: $(L31)/eco.odb
+
+final-revc-lp: $(L31)/final.odb
+
 # Power by group, unit and macro duty, from sign-off's power runs: release
 # 3.0's workload and idle window (signoff-revc and idle-power-revc make them),
 # and the same beside release 3.1's. A missing run folder fails the report,
@@ -2082,3 +2121,11 @@ power-breakdown-fault:
 	    --run "ce_in removed" $(POWER_FAULT_DIR)/ce_removed --report $(POWER_FAULT_DIR)/check.rpt > /dev/null
 	grep -q '^FAIL macro removed: macro Liberty power sums to [0-9.]* mW' $(POWER_FAULT_DIR)/check.rpt
 	grep -q '^FAIL ce_in removed: .* no activity for u_lane2/u_bank_odd/u_ram/ce_in$$' $(POWER_FAULT_DIR)/check.rpt
+
+# Picture of release 3.1's routed layout
+.PHONY: picture-revc-lp
+
+picture-revc-lp: $(L31)/final.odb
+	mkdir -p $(PICTURES_DIR)
+	RESULTS_DIR=$(L31) STAGE=final PICTURE=$(PICTURES_DIR)/final_revc_lp.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
+	    > $(PICTURES_DIR)/final_revc_lp.log 2>&1

@@ -65,19 +65,82 @@ set delay_cell BUFx4_ASAP7_75t_SL
 # arrivals spread far from the registers'. Each macro clock pin is driven
 # instead by a buffer of its own at the pin, which the builder clusters and
 # balances with the registers near it.
+#
+# With MACRO_CLOCK_GATES=1, a macro whose clock pin is driven by a clock gate
+# of its own has that gate moved to the row point nearest the pin, and the
+# buffer goes in at the gate's clock input instead, so that the gate drives
+# only the pin and the buffer, hung early below, carries the gate's delay.
+
+# The clock gate that drives a macro's clock pin, or none
+proc macro_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+# Places an instance in the row nearest a point, centred on it
+proc place_at_row {inst x y} {
+    set best ""
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$x < [$box xMin]} {
+            set distance [expr {$distance + [$box xMin] - $x}]
+        } elseif {$x > [$box xMax]} {
+            set distance [expr {$distance + $x - [$box xMax]}]
+        }
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $row
+        }
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set left [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
+# The netlist's ICGx1 took 190 ps into a macro's 25 fF clock pin at SS, so
+# each macro's gate is swapped for a stronger one of the same function.
+set macro_clock_gates [flow_setting MACRO_CLOCK_GATES 0]
+set macro_gate_cell ICGx4_ASAP7_75t_SL
 set macro_clock_buffers {}
+set moved_gates 0
 foreach pin [all_registers -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {![[[$iterm getInst] getMaster] isBlock]} {
         continue
     }
-    set location [microns [pin_location $pin]]
-    lappend macro_clock_buffers [insert_buffer -buffer_cell $macro_clock_cell -load_pins $pin \
+    set load $pin
+    if {$macro_clock_gates} {
+        set gate [macro_gate $iterm]
+        if {$gate ne ""} {
+            replace_cell [get_cells [$gate getName]] $macro_gate_cell
+            place_at_row $gate {*}[pin_location $pin]
+            set_dont_touch [get_nets -of_objects [get_pins "[$gate getName]/GCLK"]]
+            set load [get_pins "[$gate getName]/CLK"]
+            incr moved_gates
+        }
+    }
+    set location [microns [pin_location $load]]
+    lappend macro_clock_buffers [insert_buffer -buffer_cell $macro_clock_cell -load_pins $load \
         -location $location -buffer_name macro_clock -net_name macro_clock]
 }
 set_dont_touch $macro_clock_buffers
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $macro_clock_buffers -filter "direction == output"]]
-puts "cts: [llength $macro_clock_buffers] macro clock pins behind their own buffers"
+puts "cts: [llength $macro_clock_buffers] macro clock pins behind their own buffers, $moved_gates through their gates"
 
 # Trunks
 # Each clock runs from its port to the middle of the box around its registers
@@ -227,6 +290,14 @@ if {[flow_setting MACRO_CLOCK_EARLY 0]} {
         }
         set clock_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_name/Y]] \
             -filter "direction == input"] 0]
+        # Through the macro's own gate, whose delay the buffer's then counts
+        set gate_enable {}
+        if {[string match ICG* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+            set gate [get_full_name [get_cells -of_objects $clock_pin]]
+            set gate_enable [get_pins $gate/ENA]
+            set clock_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] \
+                -filter "direction == input"] 0]
+        }
         set macro [get_name [get_cells -of_objects $clock_pin]]
         set macro_arrival [pin_arrival [get_full_name $clock_pin]]
         set buffer_delay [expr {$macro_arrival - [pin_arrival $buffer_name/A]}]
@@ -235,6 +306,9 @@ if {[flow_setting MACRO_CLOCK_EARLY 0]} {
             -endpoint_path_count 1]
         set incoming [find_timing_paths -to [get_cells $macro] -path_delay max -group_path_count 20 \
             -endpoint_path_count 1]
+        if {$gate_enable ne {}} {
+            lappend incoming {*}[find_timing_paths -to $gate_enable -path_delay max -group_path_count 1]
+        }
         if {[llength $outgoing] == 0} {
             continue
         }

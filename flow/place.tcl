@@ -40,6 +40,15 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair on the final placement, where the grade asks for it
+# (PLACE_REPAIR_SETUP=1). The placer's own rebuffering runs at its timing
+# iterations and can leave a long chain on a wide select once cells move on.
+if {[flow_setting PLACE_REPAIR_SETUP 0]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup
+}
 detailed_placement
 check_placement
 
