@@ -602,7 +602,7 @@ views-eco-b: VIEW_LAYOUT = $(ECO_B)
 views-eco-b: VIEW_EAST_PINS = $(VIEWS_ECO_B)/denc_revb_eco_east_pins.tsv
 views-eco-b: $(ECO_B)/final.odb
 
-views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b views-revc:
+views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b views-revc views-revc-lp:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -q '^set_driving_cell' $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(VIEW_NAME)_func_model.sdc
@@ -2129,3 +2129,140 @@ picture-revc-lp: $(L31)/final.odb
 	mkdir -p $(PICTURES_DIR)
 	RESULTS_DIR=$(L31) STAGE=final PICTURE=$(PICTURES_DIR)/final_revc_lp.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
 	    > $(PICTURES_DIR)/final_revc_lp.log 2>&1
+
+# Release 3.1's own checks: the floorplan as revision C's, every pin as in
+# release 3.0, and the abstract and east pin order against release 3.0's
+# committed files, since release 3.1 is a drop-in for it
+L31_SPARES = $(R3_SPARES)
+L31_FLOORPLAN_FAULT_DIR = $(L31)/check_floorplan_fault
+L31_PINS_FAULT_DIR = $(L31)/check_pins_fault
+VIEWS_REVC_LP = $(VIEWS_ROOT)/denc_900_revc_lp
+
+.PHONY: check-floorplan-revc-lp check-floorplan-place-revc-lp check-floorplan-revc-lp-fault revc-lp-pins
+.PHONY: revc-lp-pins-fault scan-flush-revc-lp clock-check-revc-lp vt-share-revc-lp views-revc-lp
+.PHONY: abstract-pins-revc-lp east-pins-revc-lp
+
+check-floorplan-revc-lp: $(L31)/final.odb
+	python3 scripts/check_floorplan.py --results $(L31) --def $(L31)/final.def --revision c \
+	    --kept $(G9)/final.def --spares $(L31_SPARES)
+
+check-floorplan-place-revc-lp: $(L31)/place.odb
+	python3 scripts/check_floorplan.py --results $(L31) --revision c --kept $(BUILD)/floorplan.def \
+	    --spares $(L31_SPARES)
+
+check-floorplan-revc-lp-fault: $(L31)/place.odb
+	mkdir -p $(L31_FLOORPLAN_FAULT_DIR)
+	sed -f tests/cases/revc_place_faults.sed $(L31)/place.def > $(L31_FLOORPLAN_FAULT_DIR)/place.def
+	! python3 scripts/check_floorplan.py --results $(L31) --def $(L31_FLOORPLAN_FAULT_DIR)/place.def --revision c \
+	    --kept $(BUILD)/floorplan.def --spares $(L31_SPARES) > $(L31_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL kept pins: lite_araddr\[2\] is' $(L31_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL spare cells: [0-9]* spare cells, $(L31_SPARES) expected' $(L31_FLOORPLAN_FAULT_DIR)/check.out
+
+revc-lp-pins: $(L31)/final.odb $(R3)/final.odb
+	python3 scripts/check_revb_pins.py --same --reference $(R3)/final.def --candidate $(L31)/final.def \
+	    --write-east-pins $(L31)/east_pins.tsv
+
+revc-lp-pins-fault: $(L31)/final.odb $(R3)/final.odb
+	mkdir -p $(L31_PINS_FAULT_DIR)
+	sed -f tests/cases/revc_pin_moved.sed $(L31)/final.def > $(L31_PINS_FAULT_DIR)/final.def
+	! python3 scripts/check_revb_pins.py --same --reference $(R3)/final.def \
+	    --candidate $(L31_PINS_FAULT_DIR)/final.def > $(L31_PINS_FAULT_DIR)/check.out
+	grep -q '^FAIL same pins: target_tdata\[0\]' $(L31_PINS_FAULT_DIR)/check.out
+
+scan-flush-revc-lp: $(L31)/final.odb
+	$(call ECO_SCAN_FLUSH,$(L31))
+
+clock-check-revc-lp: $(L31)/final.odb
+	FUNC_SDC=$(G9_SDC) scripts/clock_tree_check $(L31)/final.def --report $(L31)/clock_tree.rpt
+
+vt-share-revc-lp: $(L31)/final.odb
+	scripts/vt_share $(L31)/final.v > $(L31)/vt_share.rpt; status=$$?; cat $(L31)/vt_share.rpt; exit $$status
+
+# Views of release 3.1; its abstract and east pins are held to release 3.0's
+# committed files in handoff/, the macro's name included
+views-revc-lp: VIEW_NAME = denc_900_revc_lp
+views-revc-lp: VIEW_LAYOUT = $(L31)
+views-revc-lp: VIEW_EAST_PINS = $(VIEWS_REVC_LP)/denc_900_revc_lp_east_pins.tsv
+views-revc-lp: private FUNC_SDC = $(G9_SDC)
+views-revc-lp: private VIEW_SETTINGS = VIEW_PERIOD=1111
+views-revc-lp: $(L31)/final.odb
+
+abstract-pins-revc-lp:
+	python3 scripts/check_abstract_pins.py --committed handoff/denc_900_revc.lef --built $(VIEWS_REVC_LP)/denc_900_revc_lp.lef
+
+east-pins-revc-lp:
+	test -s $(VIEWS_REVC_LP)/denc_900_revc_lp_east_pins.tsv
+	sed 1d handoff/denc_900_revc_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_committed_revc_lp.tsv
+	sed 1d $(VIEWS_REVC_LP)/denc_900_revc_lp_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_revc_lp.tsv
+	diff $(VIEWS_ROOT)/work/east_pins_committed_revc_lp.tsv $(VIEWS_ROOT)/work/east_pins_revc_lp.tsv
+
+# Control outputs after both resets from an all-X start on release 3.1's
+# final netlist, and every macro's clock pin and the enable of the clock gate
+# that drives it. The fault target gives index macro 2's gate an enable from
+# a register without reset in a copy, and passes only when the check fails
+# naming that macro.
+L31_XCHECK_FAULT_DIR = $(L31)/xcheck_fault
+
+.PHONY: xcheck-revc-lp xcheck-revc-lp-fault idle-power-revc-lp idle-power-revc-lp-fault
+
+xcheck-revc-lp: $(L31)/final.odb
+	$(XCHECK) $(L31)/final.v --macro-gates --work $(L31)/xcheck --report $(L31)/xcheck.rpt
+
+xcheck-revc-lp-fault: $(L31)/final.odb
+	mkdir -p $(L31_XCHECK_FAULT_DIR)
+	sed -f tests/cases/xcheck_gate_enable_unknown.sed $(L31)/final.v > $(L31_XCHECK_FAULT_DIR)/netlist.v
+	! $(XCHECK) $(L31_XCHECK_FAULT_DIR)/netlist.v --macro-gates --work $(L31_XCHECK_FAULT_DIR) \
+	    --report $(L31_XCHECK_FAULT_DIR)/xcheck.rpt > /dev/null
+	grep "^FAIL u_lookup/u_index2/u_ram: the ENA of u_lookup/u_index2/u_clock_gate/u_icg is X or Z" \
+	    $(L31_XCHECK_FAULT_DIR)/xcheck.rpt
+	grep "^FAIL u_lookup/u_index2/u_ram: clk is X or Z" $(L31_XCHECK_FAULT_DIR)/xcheck.rpt
+
+# Idle power of release 3.1 beside release 3.0's and under the idle ceiling,
+# the workload power of both releases' whole sign-off runs, and the power by
+# group, unit and macro duty. Release 3.0's idle run belongs to
+# idle-power-revc and is made here only when it is missing.
+L31_IDLE_CEILING_MW = 38.0
+
+idle-power-revc-lp: $(L31)/final.odb
+	@mkdir -p build/signoff; failed=0; \
+	if [ ! -f build/signoff/denc_900_revc_idle/report.json ]; then \
+	    signoff run signoff/denc_900_revc_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_idle \
+	        > build/signoff/denc_900_revc_idle.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/denc_900_revc_idle.log; \
+	fi; \
+	signoff run signoff/denc_900_revc_lp_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_lp_idle \
+	    > build/signoff/denc_900_revc_lp_idle.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 3 build/signoff/denc_900_revc_lp_idle.log; \
+	python3 scripts/idle_power --report build/signoff/idle_power_revc_lp.rpt --labels "release 3.0" "release 3.1" \
+	    --max-mw $(L31_IDLE_CEILING_MW) --pair C build/signoff/denc_900_revc_idle build/signoff/denc_900_revc_lp_idle \
+	    || failed=$$((failed + 1)); \
+	python3 scripts/idle_power --window workload --report build/signoff/workload_power_revc_lp.rpt \
+	    --labels "release 3.0" "release 3.1" --record-only \
+	    --pair C build/signoff/denc_900_revc build/signoff/denc_900_revc_lp || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory power-breakdown-revc-lp || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The ceiling must fail with release 3.0's idle run taken as the later one.
+# --record-only leaves the ceiling as the only requirement that can fail.
+L31_IDLE_FAULT_REPORT = build/signoff/idle_power_revc_lp_fault.rpt
+
+idle-power-revc-lp-fault:
+	! python3 scripts/idle_power --report $(L31_IDLE_FAULT_REPORT) --labels "release 3.0" "release 3.0" --record-only \
+	    --max-mw $(L31_IDLE_CEILING_MW) --pair C build/signoff/denc_900_revc_idle build/signoff/denc_900_revc_idle \
+	    > /dev/null
+	grep '^FAIL C: idle power 70.364 mW, above the ceiling of 38.000 mW$$' $(L31_IDLE_FAULT_REPORT)
+
+# Release 3.1's gate paths: each macro gate's arrivals, enable slack, read
+# path and hold into the macro, with the lane compare path in full
+.PHONY: gate-paths-revc-lp
+
+gate-paths-revc-lp: $(L31)/final.odb
+	$(call L31_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(L31)/gate_paths.log; exit 1; }
+	@cat $(L31)/gate_paths.rpt
+
+# The same table of release 3.0's ungated macros, for comparison
+.PHONY: gate-paths-revc
+
+gate-paths-revc: $(R3)/final.odb
+	$(call R3_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(R3)/gate_paths.log; exit 1; }
+	@cat $(R3)/gate_paths.rpt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds revision B's or C's pins to revision A's: the kept edges exactly, the east edge in order."""
+"""Holds revision B's or C's pins to revision A's (the kept edges exactly, the east edge in order), or a
+release of a revision to an earlier one of the same outline, every pin exactly."""
 
 import argparse
 import re
@@ -204,6 +205,24 @@ def check_kept(results, reference, candidate, follow_north=False):
     results.report("kept pins", faults, detail)
 
 
+def check_same(results, reference, candidate):
+    """Die and every pin exactly as in the earlier release of the same revision."""
+    units, die_a, pins_a = reference[:3]
+    faults = []
+    if candidate[0] != units or candidate[1] != die_a:
+        faults.append(f"die ({', '.join(microns(v, units) for v in candidate[1])}) is not the earlier "
+                      f"release's ({', '.join(microns(v, units) for v in die_a)})")
+    results.report("outline", faults, f"die {microns(die_a[2] - die_a[0], units)} x "
+                   f"{microns(die_a[3] - die_a[1], units)} um, as in the earlier release")
+    faults = []
+    for port, shapes in sorted(pins_a.items()):
+        moved = candidate[2].get(port)
+        if moved and moved != shapes:
+            faults.append(f"{port} is {describe(moved, units)}, the earlier release has {describe(shapes, units)}")
+    results.report("same pins", faults, f"{len(pins_a)} pins, each with the earlier release's layer, shape "
+                   "and place")
+
+
 def east_pins(pins, die):
     rows = []
     for port, shapes in pins.items():
@@ -309,6 +328,8 @@ def main():
                         help="revision C keeps revision A's west and south edges and a die of its own, "
                         "its north pins move with the north edge, and its east pins keep only their order")
     parser.add_argument("--write-east-pins", help="revision C: file to write the east pin order to")
+    parser.add_argument("--same", action="store_true",
+                        help="the candidate is a later release of the reference's revision: every pin as it was")
     args = parser.parse_args()
 
     results = Results()
@@ -325,7 +346,13 @@ def main():
         print(f"{results.passed} passed, {results.failed} failed")
         return 1
 
-    if args.revision == "c":
+    if args.same:
+        check_same(results, reference, candidate)
+        check_ports(results, reference, candidate)
+        order = check_east_order(results, reference, candidate)
+        if args.write_east_pins:
+            write_table(Path(args.write_east_pins), order, candidate[0])
+    elif args.revision == "c":
         check_outline_c(results, reference, candidate)
         check_ports(results, reference, candidate)
         check_kept(results, reference, candidate, follow_north=True)
