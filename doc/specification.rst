@@ -351,6 +351,8 @@ combinationally. The models in ``rtl/sim/`` drive X on ``rd_out`` after a
 clock edge with ``ce_in`` low, as the kit's do, and return the old word on
 a write. The macros have a typical Liberty view only, so their timing
 carries a 10% derate and the figures that depend on it are estimates.
+Release 3.1 gates each macro's clock by the macro's own chip enable, as
+described under Power recovery (release 3.1).
 
 Clocks and resets
 -----------------
@@ -383,7 +385,9 @@ the cycles in which the unit has work, and in every cycle of its domain's
 registered reset. Lane and parse registers have no enable of their own, so
 their gates also decide when they load. Release 2.1 changes no gate, and
 the table below holds for it as it stands. Its own section gives the
-reasons.
+reasons. Release 3.1 keeps these gates and adds one at each macro's clock,
+opened by the macro's chip enable, as described under Power recovery
+(release 3.1).
 
 The loader's gate differs between the releases. In release 1.0 the loader
 counts waiting for bases as work: while ``CTRL.enable`` is set it waits in
@@ -1905,3 +1909,248 @@ The floorplan's channel settings (``WEST_GAP`` 5.4, ``LANE_CHANNEL`` 24.0,
 ``INDEX_CHANNEL`` 6.0 and ``LANE_ROW_GAP`` 15.12 um) stay at their defaults,
 which are revision A's, and ``EAST_GAP`` is not used with the north-east
 stack.
+
+
+Power recovery (release 3.1)
+----------------------------
+
+Release 3.1 is revision C with its power recovered. It keeps release 2.1's
+function (``CONFIG.REVISION`` still reads 0x21) and release 3.0's outline,
+pins, pin order and abstract, so it drops into release 3.0's place at the top
+level. The one change is a clock gate in front of every macro, opened by the
+macro's own chip enable. The RTL is release 2.1's with a third patch
+(``eco/release31/``) applied to the same copy, and the layout is new from
+synthesis, built by revision C's stage scripts and settings with the two
+additions at the end of this section.
+
+Every target of release 3.0 holds: ``clk`` at 1.111 ns and ``lite_clk`` at
+2.222 ns at SS with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty,
+scan shift at 10 ns, the port budgets, hold at SS and FF, IR drop of at most
+3% per rail, routing on M1 to M7, at most 5,500 cycles a job, a die of at
+most 36,500 um2, insertion delay of at most 350 ps and skew of at most 80 ps
+at SS over every sink (the gated macro clock pins included), and SLVT on at
+most 28% of the cells. Two targets are new. Sign-off's workload power must be
+at most 65.0 mW, and the power in the idle window, by the project's idle power
+check, at most 38.0 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 draws 81.805 mW on the workload and 70.364 mW in the idle window
+(sign-off's power check at TT, run c02). Sign-off adds the specification's
+macro power scaled to 900 MHz whatever the macros do (3.375 mW for each bank
+and 1.125 mW for each index and trace macro, 33.75 mW in all). Most of the
+rest is the macros' clock energy. The fakeram views charge 1.345 pJ on each
+edge of a macro's clock, rising and falling, whether ``ce_in`` is high or
+not. At 900 MHz that is 1.345 pJ x 2 x 0.9 GHz = 2.42 mW a macro and 33.9 mW
+for the 14, accessed or not.
+
+.. table:: Release 3.0 by group, in mW (sign-off's power check, TT, run c02)
+
+   ==========================================  ==========  ===========
+   Group                                       Workload    Idle window
+   ==========================================  ==========  ===========
+   Stated macro power                          33.750      33.750
+   Macro views, internal (clock energy)        33.887      33.867
+   Macro views, switching                      0.198       0.000
+   Clock tree                                  2.989       0.592
+   Sequential cells                            6.286       0.110
+   Combinational cells                         2.868       0.207
+   Leakage of every cell, macros included      1.829       1.838
+   Total                                       81.805      70.364
+   ==========================================  ==========  ===========
+
+The macros' own leakage is 1.805 mW of the 1.829 mW. By unit, with their macros'
+views, ``u_lookup`` takes 11.43 mW, each lane 5.64 to 5.66 mW, ``u_trace``
+5.50, ``u_parse`` 1.09, ``u_loader`` 0.72, ``u_window`` 0.61, ``u_emitter``
+0.17 and ``u_regs`` 0.09 mW. The rest is the top level's logic and the clock
+tree. ``make power-breakdown-revc`` writes these tables.
+
+Duty of each macro
+~~~~~~~~~~~~~~~~~~
+
+A lane reads its banks only for a candidate, which the workload has at about
+650 of a job's 4,096 target positions, while the index macros are read at
+nearly every position. The duty is the share of ``clk`` edges with ``ce_in``
+high, from the workload run's activity on release 3.0's final netlist.
+
+.. table:: Macro duty, share of ``clk`` edges
+
+   ===================  =======  ===================================  ===========
+   Macros               Planned  Release 3.0, workload run            Idle window
+   ===================  =======  ===================================  ===========
+   8 banks              4.6%     4.31 to 4.68% (lane 3 4.46%)         0
+   4 index macros       99.6%    95.70 to 95.78%                      0
+   2 trace macros       56%      54.86 and 55.45%                     0
+   ===================  =======  ===================================  ===========
+
+In the idle window every ``ce`` is 0 on every edge. The index macros' 4,976
+to 4,980 accesses a job against the 5,117 planned were not traced to their
+cause, and they cost nothing here.
+Once a macro's clock is gated, its clock energy scales with its duty:
+
+.. table:: Expected saving of macro clock energy, in mW
+
+   ===================  ===========  ==============================  ===========
+   Macros               Release 3.0  Workload saving                 Idle window
+   ===================  ===========  ==============================  ===========
+   8 banks              19.4         8 x 2.42 x (1 - 0.045) = 18.5   19.4
+   2 trace macros       4.8          2 x 2.42 x 0.45 = 2.2           4.8
+   4 index macros       9.7          4 x 2.42 x 0.043 = 0.4          9.7
+   All 14               33.9         21.1                            33.9
+   ===================  ===========  ==============================  ===========
+
+The workload should thus go from 81.8 to about 61 mW and the idle window from
+70.36 to about 36.5 mW. The first sign-off run of release 3.1 (run c11) read
+60.555 mW on the workload and 36.351 mW in the idle window. The stated 33.75 mW stays, because sign-off adds it
+whatever the activity. The gates' own clock power is small (the 12 gates of
+release 3.0 draw 0.019 mW together on the workload), so the 65.0 mW target
+leaves about 4 mW for the new gates and the estimate's error. A single gate
+stuck open in the idle window would add 2.42 mW, about 38.8 mW in all, and
+fail the idle check.
+
+All these figures are estimates. The fakeram views are typical only and
+charge their clock energy whatever ``ce_in`` is, and the gate saves exactly
+the energy that a view charges on edges with ``ce_in`` low. A memory whose
+own view charges less on such edges will save that much less, and the stated
+macro power is a constant that the gate does not move.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro wrapper (``denc_ram_64x256`` and ``denc_ram_256x32``) clocks its
+macro through its own ``denc_clock_gate``. The gate's enable is the wrapper's
+``ce``, the net that also drives the macro's ``ce_in``, and its test enable
+is ``scan_en``, which the wrappers now take from the lane, lookup and trace
+units. Every edge with ``ce`` high reaches the macro as before. An edge with
+``ce`` low, on which the macro neither reads nor writes, is held back.
+
+Unlike the units' gates, a macro gate has no reset in its enable, since a
+macro holds nothing that a reset clears. Every ``ce`` is decoded from
+registers that reset, so the gate's latch is known one low phase of ``clk``
+after the reset. In scan shift ``scan_en`` opens every gate and the macros
+see every edge, as in release 3.0. In scan capture the gates follow ``ce`` as
+in functional mode.
+
+The macro does nothing on an edge with ``ce_in`` low, so a gated macro's
+contents and outputs match release 3.0's on every edge whose result is used.
+The project's simulation model drives ``rd_out`` to X after an edge with
+``ce_in`` low, and once gated it sees no such edge and holds its last word.
+Every reader of ``rd_out`` uses it only in the cycle after an access (the
+lane's compare in the cycle after the beat, the lookup's ``s5_word`` after
+its read, the emitter after ``em_rd``), so the ports and registers are the
+same either way. Note the weakness that this
+leaves. Simulation no longer turns stale read data into X, so a later change
+that reads stale data would not show in the bench.
+
+The final netlist is proved equal to release 3.0's register by register with
+``scan_en`` at 0 and the macros compared at their pins (``make
+equivalence-revc-lp``: 8,386 registers paired, 36,019 points). Only the 14
+gates' gating is left out, and they are listed by name. In the checker's copy
+of release 3.1's netlist each listed gate is replaced by a wire from its clock
+input to its output, after checks that it drives exactly its own macro's
+clock pin and takes its clock from the ``clk`` tree, so the macro clock pins
+are compared as an open gate drives them. That proof cannot see the enable,
+so a second proof on release 3.1's netlist (``make gate-proof-revc-lp``), with
+``scan_en`` at 0, shows for each macro that its gate's enable equals its
+``ce_in``, with every register output and input port free. It therefore holds
+in every state, which covers every reachable one. The same proof checks that
+each macro's clock pin has one driver, a gate found from the pin's net, whose
+clock comes from the ``clk`` tree and whose test enable is ``scan_en``. It is
+seen to fail on a cut enable, an enable ORed with another term, two gates
+that drive each other's macro, and a test enable tied high.
+
+Logic beyond the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 changes no logic beyond the macros. The largest register groups
+on the workload are ``u_lookup/fifo`` (0.48 mW, 560 flops),
+``u_window/window_q`` (0.45 mW, 320 flops), the parse's cost registers
+(0.45 mW, 512 flops), each lane's ``target_q`` (0.40 to 0.42 mW, 256 flops
+each), ``u_trace/buffer_entry`` (0.33 mW), the parse's anchor registers
+(0.25 mW), ``u_loader/row_buffer`` (0.23 mW) and ``bucket_valid`` (0.21 mW).
+These flops already sit behind their units' gates, which are open on about
+79% of the workload's edges. 3,506 of the 8,374 flops change on fewer than 1%
+of their clocked edges and draw 2.07 mW between them, spread over many
+groups. The largest such group is ``u_lookup/fifo``, whose flops change on
+0.15% of their clocked edges, at 0.48 mW. The lanes' ``target_q`` loads new
+bytes on about half of its clocked edges, but the lane compares at only about
+4% of them, which is 1.63 mW over the four lanes at most. Loading it only
+for a candidate would take the second candidate's lanes from the lookup to
+every lane at the first beat and a gate of its own for the 256 target flops,
+a change to two units with a proof and bench faults of its own, so it is
+left for a later release.
+
+Clock tree and placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``MACRO_CLOCK_GATES=1`` the clock tree stage swaps each macro's gate for
+an ICGx4_ASAP7_75t_SL of the same function, places it in the row nearest the
+macro's clock pin, and keeps its output net from the tree builder, so the
+gate drives the pin alone with no buffer. The macro's clock buffer goes in at
+the gate's clock input instead. We swap the gate because in the first trial
+the netlist's ICGx1 took 190 ps into the macro's 25 fF clock pin at SS, and
+the tree, balancing to it, pushed every register 65 ps later. Repair leaves
+clock gates alone, so the stage swaps them itself. Release 2.0's early rule
+then hangs each buffer from an earlier tree net, counting the buffer's and
+the gate's delay, and also bounds the lead by the setup slack of the gate's
+enable.
+
+With ``PLACE_REPAIR_SETUP=1`` the placement stage runs a setup repair on the
+final placement. The first trial read -74.7 ps at placement, on a chain of
+ten buffers that the placer's timing-driven rebuffering left on
+``u_lookup/head_second``, the select of the lanes' target registers (about
+1,000 loads). With the repair, placement read +61.2 ps. The routed layout met setup by
++127.5 ps and hold by +40.4 ps at SS and +13.8 ps at FF in the flow's own
+timing, and the clock check reads 259.3 to 298.7 ps at SS over every sink,
+with 39.4 ps of skew. The gate takes about 48 ps from its clock pin to the
+macro's at SS.
+
+Budgets
+~~~~~~~
+
+Each macro's ``ce`` is now captured at its gate's clock pin with the gate's
+setup, which is larger than the macro's own 50 ps. Because the gate's clock
+is hung early, its lead over the launching register also comes out of the
+path. What is left after the items below is for the launching register, the
+few gates of the ``ce`` decode and the wire to the gate.
+
+.. table:: Enable path to a macro's gate at SS and 1.111 ns, in ps
+
+   ========================================================  ============================
+   Item                                                      ps
+   ========================================================  ============================
+   Period                                                    1,111
+   Setup uncertainty                                         -40
+   OCV, 5% on the launching and capturing clocks             about -26
+   Gate setup, ICGx4 (ICGx1: 55 to 66)                       -41.2
+   Lead of the gate's clock over the launching register's    -82.6 on the worst path
+   Worst slack of the 14 enable paths, final layout          +285.0
+   ========================================================  ============================
+
+The worst enable path runs from ``u_lookup/head_valid`` through ten cells of
+the admission decode to lane 0's odd bank, whose gate's clock arrives at
+217.3 ps against the launching register's 299.9 ps. ``make
+gate-paths-revc-lp`` lists every gate's arrivals and slack.
+
+Two other paths move with the macro clock. The lane compare (bank ``rd_out``
+to ``res_len``) would lose the gate's delay if the bank were clocked late, and
+the early hang gives it back. On the final layout its worst slack is
++150.7 ps, against +86.1 ps in release 3.0. Into the banks' 2,048 write data
+pins at FF, an early macro clock helps hold and a late one costs it. The
+worst hold into a macro at FF is +22.1 ps, against +22.5 ps in release 3.0
+(``make gate-paths-revc``).
+
+Settings of the stage scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two settings are new, and every other setting is revision C's.
+
+.. table:: Settings new in release 3.1
+
+   =====================  ======================  ==================================  ===========
+   Stage                  Setting                 Default                             Release 3.1
+   =====================  ======================  ==================================  ===========
+   ``flow/place.tcl``     ``PLACE_REPAIR_SETUP``  0, no setup repair at placement     1
+   ``flow/cts.tcl``       ``MACRO_CLOCK_GATES``   0, macro gates left as synthesized  1
+   =====================  ======================  ==================================  ===========
