@@ -2266,3 +2266,143 @@ gate-paths-revc-lp: $(L31)/final.odb
 gate-paths-revc: $(R3)/final.odb
 	$(call R3_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(R3)/gate_paths.log; exit 1; }
 	@cat $(R3)/gate_paths.rpt
+
+# Release 3.1's final netlist against release 3.0's, register by register,
+# with scan_en held at 0 and scan_out taken off both. The macro clock gates
+# and clock pins of the left-out list are the only points left out. The
+# preparation fails on a listed point that either netlist lacks, and in the
+# gated copy it replaces each listed gate by a connection from its clock
+# input to its output, so that each macro clock pin is compared as an open
+# gate drives it and any other difference, an unlisted gate among them,
+# fails the proof.
+L31_NETLIST = $(L31)/final.v
+L31_LEFT_OUT = eco/release31/left_out.txt
+L31_EQ_DIR = $(L31)/equivalence_c
+L31_EQ_FAULT_DIR = $(L31)/equivalence_c_fault
+L31_POINTS = python3 scripts/macro_gate_points.py --platform $(FLOW_HOME)/platforms/asap7
+L31_POINT_INPUTS = scripts/macro_gate_points.py scripts/flat_netlist.py
+
+# $(call L31_EQ_INPUTS,folder,gated netlist,left-out list)
+define L31_EQ_INPUTS
+mkdir -p $(1)/in $(1)/golden/in $(1)/candidate/in
+$(call EQ_NETLIST_IN,$(1)/golden,$(R3)/final.v)
+$(call EQ_NETLIST_IN,$(1)/candidate,$(2))
+$(L31_POINTS) $(1)/golden/in/net.v $(1)/in/golden.v --role golden --points $(3) --report $(1)/golden_points.tsv
+$(L31_POINTS) $(1)/candidate/in/net.v $(1)/in/candidate.v --role candidate --points $(3) --report $(1)/candidate_points.tsv
+$(call EQ_PAIR_JOB,$(1))
+endef
+
+.PHONY: equivalence-revc-lp equivalence-revc-lp-fault
+
+equivalence-revc-lp: $(L31_EQ_DIR)/passed
+
+$(L31_EQ_DIR)/equivalence.key: $(L31)/final.odb $(R3)/final.odb FORCE
+	$(call content_key,$(R3)/final.v $(L31_NETLIST) $(L31_LEFT_OUT) $(L31_POINT_INPUTS) $(EQ_INPUTS) $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(L31_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(L31_EQ_DIR)/passed: $(L31_EQ_DIR)/equivalence.key
+	rm -rf $(L31_EQ_DIR)/in $(L31_EQ_DIR)/golden $(L31_EQ_DIR)/candidate $(L31_EQ_DIR)/passed
+	$(call L31_EQ_INPUTS,$(L31_EQ_DIR),$(L31_NETLIST),$(L31_LEFT_OUT))
+	$(call EQ_PAIR,$(L31_EQ_DIR)) > $(L31_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L31_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L31_EQ_DIR)/equivalence.out
+	touch $@
+
+# The same proof on three bad inputs, each of which must fail it: lane 2's
+# odd bank with its write enable on its ce_in pin, a left-out list that
+# names a gate no netlist has, and a list without trace macro 1's line
+equivalence-revc-lp-fault: $(L31)/final.odb $(R3)/final.odb
+	rm -rf $(L31_EQ_FAULT_DIR) && mkdir -p $(L31_EQ_FAULT_DIR)/moved $(L31_EQ_FAULT_DIR)/renamed $(L31_EQ_FAULT_DIR)/unlisted
+	sed -f tests/cases/release31_ce_moved.sed $(L31_NETLIST) > $(L31_EQ_FAULT_DIR)/moved/gated.v
+	! cmp -s $(L31_NETLIST) $(L31_EQ_FAULT_DIR)/moved/gated.v
+	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/moved,$(L31_EQ_FAULT_DIR)/moved/gated.v,$(L31_LEFT_OUT))
+	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/moved) > $(L31_EQ_FAULT_DIR)/moved/equivalence.out 2>&1
+	grep -q 'u_lane2/u_bank_odd/u_ram' $(L31_EQ_FAULT_DIR)/moved/equivalence.out
+
+	sed -f tests/cases/release31_gate_renamed.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
+	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
+	mkdir -p $(L31_EQ_FAULT_DIR)/renamed/candidate/in
+	$(call EQ_NETLIST_IN,$(L31_EQ_FAULT_DIR)/renamed/candidate,$(L31_NETLIST))
+	! $(L31_POINTS) $(L31_EQ_FAULT_DIR)/renamed/candidate/in/net.v $(L31_EQ_FAULT_DIR)/renamed/candidate.v --role candidate \
+	    --points $(L31_EQ_FAULT_DIR)/renamed/left_out.txt --report $(L31_EQ_FAULT_DIR)/renamed/candidate_points.tsv \
+	    > $(L31_EQ_FAULT_DIR)/renamed/points.out 2>&1
+	grep -q '^FAIL candidate u_lane0/u_bank_even/u_ram/clk (u_lane0/u_bank_even/u_gate/u_icg): the gate is not in the netlist' \
+	    $(L31_EQ_FAULT_DIR)/renamed/points.out
+
+	sed -f tests/cases/release31_gate_unlisted.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
+	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
+	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/unlisted,$(L31_NETLIST),$(L31_EQ_FAULT_DIR)/unlisted/left_out.txt)
+	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/unlisted) > $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out 2>&1
+	grep -q 'u_trace/u_trace1/u_ram' $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out
+	@echo "equivalence-revc-lp-fault: the proof fails on all three bad inputs"
+
+# The gate proof on release 3.1's final netlist, with scan_en at 0. Each
+# listed macro's gate is found from the macro's clock net, which must have
+# exactly one driver, a clock gate that drives that pin alone, with CLK on
+# the clk tree and SE on scan_en through buffers and an even number of
+# inverters. Its ENA must equal the macro's ce_in, and ce_in must take both
+# values. The proof is combinational, with every register output, macro
+# output and input port free, so it covers every reachable state. The
+# registers', gates' and macros' libraries are read as boxes and the others
+# with their functions.
+L31_GATE_DIR = $(L31)/gate_proof
+L31_GATE_FAULT_DIR = $(L31)/gate_proof_fault
+GATE_PROOF_BOXES = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib))$(findstring fakeram,$(lib)),$(lib)))
+GATE_PROOF_CELLS = $(filter-out $(GATE_PROOF_BOXES),$(SLOW_LIBS))
+GATE_PROOF = python3 scripts/gate_proof.py --points $(L31_LEFT_OUT) --platform $(FLOW_HOME)/platforms/asap7 \
+    --cells $(GATE_PROOF_CELLS) --boxes $(GATE_PROOF_BOXES)
+GATE_PROOF_INPUTS = scripts/gate_proof.py scripts/macro_gate_points.py scripts/flat_netlist.py $(L31_LEFT_OUT)
+
+.PHONY: gate-proof-revc-lp gate-proof-revc-lp-fault
+
+gate-proof-revc-lp: $(L31_GATE_DIR)/passed
+
+$(L31_GATE_DIR)/gate_proof.key: $(L31)/final.odb FORCE
+	$(call content_key,$(L31_NETLIST) $(GATE_PROOF_INPUTS),$(GATE_PROOF),yosys -V)
+
+$(L31_GATE_DIR)/passed: $(L31_GATE_DIR)/gate_proof.key
+	rm -f $@
+	$(GATE_PROOF) --netlist $(L31_NETLIST) --work $(L31_GATE_DIR) --report $(L31_GATE_DIR)/gate_proof.rpt \
+	    > $(L31_GATE_DIR)/gate_proof.out 2>&1 || { cat $(L31_GATE_DIR)/gate_proof.out; exit 1; }
+	@cat $(L31_GATE_DIR)/gate_proof.out
+	touch $@
+
+# $(call GATE_PROOF_FAULT,case): the proof on a copy of the netlist that the
+# case's sed script changes, which must fail
+define GATE_PROOF_FAULT
+mkdir -p $(L31_GATE_FAULT_DIR)/$(1)
+sed -f tests/cases/release31_gate_$(1).sed $(L31_NETLIST) > $(L31_GATE_FAULT_DIR)/$(1)/gated.v
+! cmp -s $(L31_NETLIST) $(L31_GATE_FAULT_DIR)/$(1)/gated.v
+! $(GATE_PROOF) --netlist $(L31_GATE_FAULT_DIR)/$(1)/gated.v --work $(L31_GATE_FAULT_DIR)/$(1) \
+    --report $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.rpt > $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out 2>&1
+@grep '^FAIL ' $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out
+endef
+
+# Four bad copies, each of which must fail on its own macros alone: trace
+# macro 1's gate on trace macro 0's enable, lane 1's even bank gate on an OR
+# of its ce and lane 0's, the outputs of lane 1's odd and lane 2's even bank
+# gates swapped, and the test enable of trace macro 0's gate tied to 1 and
+# of lane 3's odd bank gate to a tie cell
+gate-proof-revc-lp-fault: $(L31)/final.odb
+	rm -rf $(L31_GATE_FAULT_DIR) && mkdir -p $(L31_GATE_FAULT_DIR)
+	$(call GATE_PROOF_FAULT,enable_cut)
+	grep -q '^FAIL u_trace/u_trace1/u_ram: equality FAIL ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out)" -eq 13
+
+	$(call GATE_PROOF_FAULT,enable_ored)
+	grep -q '^FAIL u_lane1/u_bank_even/u_ram: equality FAIL .*; structure PASS ' \
+	    $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out)" -eq 13
+
+	$(call GATE_PROOF_FAULT,outputs_swapped)
+	grep -q '^FAIL u_lane1/u_bank_odd/u_ram: equality FAIL .*; gate u_lane2/u_bank_even/u_clock_gate/u_icg;' \
+	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	grep -q '^FAIL u_lane2/u_bank_even/u_ram: equality FAIL .*; gate u_lane1/u_bank_odd/u_clock_gate/u_icg;' \
+	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out)" -eq 12
+
+	$(call GATE_PROOF_FAULT,test_enable_tied)
+	grep -q "^FAIL u_trace/u_trace0/u_ram: equality PASS .*; structure FAIL (SE is tied to 1'b1)" \
+	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	grep -q '^FAIL u_lane3/u_bank_odd/u_ram: equality PASS .*; structure FAIL (SE stops at net .*TIEHIx1_' \
+	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 12
+	@echo "gate-proof-revc-lp-fault: the proof fails on all four bad copies"
