@@ -2406,3 +2406,174 @@ gate-proof-revc-lp-fault: $(L31)/final.odb
 	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
 	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 12
 	@echo "gate-proof-revc-lp-fault: the proof fails on all four bad copies"
+
+# Release 3.1's probe bench: the locked probe bench with release 1.1's patch
+# and then release 3.1's, applied to a copy in $(R31_TB_DIR), so that release
+# 2.1's benches stay as they are. Release 3.1's patch checks every macro's
+# clock pin against its wrapper's ce on every edge, in every run. In four
+# states it also makes each macro's read data unknown after every edge
+# without access, as release 3.0's macro model did, which two states cannot.
+R31_TB_DIR = $(R31)/tb
+R31_TB_PATCHES = $(sort $(wildcard eco/release31/tb/*.patch))
+R31_PROBE_DIR = $(R31)/probe
+R31_PROBE_FAULT_DIR = $(R31)/probe_fault
+R31_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_900_revc_lp.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: tb-31 probe-31 probe-31-fault
+
+tb-31: $(R31)/tb.done
+
+$(R31)/tb.key: FORCE
+	$(call content_key,tb/denc_probe_tb.sv $(ECO_TB_PATCHES) $(R31_TB_PATCHES),)
+
+$(R31)/tb.done: $(R31)/tb.key
+	@test -n "$(R31_TB_PATCHES)"
+	rm -rf $(R31_TB_DIR) && mkdir -p $(R31_TB_DIR)
+	cp tb/denc_probe_tb.sv $(R31_TB_DIR)/
+	@for patch in $(ECO_TB_PATCHES) $(R31_TB_PATCHES); do \
+	    echo "tb-31: $$patch"; \
+	    patch -d $(R31_TB_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+# Patched probe bench on release 3.1's RTL, in Verilator and in four states.
+# The file list is release 3.1's bench list with the probe bench in place of
+# the port bench. A run passes as in the other probe targets, and only when
+# its log also holds the access count of all 14 macros and, in four states,
+# the count of edges with unknown read data of all 14, or in two states the
+# line that says the read data are held.
+probe-31: $(R31_PROBE_DIR)/probe.done
+
+$(R31_PROBE_DIR)/probe.f: $(R31)/rtl.done $(R21)/tb.done $(R31)/tb.done FORCE
+	@mkdir -p $(R31_PROBE_DIR)/lists
+	@python3 -c "$$BENCH_LISTS" $(R31_PROBE_DIR)/lists design_900_revc_lp.json
+	@{ grep -v '/denc_tb\.sv$$' $(R31_PROBE_DIR)/lists/bench.f; echo $(R31_TB_DIR)/denc_probe_tb.sv; } > $@
+	@printf '+test=%s +period_ns=$(R31_PERIOD_NS)\n' $(PROBE_RUNS) > $(R31_PROBE_DIR)/runs.txt
+
+$(R31_PROBE_DIR)/probe.key: $(R31_PROBE_DIR)/probe.f FORCE
+	$(call content_key,$$(cat $<) $< $(R31_PROBE_DIR)/runs.txt,THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(R31_PROBE_DIR)/compile.done: $(R31_PROBE_DIR)/probe.key
+	$(call eco_compile,$(R31_PROBE_DIR),$(R31_PROBE_DIR)/probe.f,denc_probe_tb)
+	touch $@
+
+$(R31_PROBE_DIR)/probe.done: $(R31_PROBE_DIR)/compile.done
+	rm -f $(R31_PROBE_DIR)/*_state.*.log
+	@passed=0; failed=0; \
+	$(call eco_runs,probe-31,$(R31_PROBE_DIR),$(R31_PROBE_DIR)/obj/Vdenc_probe_tb,$(R31_PROBE_DIR)/probe.f,denc_probe_tb,two_state four_state,$(R31_PROBE_DIR)/runs.txt); \
+	for log in $(R31_PROBE_DIR)/*_state.*.log; do \
+	    counted=$$(grep -c '^macro clock: u_.* ce high on ' $$log); \
+	    if [ $$counted -ne 14 ]; then \
+	        echo "probe-31: $$log counts $$counted macros, expected 14"; failed=$$((failed + 1)); \
+	    fi; \
+	    case $$log in \
+	        */four_state.*) \
+	            counted=$$(grep -c '^stale read: u_.* read data unknown on ' $$log); \
+	            if [ "$$counted" != 14 ]; then \
+	                echo "probe-31: $$log makes $$counted macros' read data unknown, expected 14"; failed=$$((failed + 1)); \
+	            fi;; \
+	        *) \
+	            grep -q '^stale read: two states, read data held ' $$log \
+	                || { echo "probe-31: $$log does not say that read data are held"; failed=$$((failed + 1)); };; \
+	    esac; \
+	done; \
+	grep '^macro clock: ' $(R31_PROBE_DIR)/two_state.gating.log; \
+	grep '^stale read: ' $(R31_PROBE_DIR)/four_state.gating.log; \
+	echo "probe-31: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Faults that release 3.1's probe bench must catch. Each builds the bench on a
+# changed file list. For the first two, every probe run in Verilator must fail
+# with an error for each macro whose clock runs on edges with ce low, and none
+# for the others: the bank wrapper's gate enable tied high on a copy of
+# release 3.1's RTL names the eight banks alone, and release 2.1's RTL, which
+# has no macro gates, names all 14 macros. The third is seen by the unknown
+# read data alone.
+R31_PROBE_FAULTS = bank_gate_open release21 stale_read
+R31_BANKS = $(foreach lane,0 1 2 3,u_lane$(lane)/u_bank_even u_lane$(lane)/u_bank_odd)
+R31_SMALL_MACROS = $(foreach index,0 1 2 3,u_lookup/u_index$(index)) u_trace/u_trace0 u_trace/u_trace1
+
+.PHONY: $(addprefix probe-31-fault-,$(R31_PROBE_FAULTS))
+
+# $(call r31_probe_fault_runs,folder,macros named,macros not named)
+define r31_probe_fault_runs
+for run in $(PROBE_RUNS); do \
+    log=$(1)/$$run.log; \
+    if $(1)/obj/Vdenc_probe_tb +test=$$run +period_ns=$(R31_PERIOD_NS) > $$log 2>&1; then \
+        echo "probe-31-fault: $$run passed on $(1)"; exit 1; \
+    fi; \
+    grep 'ERROR macro clock: ' $$log | sed "s/^/$$run: /"; \
+    for macro in $(2); do \
+        grep -q "ERROR macro clock: $$macro clock rose at edge [0-9]* with ce low" $$log \
+            || { echo "probe-31-fault: $$run names no fault of $$macro"; exit 1; }; \
+    done; \
+    for macro in $(3); do \
+        if grep -q "ERROR macro clock: $$macro " $$log; then echo "probe-31-fault: $$run names $$macro"; exit 1; fi; \
+    done; \
+done
+endef
+
+probe-31-fault-bank_gate_open: $(R31_PROBE_DIR)/probe.f
+	rm -rf $(R31_PROBE_FAULT_DIR)/bank_gate_open && mkdir -p $(R31_PROBE_FAULT_DIR)/bank_gate_open
+	sed -f tests/cases/release31_bank_gate_open.sed $(R31_RTL_DIR)/denc_ram_64x256.v \
+	    > $(R31_PROBE_FAULT_DIR)/bank_gate_open/denc_ram_64x256.v
+	! cmp -s $(R31_RTL_DIR)/denc_ram_64x256.v $(R31_PROBE_FAULT_DIR)/bank_gate_open/denc_ram_64x256.v
+	sed 's|^$(R31_RTL_DIR)/denc_ram_64x256\.v$$|$(R31_PROBE_FAULT_DIR)/bank_gate_open/denc_ram_64x256.v|' \
+	    $(R31_PROBE_DIR)/probe.f > $(R31_PROBE_FAULT_DIR)/bank_gate_open/probe.f
+	grep -q '^$(R31_PROBE_FAULT_DIR)/bank_gate_open/denc_ram_64x256\.v$$' $(R31_PROBE_FAULT_DIR)/bank_gate_open/probe.f
+	$(call eco_compile,$(R31_PROBE_FAULT_DIR)/bank_gate_open,$(R31_PROBE_FAULT_DIR)/bank_gate_open/probe.f,denc_probe_tb)
+	@$(call r31_probe_fault_runs,$(R31_PROBE_FAULT_DIR)/bank_gate_open,$(R31_BANKS),$(R31_SMALL_MACROS))
+
+probe-31-fault-release21: $(R31_PROBE_DIR)/probe.f $(R21)/rtl.done
+	rm -rf $(R31_PROBE_FAULT_DIR)/release21 && mkdir -p $(R31_PROBE_FAULT_DIR)/release21
+	sed 's|^$(R31_RTL_DIR)/|$(R21_RTL_DIR)/|' $(R31_PROBE_DIR)/probe.f > $(R31_PROBE_FAULT_DIR)/release21/probe.f
+	! grep -q '^$(R31_RTL_DIR)/' $(R31_PROBE_FAULT_DIR)/release21/probe.f
+	grep -q '^$(R21_RTL_DIR)/denc_ram_64x256\.v$$' $(R31_PROBE_FAULT_DIR)/release21/probe.f
+	$(call eco_compile,$(R31_PROBE_FAULT_DIR)/release21,$(R31_PROBE_FAULT_DIR)/release21/probe.f,denc_probe_tb)
+	@$(call r31_probe_fault_runs,$(R31_PROBE_FAULT_DIR)/release21,$(R31_BANKS) $(R31_SMALL_MACROS),)
+
+# A copy of release 3.1's lane that compares, on a second beat, the rows its
+# banks hold from the first beat without reading them. Its ports are those of
+# release 3.1's RTL, so both runs in Verilator must pass, and both runs in four
+# states must fail where the unknown rows reach the parse's lane result check.
+R31_STALE_DIR = $(R31_PROBE_FAULT_DIR)/stale_read
+
+probe-31-fault-stale_read: $(R31_PROBE_DIR)/probe.f
+	rm -rf $(R31_STALE_DIR) && mkdir -p $(R31_STALE_DIR)
+	sed -f tests/cases/release31_stale_read.sed $(R31_RTL_DIR)/denc_lane.v > $(R31_STALE_DIR)/denc_lane.v
+	test $$(grep -c '\.ce    (write_[a-z]* | read & ~second),' $(R31_STALE_DIR)/denc_lane.v) -eq 2
+	sed 's|^$(R31_RTL_DIR)/denc_lane\.v$$|$(R31_STALE_DIR)/denc_lane.v|' $(R31_PROBE_DIR)/probe.f > $(R31_STALE_DIR)/probe.f
+	grep -q '^$(R31_STALE_DIR)/denc_lane\.v$$' $(R31_STALE_DIR)/probe.f
+	$(call eco_compile,$(R31_STALE_DIR),$(R31_STALE_DIR)/probe.f,denc_probe_tb)
+	@for run in $(PROBE_RUNS); do \
+	    log=$(R31_STALE_DIR)/two_state.$$run.log; \
+	    $(R31_STALE_DIR)/obj/Vdenc_probe_tb +test=$$run +period_ns=$(R31_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	        echo "probe-31-fault: two_state $$run failed on stale_read (exit $$status, $$log), expected a pass"; exit 1; \
+	    fi; \
+	    echo "two_state $$run: BENCH PASS"; \
+	    log=$(R31_STALE_DIR)/four_state.$$run.log; \
+	    if $(call FOUR_STATE,$(R31_STALE_DIR)/probe.f,denc_probe_tb,+test=$$run +period_ns=$(R31_PERIOD_NS)) > $$log 2>&1; then \
+	        echo "probe-31-fault: four_state $$run passed on stale_read"; exit 1; \
+	    fi; \
+	    grep -m 1 'lane [0-3] result out of range at position ' $$log | sed "s/^/four_state $$run: /"; \
+	    grep -q 'lane [0-3] result out of range at position ' $$log \
+	        || { echo "probe-31-fault: four_state $$run shows no unknown lane result ($$log)"; exit 1; }; \
+	    grep '^BENCH FAIL ' $$log | sed "s/^/four_state $$run: /"; \
+	    grep -q '^BENCH FAIL ' $$log || { echo "probe-31-fault: four_state $$run ends without BENCH FAIL ($$log)"; exit 1; }; \
+	done
+
+# Every fault target, each run even when one before it fails
+probe-31-fault:
+	@passed=0; failed=0; \
+	for fault in $(R31_PROBE_FAULTS); do \
+	    if $(MAKE) --no-print-directory probe-31-fault-$$fault; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "probe-31-fault: $$fault not caught"; \
+	    fi; \
+	done; \
+	echo "probe-31-fault: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,5 @@
+# Bad input for release 3.1's probe bench: in a copy of the bank wrapper the
+# gate's enable is tied high, as a mutant that keeps the gate open would leave
+# it, so every bank macro's clock rises on every edge while the port bench
+# sees nothing. The probe bench must name each of the eight banks.
+/u_clock_gate (/,/);/ s/\.enable    (ce),/.enable    (1'b1),/
