@@ -89,6 +89,21 @@ denc_900_revc,setup_slack_ns,0.071353
 denc_900_revc,synth_cells,39075
 denc_900_revc,timed_endpoints,38234
 denc_900_revc,wire_length_um,430321
+denc_900_revc_lp,bench_cycles,15599
+denc_900_revc_lp,bench_job_cycles,5136
+denc_900_revc_lp,bench_latency_cycles,5254
+denc_900_revc_lp,cell_area_um2,6528.28
+denc_900_revc_lp,core_area_um2,34795
+denc_900_revc_lp,die_area_um2,36494
+denc_900_revc_lp,excepted_endpoints,0
+denc_900_revc_lp,exceptions,2
+denc_900_revc_lp,hold_slack_ns,0.01177
+denc_900_revc_lp,period_ns,1.111
+denc_900_revc_lp,power_mw,60.5551
+denc_900_revc_lp,setup_slack_ns,0.134185
+denc_900_revc_lp,synth_cells,39197
+denc_900_revc_lp,timed_endpoints,38262
+denc_900_revc_lp,wire_length_um,436664
 denc_eco,bench_cycles,15599
 denc_eco,bench_job_cycles,5136
 denc_eco,bench_latency_cycles,5254
