@@ -332,7 +332,7 @@ eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
 # order, each even when one before it fails, and logs to build/ci/LANE.log.
 CI_DIR = build/ci
 CI_SHARED = $(BUILD)/cases.done $(BUILD)/floorplan.odb $(ECO_SYNTH_DIR)/rtl.done $(R21)/rtl.done $(R21)/tb.done
-CI_LANES = signoff signoff-21 bench-21 probe eco layout revc
+CI_LANES = signoff signoff-21 bench-21 probe eco layout revc revc-lp
 
 # Lanes and their threads
 # Most of a bench compile is one large C++ file, so the bench lanes take two
@@ -355,6 +355,8 @@ CI_STEPS_layout = place equivalence early check-floorplan check-floorplan-fault 
     place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault
 CI_THREADS_revc = 8
 CI_STEPS_revc = place-revc early-revc check-floorplan-place-revc check-floorplan-revc-fault
+CI_THREADS_revc-lp = 8
+CI_STEPS_revc-lp = place-revc-lp early-revc-lp check-floorplan-place-revc-lp check-floorplan-revc-lp-fault
 
 CI_STEPS = ci-shared $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 CI_OLD = $(addprefix --assume-old=,$(CI_SHARED) $(G9_PINS))
@@ -402,8 +404,8 @@ ci:
 # The hand-off views of both revisions, which sign-off holds to the committed
 # ones, then the whole sign-off run of revision A, its own checks, revision
 # B's run and checks, those of release 1.1's ECO on both revisions, those of
-# release 2.0's layouts, those of release 2.1's and those of revision C, each
-# run even when one before it fails
+# release 2.0's layouts, those of release 2.1's, those of revision C and of
+# release 3.1, each run even when one before it fails
 SIGNOFF_FLAGS =
 OWN_CHECKS = probe probe-faults check-floorplan check-floorplan-fault scan-flush scan-flush-fault xcheck xcheck-fault \
     clock-check vt-share
@@ -412,7 +414,7 @@ signoff: $(BUILD)/final.odb
 	@failed=0; \
 	$(MAKE) --no-print-directory views views-fault || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21 signoff-revc; do \
+	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21 signoff-revc signoff-revc-lp; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \
@@ -2078,7 +2080,6 @@ route-revc-lp: $(L31)/route.odb
 eco-revc-lp: $(L31)/eco.odb
 
 final-revc-lp: $(L31)/final.odb
-
 # Power by group, unit and macro duty, from sign-off's power runs: release
 # 3.0's workload and idle window (signoff-revc and idle-power-revc make them),
 # and the same beside release 3.1's. A missing run folder fails the report,
@@ -2121,14 +2122,6 @@ power-breakdown-fault:
 	    --run "ce_in removed" $(POWER_FAULT_DIR)/ce_removed --report $(POWER_FAULT_DIR)/check.rpt > /dev/null
 	grep -q '^FAIL macro removed: macro Liberty power sums to [0-9.]* mW' $(POWER_FAULT_DIR)/check.rpt
 	grep -q '^FAIL ce_in removed: .* no activity for u_lane2/u_bank_odd/u_ram/ce_in$$' $(POWER_FAULT_DIR)/check.rpt
-
-# Picture of release 3.1's routed layout
-.PHONY: picture-revc-lp
-
-picture-revc-lp: $(L31)/final.odb
-	mkdir -p $(PICTURES_DIR)
-	RESULTS_DIR=$(L31) STAGE=final PICTURE=$(PICTURES_DIR)/final_revc_lp.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
-	    > $(PICTURES_DIR)/final_revc_lp.log 2>&1
 
 # Release 3.1's own checks: the floorplan as revision C's, every pin as in
 # release 3.0, and the abstract and east pin order against release 3.0's
@@ -2196,6 +2189,38 @@ east-pins-revc-lp:
 	sed 1d $(VIEWS_REVC_LP)/denc_900_revc_lp_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_revc_lp.tsv
 	diff $(VIEWS_ROOT)/work/east_pins_committed_revc_lp.tsv $(VIEWS_ROOT)/work/east_pins_revc_lp.tsv
 
+# The whole sign-off run of release 3.1 and its own checks, each run even
+# when one before it fails
+L31_CHECKS = check-floorplan-revc-lp check-floorplan-place-revc-lp check-floorplan-revc-lp-fault revc-lp-pins \
+    revc-lp-pins-fault equivalence-revc-lp equivalence-revc-lp-fault gate-proof-revc-lp gate-proof-revc-lp-fault \
+    scan-flush-revc-lp xcheck-revc-lp xcheck-revc-lp-fault clock-check-revc-lp vt-share-revc-lp views-revc-lp \
+    abstract-pins-revc-lp east-pins-revc-lp probe-31 probe-31-fault idle-power-revc-lp idle-power-revc-lp-fault \
+    power-breakdown-fault
+
+.PHONY: signoff-revc-lp early-revc-lp
+
+signoff-revc-lp: $(L31)/final.odb $(R21)/tb.done
+	@failed=0; \
+	signoff run signoff/denc_900_revc_lp.toml -j $(THREADS) --out build/signoff/denc_900_revc_lp $(SIGNOFF_FLAGS) \
+	    || failed=$$((failed + 1)); \
+	for step in $(L31_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff-revc-lp: $$step failed"; }; \
+	done; \
+	echo "signoff-revc-lp: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Landing check of release 3.1 on its placed layout
+early-revc-lp: $(L31)/place.odb
+	signoff run signoff/denc_900_revc_lp.toml --early $(L31)/place.def -j $(THREADS) --out build/signoff/denc_900_revc_lp.early
+
+# Picture of release 3.1's routed layout
+.PHONY: picture-revc-lp
+
+picture-revc-lp: $(L31)/final.odb
+	mkdir -p $(PICTURES_DIR)
+	RESULTS_DIR=$(L31) STAGE=final PICTURE=$(PICTURES_DIR)/final_revc_lp.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
+	    > $(PICTURES_DIR)/final_revc_lp.log 2>&1
+
 # Control outputs after both resets from an all-X start on release 3.1's
 # final netlist, and every macro's clock pin and the enable of the clock gate
 # that drives it. The fault target gives index macro 2's gate an enable from
@@ -2251,161 +2276,6 @@ idle-power-revc-lp-fault:
 	    --max-mw $(L31_IDLE_CEILING_MW) --pair C build/signoff/denc_900_revc_idle build/signoff/denc_900_revc_idle \
 	    > /dev/null
 	grep '^FAIL C: idle power 70.364 mW, above the ceiling of 38.000 mW$$' $(L31_IDLE_FAULT_REPORT)
-
-# Release 3.1's gate paths: each macro gate's arrivals, enable slack, read
-# path and hold into the macro, with the lane compare path in full
-.PHONY: gate-paths-revc-lp
-
-gate-paths-revc-lp: $(L31)/final.odb
-	$(call L31_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(L31)/gate_paths.log; exit 1; }
-	@cat $(L31)/gate_paths.rpt
-
-# The same table of release 3.0's ungated macros, for comparison
-.PHONY: gate-paths-revc
-
-gate-paths-revc: $(R3)/final.odb
-	$(call R3_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(R3)/gate_paths.log; exit 1; }
-	@cat $(R3)/gate_paths.rpt
-
-# Release 3.1's final netlist against release 3.0's, register by register,
-# with scan_en held at 0 and scan_out taken off both. The macro clock gates
-# and clock pins of the left-out list are the only points left out. The
-# preparation fails on a listed point that either netlist lacks, and in the
-# gated copy it replaces each listed gate by a connection from its clock
-# input to its output, so that each macro clock pin is compared as an open
-# gate drives it and any other difference, an unlisted gate among them,
-# fails the proof.
-L31_NETLIST = $(L31)/final.v
-L31_LEFT_OUT = eco/release31/left_out.txt
-L31_EQ_DIR = $(L31)/equivalence_c
-L31_EQ_FAULT_DIR = $(L31)/equivalence_c_fault
-L31_POINTS = python3 scripts/macro_gate_points.py --platform $(FLOW_HOME)/platforms/asap7
-L31_POINT_INPUTS = scripts/macro_gate_points.py scripts/flat_netlist.py
-
-# $(call L31_EQ_INPUTS,folder,gated netlist,left-out list)
-define L31_EQ_INPUTS
-mkdir -p $(1)/in $(1)/golden/in $(1)/candidate/in
-$(call EQ_NETLIST_IN,$(1)/golden,$(R3)/final.v)
-$(call EQ_NETLIST_IN,$(1)/candidate,$(2))
-$(L31_POINTS) $(1)/golden/in/net.v $(1)/in/golden.v --role golden --points $(3) --report $(1)/golden_points.tsv
-$(L31_POINTS) $(1)/candidate/in/net.v $(1)/in/candidate.v --role candidate --points $(3) --report $(1)/candidate_points.tsv
-$(call EQ_PAIR_JOB,$(1))
-endef
-
-.PHONY: equivalence-revc-lp equivalence-revc-lp-fault
-
-equivalence-revc-lp: $(L31_EQ_DIR)/passed
-
-$(L31_EQ_DIR)/equivalence.key: $(L31)/final.odb $(R3)/final.odb FORCE
-	$(call content_key,$(R3)/final.v $(L31_NETLIST) $(L31_LEFT_OUT) $(L31_POINT_INPUTS) $(EQ_INPUTS) $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(L31_EQ_DIR)),$(EQUIVALENCE_VERSION))
-
-$(L31_EQ_DIR)/passed: $(L31_EQ_DIR)/equivalence.key
-	rm -rf $(L31_EQ_DIR)/in $(L31_EQ_DIR)/golden $(L31_EQ_DIR)/candidate $(L31_EQ_DIR)/passed
-	$(call L31_EQ_INPUTS,$(L31_EQ_DIR),$(L31_NETLIST),$(L31_LEFT_OUT))
-	$(call EQ_PAIR,$(L31_EQ_DIR)) > $(L31_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L31_EQ_DIR)/equivalence.out; exit 1; }
-	@tail -1 $(L31_EQ_DIR)/equivalence.out
-	touch $@
-
-# The same proof on three bad inputs, each of which must fail it: lane 2's
-# odd bank with its write enable on its ce_in pin, a left-out list that
-# names a gate no netlist has, and a list without trace macro 1's line
-equivalence-revc-lp-fault: $(L31)/final.odb $(R3)/final.odb
-	rm -rf $(L31_EQ_FAULT_DIR) && mkdir -p $(L31_EQ_FAULT_DIR)/moved $(L31_EQ_FAULT_DIR)/renamed $(L31_EQ_FAULT_DIR)/unlisted
-	sed -f tests/cases/release31_ce_moved.sed $(L31_NETLIST) > $(L31_EQ_FAULT_DIR)/moved/gated.v
-	! cmp -s $(L31_NETLIST) $(L31_EQ_FAULT_DIR)/moved/gated.v
-	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/moved,$(L31_EQ_FAULT_DIR)/moved/gated.v,$(L31_LEFT_OUT))
-	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/moved) > $(L31_EQ_FAULT_DIR)/moved/equivalence.out 2>&1
-	grep -q 'u_lane2/u_bank_odd/u_ram' $(L31_EQ_FAULT_DIR)/moved/equivalence.out
-
-	sed -f tests/cases/release31_gate_renamed.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
-	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
-	mkdir -p $(L31_EQ_FAULT_DIR)/renamed/candidate/in
-	$(call EQ_NETLIST_IN,$(L31_EQ_FAULT_DIR)/renamed/candidate,$(L31_NETLIST))
-	! $(L31_POINTS) $(L31_EQ_FAULT_DIR)/renamed/candidate/in/net.v $(L31_EQ_FAULT_DIR)/renamed/candidate.v --role candidate \
-	    --points $(L31_EQ_FAULT_DIR)/renamed/left_out.txt --report $(L31_EQ_FAULT_DIR)/renamed/candidate_points.tsv \
-	    > $(L31_EQ_FAULT_DIR)/renamed/points.out 2>&1
-	grep -q '^FAIL candidate u_lane0/u_bank_even/u_ram/clk (u_lane0/u_bank_even/u_gate/u_icg): the gate is not in the netlist' \
-	    $(L31_EQ_FAULT_DIR)/renamed/points.out
-
-	sed -f tests/cases/release31_gate_unlisted.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
-	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
-	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/unlisted,$(L31_NETLIST),$(L31_EQ_FAULT_DIR)/unlisted/left_out.txt)
-	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/unlisted) > $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out 2>&1
-	grep -q 'u_trace/u_trace1/u_ram' $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out
-	@echo "equivalence-revc-lp-fault: the proof fails on all three bad inputs"
-
-# The gate proof on release 3.1's final netlist, with scan_en at 0. Each
-# listed macro's gate is found from the macro's clock net, which must have
-# exactly one driver, a clock gate that drives that pin alone, with CLK on
-# the clk tree and SE on scan_en through buffers and an even number of
-# inverters. Its ENA must equal the macro's ce_in, and ce_in must take both
-# values. The proof is combinational, with every register output, macro
-# output and input port free, so it covers every reachable state. The
-# registers', gates' and macros' libraries are read as boxes and the others
-# with their functions.
-L31_GATE_DIR = $(L31)/gate_proof
-L31_GATE_FAULT_DIR = $(L31)/gate_proof_fault
-GATE_PROOF_BOXES = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib))$(findstring fakeram,$(lib)),$(lib)))
-GATE_PROOF_CELLS = $(filter-out $(GATE_PROOF_BOXES),$(SLOW_LIBS))
-GATE_PROOF = python3 scripts/gate_proof.py --points $(L31_LEFT_OUT) --platform $(FLOW_HOME)/platforms/asap7 \
-    --cells $(GATE_PROOF_CELLS) --boxes $(GATE_PROOF_BOXES)
-GATE_PROOF_INPUTS = scripts/gate_proof.py scripts/macro_gate_points.py scripts/flat_netlist.py $(L31_LEFT_OUT)
-
-.PHONY: gate-proof-revc-lp gate-proof-revc-lp-fault
-
-gate-proof-revc-lp: $(L31_GATE_DIR)/passed
-
-$(L31_GATE_DIR)/gate_proof.key: $(L31)/final.odb FORCE
-	$(call content_key,$(L31_NETLIST) $(GATE_PROOF_INPUTS),$(GATE_PROOF),yosys -V)
-
-$(L31_GATE_DIR)/passed: $(L31_GATE_DIR)/gate_proof.key
-	rm -f $@
-	$(GATE_PROOF) --netlist $(L31_NETLIST) --work $(L31_GATE_DIR) --report $(L31_GATE_DIR)/gate_proof.rpt \
-	    > $(L31_GATE_DIR)/gate_proof.out 2>&1 || { cat $(L31_GATE_DIR)/gate_proof.out; exit 1; }
-	@cat $(L31_GATE_DIR)/gate_proof.out
-	touch $@
-
-# $(call GATE_PROOF_FAULT,case): the proof on a copy of the netlist that the
-# case's sed script changes, which must fail
-define GATE_PROOF_FAULT
-mkdir -p $(L31_GATE_FAULT_DIR)/$(1)
-sed -f tests/cases/release31_gate_$(1).sed $(L31_NETLIST) > $(L31_GATE_FAULT_DIR)/$(1)/gated.v
-! cmp -s $(L31_NETLIST) $(L31_GATE_FAULT_DIR)/$(1)/gated.v
-! $(GATE_PROOF) --netlist $(L31_GATE_FAULT_DIR)/$(1)/gated.v --work $(L31_GATE_FAULT_DIR)/$(1) \
-    --report $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.rpt > $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out 2>&1
-@grep '^FAIL ' $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out
-endef
-
-# Four bad copies, each of which must fail on its own macros alone: trace
-# macro 1's gate on trace macro 0's enable, lane 1's even bank gate on an OR
-# of its ce and lane 0's, the outputs of lane 1's odd and lane 2's even bank
-# gates swapped, and the test enable of trace macro 0's gate tied to 1 and
-# of lane 3's odd bank gate to a tie cell
-gate-proof-revc-lp-fault: $(L31)/final.odb
-	rm -rf $(L31_GATE_FAULT_DIR) && mkdir -p $(L31_GATE_FAULT_DIR)
-	$(call GATE_PROOF_FAULT,enable_cut)
-	grep -q '^FAIL u_trace/u_trace1/u_ram: equality FAIL ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out
-	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out)" -eq 13
-
-	$(call GATE_PROOF_FAULT,enable_ored)
-	grep -q '^FAIL u_lane1/u_bank_even/u_ram: equality FAIL .*; structure PASS ' \
-	    $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out
-	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out)" -eq 13
-
-	$(call GATE_PROOF_FAULT,outputs_swapped)
-	grep -q '^FAIL u_lane1/u_bank_odd/u_ram: equality FAIL .*; gate u_lane2/u_bank_even/u_clock_gate/u_icg;' \
-	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
-	grep -q '^FAIL u_lane2/u_bank_even/u_ram: equality FAIL .*; gate u_lane1/u_bank_odd/u_clock_gate/u_icg;' \
-	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
-	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out)" -eq 12
-
-	$(call GATE_PROOF_FAULT,test_enable_tied)
-	grep -q "^FAIL u_trace/u_trace0/u_ram: equality PASS .*; structure FAIL (SE is tied to 1'b1)" \
-	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
-	grep -q '^FAIL u_lane3/u_bank_odd/u_ram: equality PASS .*; structure FAIL (SE stops at net .*TIEHIx1_' \
-	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
-	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 12
-	@echo "gate-proof-revc-lp-fault: the proof fails on all four bad copies"
 
 # Release 3.1's probe bench: the locked probe bench with release 1.1's patch
 # and then release 3.1's, applied to a copy in $(R31_TB_DIR), so that release
@@ -2577,3 +2447,158 @@ probe-31-fault:
 	done; \
 	echo "probe-31-fault: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Release 3.1's gate paths: each macro gate's arrivals, enable slack, read
+# path and hold into the macro, with the lane compare path in full
+.PHONY: gate-paths-revc-lp
+
+gate-paths-revc-lp: $(L31)/final.odb
+	$(call L31_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(L31)/gate_paths.log; exit 1; }
+	@cat $(L31)/gate_paths.rpt
+
+# The same table of release 3.0's ungated macros, for comparison
+.PHONY: gate-paths-revc
+
+gate-paths-revc: $(R3)/final.odb
+	$(call R3_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(R3)/gate_paths.log; exit 1; }
+	@cat $(R3)/gate_paths.rpt
+
+# Release 3.1's final netlist against release 3.0's, register by register,
+# with scan_en held at 0 and scan_out taken off both. The macro clock gates
+# and clock pins of the left-out list are the only points left out. The
+# preparation fails on a listed point that either netlist lacks, and in the
+# gated copy it replaces each listed gate by a connection from its clock
+# input to its output, so that each macro clock pin is compared as an open
+# gate drives it and any other difference, an unlisted gate among them,
+# fails the proof.
+L31_NETLIST = $(L31)/final.v
+L31_LEFT_OUT = eco/release31/left_out.txt
+L31_EQ_DIR = $(L31)/equivalence_c
+L31_EQ_FAULT_DIR = $(L31)/equivalence_c_fault
+L31_POINTS = python3 scripts/macro_gate_points.py --platform $(FLOW_HOME)/platforms/asap7
+L31_POINT_INPUTS = scripts/macro_gate_points.py scripts/flat_netlist.py
+
+# $(call L31_EQ_INPUTS,folder,gated netlist,left-out list)
+define L31_EQ_INPUTS
+mkdir -p $(1)/in $(1)/golden/in $(1)/candidate/in
+$(call EQ_NETLIST_IN,$(1)/golden,$(R3)/final.v)
+$(call EQ_NETLIST_IN,$(1)/candidate,$(2))
+$(L31_POINTS) $(1)/golden/in/net.v $(1)/in/golden.v --role golden --points $(3) --report $(1)/golden_points.tsv
+$(L31_POINTS) $(1)/candidate/in/net.v $(1)/in/candidate.v --role candidate --points $(3) --report $(1)/candidate_points.tsv
+$(call EQ_PAIR_JOB,$(1))
+endef
+
+.PHONY: equivalence-revc-lp equivalence-revc-lp-fault
+
+equivalence-revc-lp: $(L31_EQ_DIR)/passed
+
+$(L31_EQ_DIR)/equivalence.key: $(L31)/final.odb $(R3)/final.odb FORCE
+	$(call content_key,$(R3)/final.v $(L31_NETLIST) $(L31_LEFT_OUT) $(L31_POINT_INPUTS) $(EQ_INPUTS) $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(L31_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(L31_EQ_DIR)/passed: $(L31_EQ_DIR)/equivalence.key
+	rm -rf $(L31_EQ_DIR)/in $(L31_EQ_DIR)/golden $(L31_EQ_DIR)/candidate $(L31_EQ_DIR)/passed
+	$(call L31_EQ_INPUTS,$(L31_EQ_DIR),$(L31_NETLIST),$(L31_LEFT_OUT))
+	$(call EQ_PAIR,$(L31_EQ_DIR)) > $(L31_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L31_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L31_EQ_DIR)/equivalence.out
+	touch $@
+
+# The same proof on three bad inputs, each of which must fail it: lane 2's
+# odd bank with its write enable on its ce_in pin, a left-out list that
+# names a gate no netlist has, and a list without trace macro 1's line
+equivalence-revc-lp-fault: $(L31)/final.odb $(R3)/final.odb
+	rm -rf $(L31_EQ_FAULT_DIR) && mkdir -p $(L31_EQ_FAULT_DIR)/moved $(L31_EQ_FAULT_DIR)/renamed $(L31_EQ_FAULT_DIR)/unlisted
+	sed -f tests/cases/release31_ce_moved.sed $(L31_NETLIST) > $(L31_EQ_FAULT_DIR)/moved/gated.v
+	! cmp -s $(L31_NETLIST) $(L31_EQ_FAULT_DIR)/moved/gated.v
+	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/moved,$(L31_EQ_FAULT_DIR)/moved/gated.v,$(L31_LEFT_OUT))
+	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/moved) > $(L31_EQ_FAULT_DIR)/moved/equivalence.out 2>&1
+	grep -q 'u_lane2/u_bank_odd/u_ram' $(L31_EQ_FAULT_DIR)/moved/equivalence.out
+
+	sed -f tests/cases/release31_gate_renamed.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
+	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/renamed/left_out.txt
+	mkdir -p $(L31_EQ_FAULT_DIR)/renamed/candidate/in
+	$(call EQ_NETLIST_IN,$(L31_EQ_FAULT_DIR)/renamed/candidate,$(L31_NETLIST))
+	! $(L31_POINTS) $(L31_EQ_FAULT_DIR)/renamed/candidate/in/net.v $(L31_EQ_FAULT_DIR)/renamed/candidate.v --role candidate \
+	    --points $(L31_EQ_FAULT_DIR)/renamed/left_out.txt --report $(L31_EQ_FAULT_DIR)/renamed/candidate_points.tsv \
+	    > $(L31_EQ_FAULT_DIR)/renamed/points.out 2>&1
+	grep -q '^FAIL candidate u_lane0/u_bank_even/u_ram/clk (u_lane0/u_bank_even/u_gate/u_icg): the gate is not in the netlist' \
+	    $(L31_EQ_FAULT_DIR)/renamed/points.out
+
+	sed -f tests/cases/release31_gate_unlisted.sed $(L31_LEFT_OUT) > $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
+	! cmp -s $(L31_LEFT_OUT) $(L31_EQ_FAULT_DIR)/unlisted/left_out.txt
+	$(call L31_EQ_INPUTS,$(L31_EQ_FAULT_DIR)/unlisted,$(L31_NETLIST),$(L31_EQ_FAULT_DIR)/unlisted/left_out.txt)
+	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/unlisted) > $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out 2>&1
+	grep -q 'u_trace/u_trace1/u_ram' $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out
+	@echo "equivalence-revc-lp-fault: the proof fails on all three bad inputs"
+
+# The gate proof on release 3.1's final netlist, with scan_en at 0. Each
+# listed macro's gate is found from the macro's clock net, which must have
+# exactly one driver, a clock gate that drives that pin alone, with CLK on
+# the clk tree and SE on scan_en through buffers and an even number of
+# inverters. Its ENA must equal the macro's ce_in, and ce_in must take both
+# values. The proof is combinational, with every register output, macro
+# output and input port free, so it covers every reachable state. The
+# registers', gates' and macros' libraries are read as boxes and the others
+# with their functions.
+L31_GATE_DIR = $(L31)/gate_proof
+L31_GATE_FAULT_DIR = $(L31)/gate_proof_fault
+GATE_PROOF_BOXES = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib))$(findstring fakeram,$(lib)),$(lib)))
+GATE_PROOF_CELLS = $(filter-out $(GATE_PROOF_BOXES),$(SLOW_LIBS))
+GATE_PROOF = python3 scripts/gate_proof.py --points $(L31_LEFT_OUT) --platform $(FLOW_HOME)/platforms/asap7 \
+    --cells $(GATE_PROOF_CELLS) --boxes $(GATE_PROOF_BOXES)
+GATE_PROOF_INPUTS = scripts/gate_proof.py scripts/macro_gate_points.py scripts/flat_netlist.py $(L31_LEFT_OUT)
+
+.PHONY: gate-proof-revc-lp gate-proof-revc-lp-fault
+
+gate-proof-revc-lp: $(L31_GATE_DIR)/passed
+
+$(L31_GATE_DIR)/gate_proof.key: $(L31)/final.odb FORCE
+	$(call content_key,$(L31_NETLIST) $(GATE_PROOF_INPUTS),$(GATE_PROOF),yosys -V)
+
+$(L31_GATE_DIR)/passed: $(L31_GATE_DIR)/gate_proof.key
+	rm -f $@
+	$(GATE_PROOF) --netlist $(L31_NETLIST) --work $(L31_GATE_DIR) --report $(L31_GATE_DIR)/gate_proof.rpt \
+	    > $(L31_GATE_DIR)/gate_proof.out 2>&1 || { cat $(L31_GATE_DIR)/gate_proof.out; exit 1; }
+	@cat $(L31_GATE_DIR)/gate_proof.out
+	touch $@
+
+# $(call GATE_PROOF_FAULT,case): the proof on a copy of the netlist that the
+# case's sed script changes, which must fail
+define GATE_PROOF_FAULT
+mkdir -p $(L31_GATE_FAULT_DIR)/$(1)
+sed -f tests/cases/release31_gate_$(1).sed $(L31_NETLIST) > $(L31_GATE_FAULT_DIR)/$(1)/gated.v
+! cmp -s $(L31_NETLIST) $(L31_GATE_FAULT_DIR)/$(1)/gated.v
+! $(GATE_PROOF) --netlist $(L31_GATE_FAULT_DIR)/$(1)/gated.v --work $(L31_GATE_FAULT_DIR)/$(1) \
+    --report $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.rpt > $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out 2>&1
+@grep '^FAIL ' $(L31_GATE_FAULT_DIR)/$(1)/gate_proof.out
+endef
+
+# Four bad copies, each of which must fail on its own macros alone: trace
+# macro 1's gate on trace macro 0's enable, lane 1's even bank gate on an OR
+# of its ce and lane 0's, the outputs of lane 1's odd and lane 2's even bank
+# gates swapped, and the test enable of trace macro 0's gate tied to 1 and
+# of lane 3's odd bank gate to a tie cell
+gate-proof-revc-lp-fault: $(L31)/final.odb
+	rm -rf $(L31_GATE_FAULT_DIR) && mkdir -p $(L31_GATE_FAULT_DIR)
+	$(call GATE_PROOF_FAULT,enable_cut)
+	grep -q '^FAIL u_trace/u_trace1/u_ram: equality FAIL ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_cut/gate_proof.out)" -eq 13
+
+	$(call GATE_PROOF_FAULT,enable_ored)
+	grep -q '^FAIL u_lane1/u_bank_even/u_ram: equality FAIL .*; structure PASS ' \
+	    $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/enable_ored/gate_proof.out)" -eq 13
+
+	$(call GATE_PROOF_FAULT,outputs_swapped)
+	grep -q '^FAIL u_lane1/u_bank_odd/u_ram: equality FAIL .*; gate u_lane2/u_bank_even/u_clock_gate/u_icg;' \
+	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	grep -q '^FAIL u_lane2/u_bank_even/u_ram: equality FAIL .*; gate u_lane1/u_bank_odd/u_clock_gate/u_icg;' \
+	    $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out)" -eq 12
+
+	$(call GATE_PROOF_FAULT,test_enable_tied)
+	grep -q "^FAIL u_trace/u_trace0/u_ram: equality PASS .*; structure FAIL (SE is tied to 1'b1)" \
+	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	grep -q '^FAIL u_lane3/u_bank_odd/u_ram: equality PASS .*; structure FAIL (SE stops at net .*TIEHIx1_' \
+	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 12
+	@echo "gate-proof-revc-lp-fault: the proof fails on all four bad copies"
