@@ -890,3 +890,246 @@ rest on the macros' typical-only views, so they are estimates.
        check's chain rule.
      - ``make equivalence-revc`` (equivalent, 8,386 registers paired);
        ``make scan-flush-revc`` on revision C (16 chains pass)
+
+Release 3.1: power recovery on revision C
+-----------------------------------------
+
+Five faults of the release 3.1 plan were known before work started, and
+each was folded into the work from the first run. They are the first five
+rows below. Release 3.0's power was broken down first (``make
+power-breakdown-revc``). The RTL patch, its synthesis and a first trial from
+placement to the final layout then ran before the specification's section
+"Power recovery (release 3.1)" was written down. A reading of that section
+with only the requirements, the plan and the locked limits came after the
+first trial and while the first sign-off run of release 3.1 was running.
+Its eleven findings are the rows after the first five, in the order in which
+they were worked, with what was done about each. Timing figures are the
+final layout's at SS and FF from ``make gate-paths-revc-lp`` and
+``make gate-paths-revc`` (flow timing on the final parasitics, OCV and
+uncertainty included) unless they are called sign-off's. Figures of paths
+through the macros and all power figures rest on the macros' typical-only
+views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - The tree stage hangs each macro clock buffer early from the ungated
+       tree only where the buffer is reached through buffers, so a gate at
+       the macro's pin would keep all 14 macros late. The lane compare path
+       (bank read data to ``res_len``) goes back toward -43 ps at
+       1.111 ns, the gate's delay pushes the latest sink (a bank pin,
+       295.5 ps in release 3.0) toward the skew limit, and the bank inputs
+       lose hold margin at FF.
+     - major
+     - With ``MACRO_CLOCK_GATES=1`` the tree stage swaps each macro's gate
+       for an ICGx4, places it in the row nearest the macro's clock pin,
+       keeps its output net from the tree builder, and puts the macro clock
+       buffer at the gate's clock input. The early rule hangs that buffer
+       with the buffer's and the gate's delay counted (about 48 ps from the
+       gate's clock pin to the macro's at SS), and bounds the lead by the
+       enable's slack too. The first trial kept the netlist's ICGx1, which
+       took 190 ps into the pin and made the whole tree 65 ps later, and the
+       swap followed from it. On the final layout the banks' read paths have
+       +150.7 to +200.4 ps (release 3.0: +86.1 to +135.5), the worst hold
+       into a macro at FF is +22.1 ps (release 3.0: +22.5), and the latest
+       sink is at 298.7 ps with 39.4 ps of skew at SS (release 3.0: 295.5
+       and 38.3).
+     - ``make gate-paths-revc-lp`` and ``gate-paths-revc``;
+       ``make clock-check-revc-lp``; sign-off's slack and hold checks on
+       release 3.1 (run c11)
+   * - The banks are read only with a candidate, at about 650 of 4,096
+       positions a job, so a bank is accessed on 4.6% of the edges, a trace
+       macro 56% and an index macro 99.6%. The saving is about 20.7 mW on
+       the workload, not 6 to 7 mW.
+     - major
+     - The locked goal is 65.0 mW and the idle target 38.0 mW. Each macro's
+       duty is counted from the workload run's activity on the final
+       netlist and compared with the planned figures in the breakdown. On
+       release 3.0 the banks read 4.31 to 4.68%, the index macros 95.70 to
+       95.78% and the trace macros 54.86 and 55.45%. The saving expected
+       from these duties is 21.1 mW on the workload and 33.9 mW in the idle
+       window.
+     - ``make power-breakdown-revc`` and ``power-breakdown-revc-lp``
+   * - The equivalence job pairs every register by name and compares the
+       macros at their pins, so 14 new gates and 14 changed macro clock
+       pins fail it.
+     - major
+     - The 14 gates are listed by name (``eco/release31/left_out.txt``),
+       and they are the only points left out, since no logic change touches
+       a register. In the checker's copy of release 3.1's netlist each
+       listed gate is replaced by a wire from its clock input to its output,
+       after checks that it drives only its own macro's clock pin and takes
+       its clock from the ``clk`` tree, so the macro clock pins are still
+       compared, as an open gate drives them. The proof pairs 8,386
+       registers and 36,019 points. The equality of each gate's enable with
+       its macro's ``ce_in`` is proved apart, in the row on the enable
+       proof below.
+     - ``make equivalence-revc-lp``, failing on a moved ``ce_in``, a
+       missing gate and an unlisted gate (``equivalence-revc-lp-fault``)
+   * - Every macro's ``ce`` is decoded from registers within a few gates,
+       and the walk-back, at +101.9 ps, ends at a trace macro's address pin.
+       A gate whose enable is a registered copy of the next cycle's ``ce``
+       would sit behind ``ops_tready``.
+     - major
+     - Each gate takes the macro's existing ``ce``, the same net as the
+       macro's ``ce_in`` in the synthesized netlist. The 14 enable paths are
+       timed at the gate's clock pin with the ICGx4's setup. On the final
+       layout they have +285.0 to +611.8 ps at SS, the banks' +285.0 to
+       +409.1 ps and the trace macros' +322.4 and +377.8 ps.
+     - ``make gate-paths-revc-lp``; sign-off's slack check (run c11)
+   * - A logic change that stops a register loading when nothing reads it
+       makes that register differ from release 3.0.
+     - minor
+     - Release 3.1 changes no logic beyond the macros, so no register leaves
+       the proof against release 3.0. The candidate that the breakdown
+       shows is in the row on the lanes' target registers below.
+     - ``make equivalence-revc-lp`` (no register left out)
+   * - **1.** Every index macro is planned at 5,117 accesses in a 5,136-cycle
+       job, but index 0 measures 95.78% over the whole run, about 4,980 a
+       job, and the section does not explain the difference. The bank row
+       leaves out lane 3, and the plan's 140 to 194 candidates per base give
+       4.0 to 5.0%, not 4.3 to 4.7%.
+     - minor
+     - The breakdown lists all 14 macros, lane 3's banks at 4.46%, and the
+       saving is stated from the measured duties. The index macros' 4,976
+       to 4,980 accesses a job against 5,117 planned were not traced to
+       their cause. They cost nothing here, because an index macro's clock
+       runs on every access in both releases.
+     - ``make power-breakdown-revc``
+   * - **2.** The 65.0 mW goal rests on the bench workload, with a candidate
+       at about 650 of 4,096 positions. With one candidate per position
+       every bank is read on about 81% of the edges, the banks save about
+       3.7 mW instead of 18.5 mW, and the block draws about 76 mW.
+     - minor
+     - The integration notes give the estimate at both densities and say
+       that the 65.0 mW goal is the bench workload's.
+     - doc/integration.rst, "Release 3.1"
+   * - **3.** The enable budget cannot be worked from the section, whose
+       ICGx4 setup, lead and slack were placeholders. Placement times the
+       enables on ideal clocks, so it reads all 14 paths too well by the
+       whole lead.
+     - major
+     - The section now gives each gate's clock arrival, the macro pin's
+       arrival and the enable's slack on the final layout, and the worst
+       enable path in full (``gate_paths_detail.rpt``). The lead of a gate's
+       clock over the capturing registers' is 45 to 70 ps, and the worst
+       enable has +285.0 ps. The per-stage slack table that was asked for
+       (placement, tree, route, final, sign-off) is not given. Only the
+       final layout's and sign-off's figures are.
+     - ``make gate-paths-revc-lp``
+   * - **4.** The lane compare's "about -43 ps" and the hold figures come
+       from other layouts, and no FF arrival is given for a gated pin.
+     - minor
+     - Both layouts are now measured side by side: the banks' read paths
+       +150.7 to +200.4 ps against +86.1 to +135.5 ps, the worst hold into
+       a macro at FF +22.1 ps against +22.5 ps, with no new delay cells
+       counted against release 3.0 (48,983 cells against 50,146 in all). The
+       FF arrival of each pin is in the clock check's FF rows (163.8 to
+       192.2 ps over every sink).
+     - ``make gate-paths-revc-lp``, ``gate-paths-revc``,
+       ``clock-check-revc-lp``
+   * - **5.** With the gate's delay d and a macro that the early rule cannot
+       move, the latest pin reads 295.5 + d and the skew 38.3 + d, so d
+       above 41.7 ps breaks the skew limit.
+     - major
+     - The ICGx4 takes about 48 ps from its clock pin to the macro's at SS.
+       The early rule moved the buffers of lane 1's two banks, kept eight
+       macros whose pins already came before their capturing registers, and
+       found no tree net within reach for lane 0's and lane 2's banks, which
+       stayed 4 to 11 ps behind their targets at the tree stage. The
+       latest sink at SS is a register at 298.7 ps, the latest macro pin
+       301.0 ps with OCV, and the skew 39.4 ps. The stage does not stop
+       with an error on a macro that it cannot move; the clock check fails
+       the layout instead.
+     - ``make clock-check-revc-lp`` (insertion 298.7 ps, skew 39.4 ps at SS)
+   * - **6.** "``ce_in`` high implies the enable high" holds for an enable
+       tied high, ORed with another term, or a test enable tied high, and
+       two gates driving each other's macro would pass both proofs. A bank
+       gate ORed with its lane's gate enable costs 1.8 mW and passes every
+       check.
+     - major
+     - The gate proof now shows equality, each gate's enable equal to
+       its macro's ``ce_in`` with every register output and input port free
+       and ``scan_en`` at 0, with a check that ``ce_in`` takes both values.
+       It finds each gate from the macro's clock net, never by name, and
+       requires one driver there, an ICG whose output reaches that pin alone,
+       whose clock comes from the ``clk`` port through buffers and an even
+       number of inverters, and whose test enable comes from ``scan_en`` the
+       same way. The buffers-only rule asked for would fail every gate,
+       since the final netlist has inverter pairs on each test enable.
+     - ``make gate-proof-revc-lp`` (14 of 14) and
+       ``gate-proof-revc-lp-fault``: a cut enable, an enable ORed with
+       another lane's ``ce``, two gates' outputs swapped and a test enable
+       tied high each fail on their own macros
+   * - **7.** The gate takes away the X on ``rd_out`` after an edge with
+       ``ce_in`` low, on which the locked bench relied, so a read of stale
+       data is silent in release 3.1's own runs. An enable that is too open
+       restores release 3.0's edges, so no port-bench run can catch it.
+     - major
+     - The locked bench is unchanged. Release 3.1's probe bench patch
+       checks on every edge that each macro's clock rises exactly when its
+       ``ce`` was high, or in scan shift, and in its four-state runs forces
+       each macro's ``rd_out`` to X after every edge without an access until
+       the next access, as release 3.0's model did. It fails on a bank gate
+       held open, on release 2.1's RTL, and on a lane that skips its bank
+       reads on a second beat, which no port shows and only the X catches.
+       The two-state runs and sign-off's own runs still see the held word.
+       The list of ``rd_out``'s readers in the specification was not
+       extended.
+     - ``make probe-31`` (4 runs) and ``probe-31-fault`` (3 faults)
+   * - **8.** The section does not say which run gives sign-off's power check
+       its activity, nor show that the 14 gated clock nets carry the
+       workload's toggles.
+     - minor
+     - Sign-off's power check takes its activity from the workload run on
+       release 3.1's final netlist, gates included. The breakdown gives each
+       macro's clock pin toggles beside its ``ce`` duty: every gated clock pin toggles at the rate of its ``ce``
+       duty (lane 0's banks 0.047 of ``clk``'s rate at a duty of 4.68%, the
+       index macros 0.957 to 0.958, the trace macros 0.549 and 0.554), and
+       none toggles in the idle window.
+     - ``make power-breakdown-revc-lp``
+   * - **9.** The idle window is not defined, "every ``ce`` is 0" was a
+       placeholder, and the idle check has no fault case.
+     - major
+     - The window is sign-off's power check on the workload run limited to
+       edges 15531 to 15566, in the wait after the third job with
+       ``CTRL.enable`` set and no base offered, at TT with the stated macro
+       power added (the idle configuration of each release). Every ``ce`` is
+       0 in it on both releases. ``make idle-power-revc-lp-fault`` runs the
+       ceiling on release 3.0's idle run and fails at 70.364 mW. The
+       breakdown fails on a macro without ``ce`` activity. A fault with one
+       gate's enable tied high (about 38.9 mW) was not run, because it would
+       need a layout and power run of its own.
+     - ``make idle-power-revc-lp`` (36.351 mW) and
+       ``idle-power-revc-lp-fault``
+   * - **10.** The 0.5 mW rule is applied per instance, not per cause. Each
+       lane's ``target_q`` loads at every admitted position although the lane
+       compares at about 4% of them, about 1.6 mW over the four lanes.
+     - minor
+     - Left as it is in release 3.1, and listed as open. A position's
+       target bytes are taken at its first beat and kept for a second beat,
+       so loading them only for a candidate would take the second
+       candidate's lanes from the lookup to every lane at the first beat,
+       and saving the clock power, most of the 1.63 mW, would take a gate
+       of its own for the 256 target flops while the lane's mask and result
+       registers keep loading on every beat. That is a change to two units
+       with its own proof, with the target registers left out by name, and
+       its own bench faults, and it was not made in this release. The
+       workload figure meets its goal without it.
+     - open
+   * - **11.** The section names no check that holds release 3.0's outline,
+       pins, pin order and abstract.
+     - minor
+     - Sign-off's ``[frozen]`` table keeps the ports, pins, pin order and
+       outline of release 3.0's final DEF. The project's pin check holds
+       every pin to release 3.0's exactly (``--same``), the abstract is held
+       to release 3.0's committed abstract, the M9 straps included as the
+       supply pins, and the feed list generated from release 3.1's DEF
+       equals release 3.0's.
+     - sign-off's frozen check (run c11); ``make revc-lp-pins`` with
+       ``revc-lp-pins-fault``; ``make abstract-pins-revc-lp``

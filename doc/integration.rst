@@ -5,9 +5,9 @@ These notes are for the top level that places eight DENC engines. DENC is
 delivered in two revisions with the same logic and the same ports:
 revision A, and revision B, whose outline is one tenth narrower because the
 entropy coder east of it has grown. Revision C, a smaller outline for a new
-top level, has its section at the end. The figures come from the layout
-flow of this repository; where a run gave them, the run is named in
-``runs/``.
+top level, and release 3.1, revision C with its power recovered, have their
+sections at the end. The figures come from the layout flow of this
+repository; where a run gave them, the run is named in ``runs/``.
 
 Outline
 -------
@@ -702,3 +702,117 @@ estimates):
    * - cells, cell area
      - 50,146, 6,592.6 um2
      - 49,519, 6,645.7 um2
+
+Release 3.1
+-----------
+
+Release 3.1 is revision C with a clock gate in front of every macro, opened
+by that macro's chip enable, so that a macro's clock stops on the edges on
+which it neither reads nor writes (DENC specification, Power recovery
+(release 3.1)). It is a new layout from synthesis, made with revision C's
+floorplan, grid and spares, and it drops into release 3.0's place at the
+top level. For the top level this means:
+
+- The outline, the pins, the order of the pins along every edge and the
+  abstract's pins are release 3.0's. Sign-off's frozen check holds the
+  layout to release 3.0's final DEF. The project's checks compare every pin
+  with release 3.0's layout, and the built abstract and east pin file with
+  the committed ``handoff/denc_900_revc.lef`` and
+  ``handoff/denc_900_revc_east_pins.tsv``, supply pins and size included.
+  A top floorplanned for release 3.0 takes release 3.1's abstract as it is,
+  and only the obstructions follow the new routing.
+- Software sees no difference. The registers and the behaviour are release
+  2.1's, and ``CONFIG`` still reads 0x00002120.
+- The GDS, netlist, SPEF, Liberty at SS, TT and FF and both mode
+  constraints are new files. ``make views-revc-lp`` writes them into
+  ``build/views/denc_900_revc_lp/``, with files and libraries named
+  ``denc_900_revc_lp``, and reads them back as ``make views`` does. The cell
+  and the module stay ``denc``.
+- The timing budgets are release 3.0's, counted in the same way, and the
+  timing models carry release 3.1's own clock latency.
+- The 16 scan chains have release 3.0's lengths and were stitched by
+  release 3.1's placement, so the order of the flops in a chain can differ
+  from release 3.0's. ``make final-revc-lp`` writes them to
+  ``build/denc_900_revc_lp/scan_chains.tsv``. In shift mode ``scan_en``
+  opens every macro gate and the macros see every edge, as in release 3.0.
+  In capture each gate follows its macro's ``ce``.
+
+The final netlist is proved equal to release 3.0's register by register in
+functional mode, with the 14 gates left out by name, and a second proof
+shows that each gate is open whenever its macro is enabled (DENC
+specification, Macro clock gates).
+
+Hand-off figures of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from sign-off on run c11 and from the block's clock check and idle
+power check on the same layout (timing at SS for setup, FF for hold;
+figures that rest on the fakeram views are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1, run c11
+     - release 3.0, run c02
+   * - setup slack, functional mode, SS / TT / FF
+     - +134.2 / +229.6 / +276.1 ps
+     - +71.4 / +191.6 / +249.5 ps
+   * - hold slack, functional mode, SS / TT / FF
+     - +40.1 / +23.5 / +11.8 ps
+     - +36.0 / +21.7 / +10.8 ps
+   * - worst setup path
+     - ``target_tvalid`` into ``u_window/win_count[6]``
+     - ``ops_tready`` into the emitter
+   * - ``clk`` insertion delay and skew at SS (own check)
+     - 259.3 to 298.7 ps, 39.4 ps
+     - 257.2 to 295.5 ps, 38.3 ps
+   * - the same at TT
+     - 196.8 to 226.7 ps, 29.9 ps
+     - 194.2 to 231.2 ps, 36.9 ps
+   * - the same at FF
+     - 163.8 to 192.2 ps, 28.4 ps
+     - 161.7 to 198.1 ps, 36.4 ps
+   * - static IR drop, VDD and VSS
+     - 1.14% and 1.74%
+     - 1.57% and 2.12%
+   * - power on the workload run, TT
+     - 60.555 mW
+     - 81.805 mW
+   * - power in the idle window, TT
+     - 36.351 mW
+     - 70.364 mW
+   * - of it, the macros' stated power
+     - 33.750 mW
+     - 33.750 mW
+   * - cells, cell area
+     - 48,983, 6,528.3 um2
+     - 50,146, 6,592.6 um2
+
+A top balanced to release 3.0 would thus see release 3.1's registers 2 to
+3 ps later at SS. Sign-off fed the straps at release 3.0's points, and the
+worst IR points are release 3.0's, the upper trace macro on VDD and index
+macro 1 on VSS.
+
+Power
+~~~~~
+
+On the bench's workload an engine of release 3.1 draws 21.25 mW less than
+one of release 3.0, and 34.01 mW less in the idle window. These figures are
+estimates, and most of the saving rests on one property of the fakeram
+views. They charge a macro's clock energy on every edge of its clock,
+whether ``ce_in`` is high or not (DENC specification, Where the power
+goes). The gate removes the edges with ``ce`` low, so it saves the clock
+energy that the view charges on those edges. A memory whose own view
+charges less on an edge with ``ce_in`` low saves less, only what its view
+charges there. With a view that charges nothing on such edges, the gate
+saves nothing of the macros' power beyond the wire of the clock pin. A top
+that puts its own memories in should redo the estimate with their views,
+and replace the stated macro power, which the gate does not move, with its
+own memory model's figure.
+
+The workload matters as much. The 65.0 mW goal is that of the bench's
+workload, which has a candidate at about 650 of a job's 4,096 target
+positions, so each bank is accessed on about 4.6% of the edges. With one
+candidate at every position, every bank is read on about 81% of the edges,
+and the estimate rises to about 76 mW.

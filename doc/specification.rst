@@ -2056,7 +2056,8 @@ so a second proof on release 3.1's netlist (``make gate-proof-revc-lp``), with
 ``ce_in``, with every register output and input port free. It therefore holds
 in every state, which covers every reachable one. The same proof checks that
 each macro's clock pin has one driver, a gate found from the pin's net, whose
-clock comes from the ``clk`` tree and whose test enable is ``scan_en``. It is
+clock comes from the ``clk`` tree and whose test enable is ``scan_en``, each
+through buffers and pairs of inverters. It is
 seen to fail on a cut enable, an enable ORed with another term, two gates
 that drive each other's macro, and a test enable tied high.
 

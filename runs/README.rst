@@ -276,6 +276,38 @@ timing views, which are typical-only, are estimates.
      - 0
      - 50,146
      - 6,593
+   * - c10
+     - release 3.1's synthesis, 39,197 cells, uncommitted files ahead of
+       commit 3cfdffe
+     - two placements (ideal clocks) and three clock tree trials
+     - +61.2
+     - 0
+     - +32.0 / -
+     - -
+     - -
+     - 46,496
+     - -
+   * - c11
+     - release 3.1, files of commit 3cfdffe
+     - final layout of the third tree trial and its first sign-off; PASS but
+       ``record``
+     - +134.2 (sign-off)
+     - 0
+     - +40.1 / +11.8
+     - 0
+     - 0
+     - 48,983
+     - 6,528
+   * - c12
+     - release 3.1, files of commit 3cfdffe (layout of c11)
+     - whole sign-off, ``--record``
+     - +134.2 (sign-off)
+     - 0
+     - +40.1 / +11.8
+     - 0
+     - 0
+     - 48,983
+     - 6,528
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -315,6 +347,9 @@ Records
   configurations, with every own check of ``make signoff``
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1
+- ``c10-power-recovery.rst``: release 3.1's macro clock gates, its placement
+  and clock tree trials, its final layout and sign-off (runs c10 to c12),
+  and its power by group, unit and macro duty, beside release 3.0
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.
@@ -325,4 +360,7 @@ the cells. ``change_a.png`` and ``change_b.png`` are release 2.1's changed
 regions, drawn by ``make change-pictures`` with the touched nets
 highlighted; ``change_a.png`` is the README's picture. ``final_revc.png``
 is revision C's routed layout of runs c01 and c02, drawn 560 pixels wide
-with the placement density like ``final.png``.
+with the placement density like ``final.png``. ``final_revc_lp.png`` is
+release 3.1's routed layout of runs c11 and c12, drawn by ``make
+picture-revc-lp`` 560 pixels wide with the placement density like
+``final_revc.png``.
