@@ -256,6 +256,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
      - as a09, b06, a12, b09, a15, b12, a18, b15 and c02
+   * - a21, b18, c13
+     - commit ce7cb21
+     - release run of releases 1.0 to 3.1, PASS on all ten
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02 and c12
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02 and c12
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02 and c12
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02 and c12
    * - c01
      - revision C, release 2.1's synthesis, files of commit a39d924
      - outline route, first layout and its sign-off; PASS but ``record``
@@ -344,6 +354,8 @@ Records
 - ``a19-release.rst``: the release run of releases 1.0 to 2.1 on all eight
   configurations
 - ``a20-release.rst``: the release run of releases 1.0 to 3.0 on all nine
+  configurations, with every own check of ``make signoff``
+- ``a21-release.rst``: the release run of releases 1.0 to 3.1 on all ten
   configurations, with every own check of ``make signoff``
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1
