@@ -2155,3 +2155,363 @@ Two settings are new, and every other setting is revision C's.
    ``flow/place.tcl``     ``PLACE_REPAIR_SETUP``  0, no setup repair at placement     1
    ``flow/cts.tcl``       ``MACRO_CLOCK_GATES``   0, macro gates left as synthesized  1
    =====================  ======================  ==================================  ===========
+
+Revision D, memory parity (release 4.0)
+---------------------------------------
+
+Release 4.0 is a derivative of release 3.1 with other memories. Every word
+that DENC keeps in a macro carries parity, so that an upset in a memory can
+no longer change the operation stream without a sign. A failing bank or index
+word costs compression only, because the candidate that it would give is
+dropped. A failing trace entry cannot be repaired, so the operations formed
+after it are marked in the stream. The layout is new from synthesis, at the
+900 MHz grade, with release 3.1's macro clock gates, revision C's floorplan
+structure and a new outline. The RTL is release 3.1's patched copy with one
+more patch (``eco/release40/``), so ``rtl/`` and releases 1.0 to 3.1 build as
+they are. ``CONFIG.REVISION`` reads 0x40 and ``CONFIG.PARITY`` reads 1,
+because software sees new registers. No port is added or removed.
+
+Every target of release 3.1 holds: ``clk`` at 1.111 ns and ``lite_clk`` at
+2.222 ns at SS with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty,
+scan shift at 10 ns, the port budgets, hold at SS and FF, IR drop of at most
+3% per rail with the limits' macro powers, routing on M1 to M7, at most 5,500
+cycles a job, insertion delay of at most 350 ps and skew of at most 80 ps at
+SS over every sink (the 22 gated macro clock pins included), and SLVT on at
+most 28% of the cells. The die may be at most 38,600 um2 at an aspect of
+1.6:1 to 1.7:1, and sign-off's workload power at most 69.0 mW. The power in
+the idle window, by the project's idle power check, must be at most 41.0 mW.
+
+Memories and words
+~~~~~~~~~~~~~~~~~~
+
+A parity bit is the XOR of the bits that it covers, so a word and its parity
+XOR to 0. None of the kit's views has a write mask, so every write is of a
+whole word, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - instances
+     - word
+   * - ``fakeram7_64x256``
+     - 8
+     - ``u_laneJ/u_bank_even``, ``u_laneJ/u_bank_odd``
+     - 256 data bits, as in release 3.1
+   * - ``fakeram7_64x21``
+     - 8
+     - ``u_laneJ/u_parity_even``, ``u_laneJ/u_parity_odd``
+     - bit h (0 to 15) covers bits 16h + 15 to 16h of its bank's word at the
+       same address. Bits 20 to 16 are written 0 and never read.
+   * - ``fakeram7_256x34``
+     - 4
+     - ``u_lookup/u_index0`` to ``u_index3``
+     - bits 31 to 0 as in release 3.1. Bit 32 covers slot 0 (bits 15 to 0),
+       bit 33 covers slot 1 (bits 31 to 16).
+   * - ``fakeram7_256x32``
+     - 2
+     - ``u_trace/u_trace0``, ``u_trace/u_trace1``
+     - entry bits 31 and 21 to 0 as in release 3.1. Bit 30 covers them, and
+       bits 29 to 22 stay 0.
+
+Each macro stands behind a wrapper with its own clock gate, opened by the
+macro's own ``ce`` with ``scan_en`` as test enable, as in release 3.1
+(``denc_ram_64x256``, ``denc_ram_64x21``, ``denc_ram_256x34`` and
+``denc_ram_256x32``). A lane's two parity macros take their bank's address,
+``ce`` and ``we`` and are written in the same cycle as their banks, so every
+bank access is also an access of its parity macro. The simulation models in
+the patched ``rtl/sim/`` behave as release 3.1's: read data X after an edge
+with ``ce_in`` low, and the old word on a write.
+
+Checks
+~~~~~~
+
+A check compares a word's data with its stored parity. It fails when the XOR
+of the covered bits and the parity bit is 1. Each check that fails adds one
+to ``PARITY_ERRORS`` and sets its class's bit in ``PARITY_STATUS``. A check
+counts once for each use of the data read, so the counts and the poison bits
+depend only on the job's data and injection setting, never on
+``ops_tready`` or on the timing of the next job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - where
+     - what is checked
+     - what a failure does
+     - count
+   * - index
+     - loader, each beat's read-modify-write
+     - both slots of the bucket word that the insert uses (read from the
+       macro, or forwarded from the previous beat's write), when the
+       bucket's flag is set
+     - the failing slot counts as used, so it is never overwritten and the
+       anchor goes to slot 1 or is dropped (``DROPPED`` counts it as
+       before)
+     - one per failing slot
+   * - index
+     - lookup, each position 0 to 4092
+     - both slots of each base's bucket word, when the bucket's flag is set
+     - the failing slot gives no candidate, whatever its tag
+     - one per failing slot
+   * - bank
+     - lane, each read of a candidate
+     - the 32 halfwords of the two rows read, of which only those holding a
+       byte that the compare uses count
+     - the candidate's length is 0, as for a count below 4
+     - one per failing candidate
+   * - trace
+     - emitter, each walk-back step read and each forward read
+     - the entry whose data the step or the operation uses
+     - the operation formed by that read and every later operation of the
+       job are poisoned
+     - one per failing read
+
+Index. In the loader's read-modify-write every slot that the write does not
+change goes back with its data and its stored parity bit as read, never with
+a recomputed bit, so no write turns a failing slot into a passing one. The
+inserted slot gets the parity of its new data. The first insert into a
+bucket in a job writes slot 1 as 0 with parity 0. Slot 0 of a bucket whose
+flag is set is always used, so a failure in slot 0 changes no decision in the
+loader and is only counted. A failure in slot 1 makes the bucket full, and
+the anchor is dropped. The forward of beat k's new word to beat k + 1 (both
+on the same bucket) carries the word with its parity bits as written, so the
+forwarded word is checked exactly as a word read from the macro. A bucket
+whose flag is clear is read as empty and not checked, in the loader and in
+the lookup. Positions 4093 to 4095 read no bucket and check nothing.
+
+Bank. Lane j reads rows r = p / 32 and r + 1 of base j and their parity words.
+Target byte t (0 to ML - 1) meets byte q = (p mod 32) + t of the row pair,
+which lies in halfword q / 2, rounded down, of the pair (halfwords 0 to 15
+in row r, 16 to 31 in row r + 1). A halfword is used when one of its bytes
+is compared, that is when t passes the limit min(ML, 4096 - p, e - i). The
+used-halfword mask is formed from the anchor and the limit in the admission
+cycle and registered with the limit mask, in physical order (the even bank's
+16 halfwords and the odd bank's). In the compare cycle the 32 halfword checks
+are ANDed with the mask and ORed, and the result is registered beside
+``res_len``. A candidate at p with p mod 32 = 0 uses no byte of row r + 1, and
+one at row 127 uses no byte of the even bank's wrapped word 0, so failures
+there are not counted and drop nothing. A lane that does not read checks
+nothing.
+
+Trace. The emitter checks the entry of every read whose data it uses. These
+are the walk-back steps after the first (the first step uses the segment's
+last entry, held in a register by the trace unit) and the forward reads that
+form operations. The walk-back's last read is also the first forward read
+when the output has room, so that entry is counted twice, once as a step and
+once as an operation. When the output has no room at the walk's last step,
+the read issued with that step is not used, and the forward pass reads the
+address again. Only the used read is checked and counted. The walk-back step check
+is registered beside the walk-back's address, off the path from the read data
+to the next address. The check of a forward read goes with its data into the
+operation queue.
+
+Poison
+~~~~~~
+
+Bit 62 of ``ops_tdata`` marks a poisoned operation. An operation is poisoned
+when a trace check of its own job failed on a used read at or before the read
+that formed it. The emitter keeps one flag for the job. A failing walk-back
+step sets it from the next cycle. An operation formed by a read takes the
+flag, ORed with its own read's check, into bit 62 of its queue entry. The
+flag is cleared when the job's last operation (the last of segment 15) is
+formed. The emitter walks segment s + 1 only after its last forward read of
+segment s, so a walk-back failure in segment s + 1 never marks an operation
+of segment s, and the next job's walk-back, which can start while this job's
+last operation waits for ``ops_tready``, never marks an operation of this
+job. A job without a trace failure sends bit 62 at 0 on every operation, as
+release 3.1 does. Index and bank failures never poison.
+
+The walk-back and forward reads must end whatever a failing entry holds. A
+walk-back step at boundary b (1 to 255) reads the entry at address b - 1,
+whose length d is its copy length or literal run. In release 3.1 the walk
+ends when d = b. It now ends when d = 0 or d >= b, which holds for every
+entry, so the walk ends within 256 steps. Such a last step is handled as a
+normal last step: a copy entry is sent from its own address as one
+operation, whose position is (b - d) mod 256 in the segment, and a literal
+entry makes the forward pass read every address from 0 to b - 1 and send each
+as the operation that its entry holds. The marked operations of the earlier
+steps follow in address order, and every one of them lies at b or above, so
+the forward pass reads at most 256 addresses and ends with address 255. The
+segment therefore ends, and segment 15's last operation carries
+``ops_tlast``. The sequence of reads, and so every count and poison bit, is
+the same whether the output has room or not.
+
+Injection
+~~~~~~~~~
+
+``PARITY_INJECT`` has one enable bit for each class and a macro number and a
+word address that the enabled classes share. Each class uses the low bits
+that it needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - macro
+     - word
+     - bit inverted on each write to that word
+   * - index
+     - number bits 1 to 0: index j of base j
+     - address bits 7 to 0: bucket
+     - the inserted slot's parity bit (32 or 33)
+   * - bank
+     - number bits 2 to 0: 2j for lane j's even bank, 2j + 1 for its odd bank
+     - address bits 5 to 0: bank address (row 2a or 2a + 1)
+     - parity bit 0, covering halfword 0
+   * - trace
+     - number bit 0: trace macro of even or odd segments
+     - address bits 7 to 0: segment position
+     - bit 30
+
+While a class is enabled, every write to that word of that macro stores the
+parity bit of the data that the write changes inverted, so the three classes
+can be injected in one job. The setting is copied into the core with the
+weights when a job's first base beat is accepted, and holds for every write of
+that job. The trace unit takes its own copy when the job's load is done, and
+keeps it for the job's trace writes, those made after the next job's load has
+started included. It marks each entry that it takes from the parse, and
+inverts bit 30 when the entry is written. A job never stops for a parity
+failure. Release 2.1's stop after a framing error is unchanged.
+
+The checks read what the macros hold, so a bit flipped in a macro's array
+(the bench does this in the simulation model) is caught exactly as an
+injected one. The reference model takes each job's injection setting and a
+list of flipped bits, and gives the operations, poison bits,
+``PARITY_ERRORS`` and ``PARITY_STATUS``.
+
+What parity does not catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Parity catches an odd number of flipped bits in a checked word. An even
+number in one bank halfword, index slot or trace entry passes unseen. It does
+not catch a read of the wrong word, a write that did not happen (the old word
+has good parity) or an upset in a flip-flop: the bucket flags, the candidate
+queue, the window, the lanes' target registers, the arrival window, the trace
+write buffer, the held last entry of a segment and the operation queue are
+flip-flops. Bits 20 to 16 of the parity macros and 29 to 22 of the trace
+macros are not read, so an upset there changes nothing. A failing halfword
+that no compare uses is ignored by design.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - fields
+   * - 0x24
+     - ``CONFIG``
+     - ``MATCH_LEN`` (7 to 0), ``REVISION`` 0x40 (15 to 8), ``PARITY`` 1 (16).
+       Reads 0x00014020.
+   * - 0x30
+     - ``PARITY_STATUS``
+     - index (0), bank (1), trace (2). Sticky, cleared by writing 1 (a new
+       failure wins over the clear in the same cycle), reset by ``rst_n``.
+   * - 0x34
+     - ``PARITY_ERRORS``
+     - failing checks of every class. Cleared by ``CTRL.clear`` with the other
+       counters (the clear wins over a count in the same cycle), reset by
+       ``rst_n``, wraps at 2^32.
+   * - 0x38
+     - ``PARITY_INJECT``
+     - index enable (0), bank enable (1), trace enable (2), macro number
+       (6 to 4), word address (15 to 8). Read-write, byte strobes honoured,
+       reset by ``lite_rst_n``.
+
+Every other address above 0x24, 0x28 and 0x2C among them, stays unmapped and
+answers ``SLVERR`` with data 0. Counts reach the register block as a
+registered increment (at most 8 index, 4 bank and 1 trace failure a cycle),
+as the dropped-anchor count does. The interface description gives the
+driver's view and the cases where requests meet.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+No stage is added. In the lookup the two slot checks of each base are formed
+from the macro's read data on the capture edge (edge s5) and registered
+beside the word, so the slot select sees them from registers. In the loader
+the read word's checks are formed the same way, and the forwarded word's from
+the write register in the decision cycle. In a lane the used-halfword mask is
+registered at admission (edge 8 in the latency table), the check result at
+edge 9 beside ``res_len``, and the length is set to 0 as it enters the parse's
+transport register at edge 10, so a candidate is still folded at edge 11,
+inside the bound of 12.
+
+Two paths grow. The lane compare path (bank and parity ``rd_out`` to the
+lane's result registers) gains the halfword check, a tree of XORs over 17
+bits, the mask and a 32-input OR, which runs beside the byte compare and the
+leading-run encode and is shorter than them. The parity macros' read pins
+may stand up to about 30 um from the checker. Release 3.1's lane compare
+paths met at +150.7 ps, so the check is expected to stay off the critical
+path. The walk-back path (trace ``rd_out`` through the step decode and the
+address select to the other trace macro's address) had +101.9 ps at sign-off
+in revision C. Its end test was an equality of the length and the boundary.
+It becomes a magnitude compare (d >= b) ORed with a zero test, in series with
+the address select, which we budget at about 40 ps, leaving about +60 ps. If
+the first placement trial shows less than 30 ps on that path, the conditions
+are registered instead and the read issued with them is discarded.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps revision C's structure: four lane cells (even bank MY,
+channel, odd bank R0), the index columns between them, the trace stack in
+the north-east corner and the emitter strip south of it with the operation
+pins. Each index macro is 0.57 um wider (8.93 um), and the parity macros
+(5.51 x 11.2 um, 15.52 um tall with their halos) stand at the channel
+mouths: a lane's two side by side, the south row's in the row gap and the
+north row's at the foot of the north strip. Only 16 read bits, 6 address
+bits, ``ce``, ``we`` and 16 write bits leave each parity macro. The macros
+take 15,145 um2. With revision C's starting utilization (56.5%) and about
+3,500 more cells, the core needs about 36,700 um2, a die of about 248.5 x
+155.3 um at 1.6:1 under the 38,600 um2 limit. The exact die is set after
+the first synthesis and then held by an exact goal. Every interface keeps its
+edge and revision C's order along it, and the clocks and ``rst_n`` stay at
+the south-west corner. The coordinates are replanned and committed with the
+abstract for hand-off.
+
+Clock, grid and IR
+~~~~~~~~~~~~~~~~~~
+
+Each of the 22 macros has its own gate, placed at its clock pin and hung early
+by release 3.1's rule, which finds the gated macros by query. Every macro of
+8.36 um and wider keeps at least two M5 straps of each net. A parity macro's
+supply bars span 5.41 um, and two straps of one net on the core grid's 5.4 um
+pitch need 5.52 um, so the parity macros get a macro grid of their own,
+found by master name, with an M5 pitch fine enough for two straps of each net
+on each. The grid stage counts the straps on every macro. The IR check takes
+the limits' macro powers: 3.375 mW for a bank, 1.125 mW for a trace macro,
+1.2 mW for an index macro (34/32 of the 256x32's 1 mW, times 9/8) and
+0.28 mW for a parity macro (21/256 of the 64x256's 3 mW, times 9/8).
+
+Power
+~~~~~
+
+Sign-off's workload power must be at most 69.0 mW. Against release 3.1's
+60.555 mW (run c12), the stated power grows by 2.54 mW (eight parity macros
+at 0.28 mW and four index macros 0.075 mW wider), the parity macros' clock
+energy by about 0.9 mW at the banks' duty of 4.3 to 4.7%, and the checks by
+about 0.5 mW, an estimate of about 64.5 mW. In the idle window every ``ce`` is
+low, so the new macros add their stated power and leakage, an estimate of
+about 39.4 mW against the project's 41.0 mW. Both rest on the fakeram views'
+clock energy and are estimates.
+
+Equivalence
+~~~~~~~~~~~
+
+Revision D cannot equal release 3.1 register by register, since words are
+wider and registers are new. It is proved equal to release 3.1's final
+netlist in functional mode with every check's failure output held at 0 and
+injection disabled. The registers and macro pins that both designs have are
+paired, and only these points are left out: the new registers (the injection
+copies, the used-halfword masks, the check results, the poison flag and the
+queue's poison bits, the counter and the status bits), the parity macros,
+index bits 33 and 32, the trace macros' write bit 30, the 22 gates, and the
+register block's read data and error flags, which differ at ``CONFIG`` and
+the new addresses. Those stay covered by the bench. The gate proof of release
+3.1 covers all 22 gates.
