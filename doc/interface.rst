@@ -570,6 +570,189 @@ A driver written for releases 1.0 to 2.0 that never writes ``STATUS``
 stops for good at the first framing error in release 2.1, so it should check
 ``CONFIG.REVISION`` at start-up.
 
+Memory parity (release 4.0)
+---------------------------
+
+In release 4.0 every word that DENC keeps in a memory carries parity, and
+each use of a word is checked. ``CONFIG`` reads 0x00014020 with ``MATCH_LEN``
+at 32: ``REVISION`` (15 to 8) is 0x40, and the new field ``PARITY`` (bit 16)
+is 1. It is 0 in every earlier release, so a driver tells the releases
+apart by ``CONFIG``. Nothing else in the registers, the ports or the
+operation format changes, and a job without a failing check gives release
+3.1's operations bit for bit.
+
+What a failure does
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - memory
+     - effect of a failing check
+   * - index
+     - a base's anchor index
+     - the failing slot gives no candidate, and a new anchor is not stored
+       over it. Only compression is lost.
+   * - bank
+     - a base's bytes
+     - the candidate that read the failing bytes gives no copy. Only
+       compression is lost.
+   * - trace
+     - the parse's choices
+     - the operation formed from the failing entry and every later operation
+       of the same job carry bit 62 set (poisoned)
+
+A job never stops for a parity failure. It sends all its operations, framed
+as before, with ``ops_tlast`` on the last, even when a failing trace entry
+holds a length that would have walked the segment out of range. The
+operations of a poisoned job need not rebuild the target, and the ones
+before the first poisoned operation do. The stream and every count depend
+only on the job's data and injection setting, never on ``ops_tready``.
+
+Operation bit 62
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - meaning
+   * - 62
+     - poisoned: a trace check of this job failed at or before the read that
+       formed this operation. 0 in releases 1.0 to 3.1.
+   * - 61 to 44
+     - 0
+
+Parity registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0x30
+     - ``PARITY_STATUS``
+     - 0 ``index``, 1 ``bank``, 2 ``trace``
+     - W1C
+     - 0 (``rst_n``)
+     - a check of that class failed since the bit was last cleared
+   * - 0x34
+     - ``PARITY_ERRORS``
+     - 31 to 0
+     - R
+     - 0 (``rst_n``)
+     - failing checks of every class; cleared by ``CTRL.clear`` with the
+       other counters, wraps at 2^32
+   * - 0x38
+     - ``PARITY_INJECT``
+     - 0 ``index``, 1 ``bank``, 2 ``trace`` enables; 6 to 4 ``macro``;
+       15 to 8 ``word``
+     - RW
+     - 0 (``lite_rst_n``)
+     - inverts a parity bit on every write to one memory word (below)
+
+The addresses 0x28 and 0x2C, and every address above 0x38, stay unmapped:
+a read or write there gets ``SLVERR`` and read data 0 and changes nothing.
+``PARITY_INJECT`` takes bytes 0 and 1 by their strobes and reads back what
+was written, with its other bits 0.
+
+A check counts once for each use of a word. The index is read once for each
+target position and once for each base beat that inserts into it, so one
+failing bucket can count many times in a job: up to two a position and two
+a beat in each base. A bank failure counts once for each candidate that reads
+it, and a trace failure once for each read of the entry (the last entry that
+a segment's walk-back reads is counted twice, once as a step and once as the
+operation). A failing bank halfword that a compare does not use, such as
+the second row of a candidate at a 32-byte boundary, counts nothing.
+
+Injection
+~~~~~~~~~
+
+While an enable bit of ``PARITY_INJECT`` is set, every write to the named
+word of the named memory stores that word's parity with one bit inverted,
+so the next check of the word fails. The three classes share ``macro`` and
+``word``, and each uses the low bits that it needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``macro``
+     - ``word``
+     - the failing part
+   * - index
+     - bits 1 to 0: base
+     - 7 to 0: bucket
+     - the slot written
+   * - bank
+     - bits 2 to 0: 2j for base j's even rows, 2j + 1 for its odd rows
+     - 5 to 0: row pair, that is row 2 x word (even) or 2 x word + 1 (odd)
+     - bytes 0 and 1 of the row
+   * - trace
+     - bit 0: even or odd segments
+     - 7 to 0: position in the segment
+     - the entry of that position in every even or odd segment
+
+The setting is copied with the weights when a job's first base beat is
+accepted and holds for every write of that job, so a write to
+``PARITY_INJECT`` while a job runs acts from the next job on. To test a
+driver's handling of each class, write ``PARITY_INJECT``, run one job,
+write 0 to it, run a clean job, and read ``PARITY_ERRORS`` and
+``PARITY_STATUS`` after each.
+
+What parity misses
+~~~~~~~~~~~~~~~~~~
+
+Parity catches an odd number of flipped bits in a checked word (a bank
+halfword, an index slot or a trace entry). An even number in one word, a read
+of the wrong word, a lost write and an upset in a flip-flop pass unseen. The
+operations of such a job are not marked, so the stream's own check
+downstream (a checksum of the rebuilt chunk) stays the last line of
+defence.
+
+Resets and requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears ``PARITY_STATUS``, ``PARITY_ERRORS``, the core's copy of the
+setting and the poison flag, and drops the job under way as before;
+``PARITY_INJECT`` keeps its value, and the next job copies it at its first
+beat. ``lite_rst_n`` clears ``PARITY_INJECT``; a job under way keeps its
+copy, and the next job runs without injection. The minimum lengths are those
+of the table under Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a failure and a W1C of its class's bit act on the same ``clk`` edge
+     - the bit stays set (the failure wins, as a framing error does)
+   * - a failure is counted on the edge at which ``CTRL.clear`` acts
+     - the clear wins: ``PARITY_ERRORS`` reads 0 after that edge and the
+       count is lost; counts on later edges are kept
+   * - ``PARITY_INJECT`` written while a job runs
+     - the running job keeps its copy, including its trace writes made after
+       the next job's load has started; the new value acts from the next
+       job's first beat
+   * - ``rst_n`` in the middle of an injected job
+     - the job is dropped, and status, counter and poison flag read 0; the
+       next job injects again if ``PARITY_INJECT`` is still set
+   * - ``lite_rst_n`` in the middle of an injected job
+     - the job completes with its copy, poison and counts; ``PARITY_INJECT``
+       reads 0 and the next job is clean
+   * - both resets in the middle of an injected job
+     - as ``rst_n``, and the next job is clean
+   * - access in the first cycle after either reset
+     - as under Resets: a read of the parity registers returns their reset
+       values (``rst_n``) or the kept values (``lite_rst_n``), and a write
+       to ``PARITY_INJECT`` is served
+
 Scan
 ----
 
