@@ -712,9 +712,7 @@ What parity misses
 Parity catches an odd number of flipped bits in a checked word (a bank
 halfword, an index slot or a trace entry). An even number in one word, a read
 of the wrong word, a lost write and an upset in a flip-flop pass unseen. The
-operations of such a job are not marked, so the stream's own check
-downstream (a checksum of the rebuilt chunk) stays the last line of
-defence.
+operations of such a job are not marked.
 
 Resets and requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
