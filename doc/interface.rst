@@ -215,7 +215,8 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - 1 ``clear``
      - W
      - 0
-     - writing 1 clears the four counters once; reads 0
+     - writing 1 clears the four counters once (five, with
+       ``PARITY_ERRORS``, in release 4.0); reads 0
    * - 0x04
      - ``LIT_WEIGHT``
      - 7 to 0
@@ -578,8 +579,8 @@ each use of a word is checked. ``CONFIG`` reads 0x00014020 with ``MATCH_LEN``
 at 32: ``REVISION`` (15 to 8) is 0x40, and the new field ``PARITY`` (bit 16)
 is 1. It is 0 in every earlier release, so a driver tells the releases
 apart by ``CONFIG``. Nothing else in the registers, the ports or the
-operation format changes, and a job without a failing check gives release
-3.1's operations bit for bit.
+operation format changes, and a job whose memories return what was written
+gives release 3.1's operations bit for bit.
 
 What a failure does
 ~~~~~~~~~~~~~~~~~~~
@@ -600,14 +601,18 @@ What a failure does
        compression is lost.
    * - trace
      - the parse's choices
-     - the operation formed from the failing entry and every later operation
-       of the same job carry bit 62 set (poisoned)
+     - operations of the same job carry bit 62 set (poisoned). An entry that
+       the walk-back reads marks every operation of its segment and of the
+       later segments; an entry that only the forward pass reads (a literal
+       inside a run, or position 255) marks its own operation and every
+       later one
 
 A job never stops for a parity failure. It sends all its operations, framed
 as before, with ``ops_tlast`` on the last, even when a failing trace entry
 holds a length that would have walked the segment out of range. The
 operations of a poisoned job need not rebuild the target, and the ones
-before the first poisoned operation do. The stream and every count depend
+before the first poisoned operation do, when the memories return what was
+written. The stream and every count depend
 only on the job's data and injection setting, never on ``ops_tready``.
 
 Operation bit 62
@@ -689,7 +694,8 @@ so the next check of the word fails. The three classes share ``macro`` and
    * - index
      - bits 1 to 0: base
      - 7 to 0: bucket
-     - the slot written
+     - the slot inserted (only its parity bit; a bucket's first insert
+       writes slot 1 with good parity)
    * - bank
      - bits 2 to 0: 2j for base j's even rows, 2j + 1 for its odd rows
      - 5 to 0: row pair, that is row 2 x word (even) or 2 x word + 1 (odd)
@@ -712,7 +718,9 @@ What parity misses
 Parity catches an odd number of flipped bits in a checked word (a bank
 halfword, an index slot or a trace entry). An even number in one word, a read
 of the wrong word, a lost write and an upset in a flip-flop pass unseen. The
-operations of such a job are not marked.
+operations of such a job are not marked. Such an upset can also end a
+segment's walk-back early, where release 3.1 would have run on, and the
+segment then ends framed with wrong, unmarked operations.
 
 Resets and requests that meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

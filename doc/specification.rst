@@ -2278,7 +2278,10 @@ flag is set is always used, so a failure in slot 0 changes no decision in the
 loader and is only counted. A failure in slot 1 makes the bucket full, and
 the anchor is dropped. The forward of beat k's new word to beat k + 1 (both
 on the same bucket) carries the word with its parity bits as written, so the
-forwarded word is checked exactly as a word read from the macro. A bucket
+forwarded word is checked exactly as a word read from the macro. Its two
+checks are known when the write register loads (the kept slot's check as
+read, the inserted slot's injection bit), so they are registered there
+beside the word. A bucket
 whose flag is clear is read as empty and not checked, in the loader and in
 the lookup. Positions 4093 to 4095 read no bucket and check nothing.
 
@@ -2306,7 +2309,10 @@ the read issued with that step is not used, and the forward pass reads the
 address again. Only the used read is checked and counted. The walk-back step check
 is registered beside the walk-back's address, off the path from the read data
 to the next address. The check of a forward read goes with its data into the
-operation queue.
+operation queue. A segment that begins with a copy and ends its walk with
+room at the output reads that copy's entry once, and the read is both the
+last step and the first operation, so it can count two failures on one
+edge.
 
 Poison
 ~~~~~~
@@ -2368,7 +2374,10 @@ that it needs.
 
 While a class is enabled, every write to that word of that macro stores the
 parity bit of the data that the write changes inverted, so the three classes
-can be injected in one job. The setting is copied into the core with the
+can be injected in one job. In an index only the inserted slot's bit is
+inverted. A bucket's first insert in a job writes slot 1 as 0 with parity 0
+whatever the setting, so its second anchor is still stored, in slot 1 with
+that slot's parity inverted. The setting is copied into the core with the
 weights when a job's first base beat is accepted, and holds for every write of
 that job. The trace unit takes its own copy when the job's load is done, and
 keeps it for the job's trace writes, those made after the next job's load has
@@ -2380,7 +2389,10 @@ The checks read what the macros hold, so a bit flipped in a macro's array
 (the bench does this in the simulation model) is caught exactly as an
 injected one. The reference model takes each job's injection setting and a
 list of flipped bits, and gives the operations, poison bits,
-``PARITY_ERRORS`` and ``PARITY_STATUS``.
+``PARITY_ERRORS`` and ``PARITY_STATUS``. A flip is applied at a point that
+the model knows: a bank or index word after the job's load and before its
+lookup, and a trace entry after its segment's write and before the
+emitter's first read of it, with the segment named in the list.
 
 What parity does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2392,7 +2404,11 @@ has good parity) or an upset in a flip-flop: the bucket flags, the candidate
 queue, the window, the lanes' target registers, the arrival window, the trace
 write buffer, the held last entry of a segment and the operation queue are
 flip-flops. Bits 20 to 16 of the parity macros and 29 to 22 of the trace
-macros are not read, so an upset there changes nothing. A failing halfword
+macros are not read, so an upset there changes nothing. An upset that
+parity does not see can still end a walk-back early by the new end test
+(two flipped bits that turn a copy of 4 into 196, say), where release 3.1
+would have stepped on from a wrapped boundary. Such a job is framed but
+its operations are not marked. A failing halfword
 that no compare uses is ignored by design.
 
 Registers
@@ -2406,7 +2422,7 @@ Registers
      - fields
    * - 0x24
      - ``CONFIG``
-     - ``MATCH_LEN`` (7 to 0), ``REVISION`` 0x40 (15 to 8), ``PARITY`` 1 (16).
+     - ``MATCH_LEN`` (5 to 0), ``REVISION`` 0x40 (15 to 8), ``PARITY`` 1 (16).
        Reads 0x00014020.
    * - 0x30
      - ``PARITY_STATUS``
@@ -2425,8 +2441,8 @@ Registers
 
 Every other address above 0x24, 0x28 and 0x2C among them, stays unmapped and
 answers ``SLVERR`` with data 0. Counts reach the register block as a
-registered increment (at most 8 index, 4 bank and 1 trace failure a cycle),
-as the dropped-anchor count does. The interface description gives the
+registered increment (at most 8 index, 4 bank and 2 trace failures a cycle,
+14 in all), as the dropped-anchor count does. The interface description gives the
 driver's view and the cases where requests meet.
 
 Pipeline and latency
@@ -2465,7 +2481,12 @@ the north-east corner and the emitter strip south of it with the operation
 pins. Each index macro is 0.57 um wider (8.93 um), and the parity macros
 (5.51 x 11.2 um, 15.52 um tall with their halos) stand at the channel
 mouths: a lane's two side by side, the south row's in the row gap and the
-north row's at the foot of the north strip. Only 16 read bits, 6 address
+north row's at the foot of the north strip. In the row gap (15.84 um in
+revision C) they leave only about 4.6 um of the gap's height free at two
+channel mouths, and revision C's routes already used 42% of the gap's M4
+tracks, so one global route of the outline with all 22 macros runs before
+the first placement trial, and its congestion map decides whether the gap
+grows or the macros move. Only 16 read bits, 6 address
 bits, ``ce``, ``we`` and 16 write bits leave each parity macro. The macros
 take 15,145 um2. With revision C's starting utilization (56.5%) and about
 3,500 more cells, the core needs about 36,700 um2, a die of about 248.5 x
@@ -2493,13 +2514,15 @@ Power
 ~~~~~
 
 Sign-off's workload power must be at most 69.0 mW. Against release 3.1's
-60.555 mW (run c12), the stated power grows by 2.54 mW (eight parity macros
-at 0.28 mW and four index macros 0.075 mW wider), the parity macros' clock
-energy by about 0.9 mW at the banks' duty of 4.3 to 4.7%, and the checks by
-about 0.5 mW, an estimate of about 64.5 mW. In the idle window every ``ce`` is
-low, so the new macros add their stated power and leakage, an estimate of
-about 39.4 mW against the project's 41.0 mW. Both rest on the fakeram views'
-clock energy and are estimates.
+60.555 mW (runs c11 and c12), the stated power grows by 2.54 mW (eight
+parity macros at 0.28 mW and four index macros 0.075 mW wider), the parity
+macros' leakage by 1.03 mW (0.129 mW each in their views), their clock energy
+by about 0.9 mW at the banks' duty of 4.3 to 4.7% (1.345 pJ an edge, two
+edges a cycle), and the checks by about 0.5 mW: 60.555 + 2.54 + 1.03 + 0.9 +
+0.5 = 65.5 mW. In the idle window every ``ce`` is low, so the new macros add
+their stated power and leakage: 36.351 + 2.54 + 1.03 = 39.9 mW against the
+project's 41.0 mW. Both rest on the fakeram views' clock energy and leakage
+and are estimates.
 
 Equivalence
 ~~~~~~~~~~~
@@ -2508,10 +2531,21 @@ Revision D cannot equal release 3.1 register by register, since words are
 wider and registers are new. It is proved equal to release 3.1's final
 netlist in functional mode with every check's failure output held at 0 and
 injection disabled. The registers and macro pins that both designs have are
-paired, and only these points are left out: the new registers (the injection
-copies, the used-halfword masks, the check results, the poison flag and the
-queue's poison bits, the counter and the status bits), the parity macros,
-index bits 33 and 32, the trace macros' write bit 30, the 22 gates, and the
-register block's read data and error flags, which differ at ``CONFIG`` and
-the new addresses. Those stay covered by the bench. The gate proof of release
-3.1 covers all 22 gates.
+paired, and only the named points are left out. Every check result is a
+register (the lookup's and loader's slot checks, the forwarded word's checks,
+the lanes' results, the walk-back step check), as are the poison flag, the
+queue's and output register's poison bits and the injection copies and
+marks, so the proof holds them at 0 by tying their outputs in a copy of the
+netlist, and ``ops_tdata[62]`` is still compared. Left out are the new
+registers that stay free (the used-halfword masks, the parity count and
+status, the injection register), the parity macros and their 8 gates, index
+bits 33 and 32 and the write register's parity bits, the trace macros' write
+bit 30, and the register block's read data and error flags, which differ at
+``CONFIG`` and the new addresses. The 14 macro gates that both designs have
+are replaced by wires in both copies, as in release 3.1's proof. The
+walk-back's new end test is not a check, so with the trace macros' read data
+free the two emitters part wherever a length is 0 or passes the boundary.
+The emitter's walk and forward registers and the trace macros' address pins
+are therefore left out by name too. The emitter stays covered by sign-off's
+proof of revision D's netlist against its own RTL and by the bench's tests
+with failing entries. The gate proof of release 3.1 covers all 22 gates.
