@@ -2310,9 +2310,10 @@ address again. Only the used read is checked and counted. The walk-back step che
 is registered beside the walk-back's address, off the path from the read data
 to the next address. The check of a forward read goes with its data into the
 operation queue. A segment that begins with a copy and ends its walk with
-room at the output reads that copy's entry once, and the read is both the
-last step and the first operation, so it can count two failures on one
-edge.
+room at the output reads that copy's entry as the last step and again as the
+first operation. The step is checked in its data cycle and the operation in
+the next, so the two failures count on consecutive edges, and the emitter
+counts at most one failure a cycle.
 
 Poison
 ~~~~~~
@@ -2441,8 +2442,14 @@ Registers
 
 Every other address above 0x24, 0x28 and 0x2C among them, stays unmapped and
 answers ``SLVERR`` with data 0. Counts reach the register block as a
-registered increment (at most 8 index, 4 bank and 2 trace failures a cycle,
-14 in all), as the dropped-anchor count does. The interface description gives the
+registered increment (at most 8 index, 4 bank and 1 trace failure a cycle,
+13 in all), as the dropped-anchor count does. Each unit registers its count
+on the edge that ends the cycle of the check: the loader and the lookup on
+the edge after the slot select (beat A's count at edge A + 6), a lane at
+edge 9 of the latency table, and the emitter on the edge after the read's
+data cycle. The register block registers the sum on the next edge and adds
+it to ``PARITY_ERRORS``, and sets ``PARITY_STATUS``, on the one after. A
+``CTRL.clear`` or W1C that acts on that last edge meets the failure. The interface description gives the
 driver's view and the cases where requests meet.
 
 Pipeline and latency
