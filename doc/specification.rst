@@ -2445,7 +2445,7 @@ answers ``SLVERR`` with data 0. Counts reach the register block as a
 registered increment (at most 8 index, 4 bank and 1 trace failure a cycle,
 13 in all), as the dropped-anchor count does. Each unit registers its count
 on the edge that ends the cycle of the check: the loader and the lookup on
-the edge after the slot select (beat A's count at edge A + 6), a lane at
+the edge after the slot select (beat A's count at edge A + 5), a lane at
 edge 9 of the latency table, and the emitter on the edge after the read's
 data cycle. The register block registers the sum on the next edge and adds
 it to ``PARITY_ERRORS``, and sets ``PARITY_STATUS``, on the one after. A
