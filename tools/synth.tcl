@@ -19,6 +19,8 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/fakeram7_256x34.lib
+read_liberty $lib_dir/fakeram7_64x21.lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -26,6 +28,8 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram7_256x34.lef
+read_lef $platform/lef/fakeram7_64x21.lef
 flow_source $platform/setRC.tcl
 
 # Port delays count from the mean clock arrival at the registers, so a port
