@@ -13,9 +13,12 @@ SEGMENT_BYTES = 256
 BEATS = 512
 MIN_COPY = 4
 COPY_FLAG = 1 << 63
+POISON_FLAG = 1 << 62
 TLAST_FLAG = 1 << 64
 META_HEADER = 4
 META_PER_JOB = 8
+PARITY_PER_JOB = 8
+MAX_FLIPS = 4
 
 LITERAL_RESERVED = ((1 << 64) - 1) & ~((0xFFF << 32) | 0xFF)
 COPY_RESERVED = ((1 << 63) - 1) & ~((0xFFF << 32) | (0x3 << 20) | (0xFFF << 8) | 0xFF)
@@ -75,6 +78,14 @@ def decode_job(words, bases, match_len=32):
     if len(target) != TARGET_BYTES:
         raise DecodeError(f"stream covers {len(target)} bytes, not {TARGET_BYTES}")
     return bytes(target)
+
+
+def check_framing(words):
+    """ops_tlast on the last operation only, for a stream that need not rebuild its target."""
+    for number, word in enumerate(words):
+        if bool(word & TLAST_FLAG) != (number == len(words) - 1):
+            last = int(bool(word & TLAST_FLAG))
+            raise DecodeError(f"operation {number} ({word:017x}): ops_tlast is {last}")
 
 
 def check_job(words, bases, target, match_len=32):
@@ -146,9 +157,44 @@ def read_case(prefix, ops_path=None):
                 [job_meta[7] for job_meta in per_job], meta, bases, targets, words)
 
 
+@dataclass
+class ParitySetting:
+    inject: int
+    flips: list
+    errors: int
+    status: int
+
+
+def read_parity(prefix, jobs):
+    """Settings and expected counts of a case's parity file, or None without one.
+
+    Word 0 is the job count, then eight words a job: PARITY_INJECT, the number
+    of flips, four flip words, the PARITY_ERRORS increment and the
+    PARITY_STATUS bits.
+    """
+    path = prefix + ".parity.hex"
+    if not os.path.exists(path):
+        return None
+    words = read_hex(path)
+    if not words or words[0] != jobs or len(words) != 1 + PARITY_PER_JOB * jobs:
+        raise DecodeError(f"{path} does not hold {jobs} jobs")
+    settings = []
+    for job in range(jobs):
+        inject, count, *flips, errors, status = words[1 + PARITY_PER_JOB * job:1 + PARITY_PER_JOB * (job + 1)]
+        if inject >> 16 or count > MAX_FLIPS or any(flips[count:]) or status >> 3:
+            raise DecodeError(f"{path}: job {job} has a malformed word")
+        settings.append(ParitySetting(inject, flips[:count], errors, status))
+    return settings
+
+
 def check_case(prefix, ops_path=None, report=print):
-    """Decode every job of a case; returns the number of failing jobs."""
+    """Decode every job of a case; returns the number of failing jobs.
+
+    With a parity file, bit 62 is ignored, and a job with flipped bits is
+    held only to its framing, since a flipped trace entry changes the stream.
+    """
     case = read_case(prefix, ops_path)
+    settings = read_parity(prefix, case.jobs)
     try:
         jobs = split_jobs(case.ops)
     except DecodeError as error:
@@ -162,7 +208,11 @@ def check_case(prefix, ops_path=None, report=print):
         meta = case.meta[META_HEADER + META_PER_JOB * job:]
         copies = sum(1 for word in words if word & COPY_FLAG)
         try:
-            check_job(words, case.bases[job], case.targets[job], case.match_len)
+            if settings and settings[job].flips:
+                check_framing(words)
+            else:
+                plain = [word & ~POISON_FLAG for word in words] if settings else words
+                check_job(plain, case.bases[job], case.targets[job], case.match_len)
             if (len(words), copies, len(words) - copies) != (meta[0], meta[2], meta[3]):
                 raise DecodeError(f"counts {len(words)}/{copies}/{len(words) - copies} differ "
                                   f"from the meta file's {meta[0]}/{meta[2]}/{meta[3]}")

@@ -6,9 +6,11 @@ import sys
 import traceback
 
 from denc_decode import check_job
-from denc_model import (TRACE_COPY_FLAG, build_index, copy_entry, copy_op, encode, hash_word,
-                        lane_count, literal_entry, literal_op, parse_segment, position_matches,
-                        segment_ops, walk_back)
+from denc_model import (BANK_CLASS, INDEX_CLASS, POISON_FLAG, TRACE_CLASS, TRACE_COPY_FLAG, Flip,
+                        Injection, Memories, build_index, copy_entry, copy_op, emit_segment, encode,
+                        encode_rules, hash_word, index_insert, lane_count, lane_read, literal_entry,
+                        literal_op, load_banks, parse_segment, position_matches, segment_ops,
+                        trace_word, walk_back, write_trace)
 
 SEGMENT = bytes(range(256))
 
@@ -281,6 +283,188 @@ def test_costs_are_minimal():
         expect(costs[256], shortest(candidates, lit_weight, copy_weight), f"trial {trial} cost")
         path_cost = sum(copy_weight if op >> 63 else lit_weight for op in ops)
         expect(path_cost, costs[256], f"trial {trial} path cost")
+
+
+# Parity words, checks and poison (release 4.0)
+
+def test_parity_words():
+    slot = 1 << 15 | 3 << 6 | 13                       # anchor 3, tag 13: six ones
+    other = 1 << 15 | 7 << 6 | 13                      # anchor 7: seven ones
+    stale = 0x3_ABCD_1234
+    expect(index_insert(stale, False, other, False), (other | 1 << 32, (0, 0)),
+           "first insert writes slot 1 as 0 with parity 0")
+    expect(index_insert(stale, False, slot, True), (slot | 1 << 32, (0, 0)), "first insert injected")
+
+    # Slot 0 failing: counted, kept with its stored bit, the anchor goes to slot 1
+    word, failures = index_insert(slot | 1 << 32, True, other, False)
+    expect((word, failures), (slot | 1 << 32 | other << 16 | 1 << 33, (1, 0)),
+           "second insert over a failing slot 0")
+    expect(index_insert(slot, True, other, True)[0], slot | other << 16, "second insert injected")
+
+    # Slot 1 empty but failing counts as used, so the anchor is dropped
+    expect(index_insert(slot | 1 << 33, True, other, False), (None, (0, 1)), "failing empty slot 1")
+
+    expect(trace_word(copy_entry(2, 0xFFF, 32), False), 0xC02FFF20, "copy entry, 15 ones")
+    expect(trace_word(literal_entry(0x5A, 1), True), 0x15A, "literal entry injected")
+    for flip in (Flip(TRACE_CLASS, 1, 200, 31, 15), Flip(BANK_CLASS, 7, 63, 276),
+                 Flip(INDEX_CLASS, 3, 255, 33)):
+        expect(Flip.from_word(flip.word()), flip, "flip word round trip")
+    expect(Flip(TRACE_CLASS, 1, 0xAB, 17, 9).word(), 2 << 30 | 1 << 27 | 9 << 23 | 0xAB << 15 | 17 << 6,
+           "flip word fields")
+    expect([Injection(0x3F52).hits(kind, 5, 0x3F) for kind in range(3)], [False, True, False],
+           "bank takes macro bits 2 to 0 and address bits 5 to 0")
+    expect([Injection(0x3F57).hits(kind, 1, 0x3F) for kind in range(3)], [True, False, True],
+           "index and trace take the low bits of macro 5")
+
+
+def zero_anchor_job():
+    # Base 0 holds 01 00 00 00 (bucket 158, tag 13) at anchors 3, 4 and 9 and zeros elsewhere;
+    # target position 0 alone hashes to bucket 158.
+    base = bytearray(4096)
+    for anchor in (3, 4, 9):
+        base[8 * anchor:8 * anchor + 4] = (1).to_bytes(4, "little")
+    target = bytearray([0xEE]) * 4096
+    target[0:4] = (1).to_bytes(4, "little")
+    return [bytes(base)] + [bytes([0xDD]) * 4096] * 3, bytes(target)
+
+
+def test_index_injection_and_forward():
+    bases, target = zero_anchor_job()
+    clean = encode(bases, target)
+    expect(clean.matches[0], ((3, 4), (), (), ()), "matches at 0 without injection")
+
+    # Beat 4 takes beat 3's word from the write register with slot 0's inverted bit, so
+    # it fails once; beat 9 fails on both slots and is dropped; position 0 fails twice.
+    result = encode(bases, target, inject=158 << 8 | 0x01)
+    expect(result.parity_counts, [1 + 2 + 2, 0, 0], "counts")
+    expect(result.parity_status, 0b001, "status")
+    expect(result.matches[0], ((), (), (), ()), "matches at 0")
+    expect(result.dropped_per_base[0], clean.dropped_per_base[0], "dropped anchors")
+    expect(result.poisoned, 0, "poisoned operations")
+
+
+def test_bank_used_halfwords():
+    rng = random.Random(5)
+    base = bytes(rng.randrange(256) for _ in range(4096))
+    bases = [base] * 4
+
+    def read(inject, offset, target_bytes, position):
+        memories = Memories()
+        load_banks(bases, Injection(inject), memories)
+        target = bytearray(4096)
+        target[position:position + len(target_bytes)] = target_bytes
+        return lane_read(memories, 0, offset, bytes(target), position, 32)[:2]
+
+    # Row 127 reads the even bank's wrapped word 0 and uses none of it
+    expect(read(0x0002, 4064, base[4064:4096], 100), (32, False), "anchor 508, word 0 injected")
+    expect(read(0x0002, 0, base[0:32], 100), (32, True), "anchor 0, word 0 injected")
+    # Odd word 20 is row 41; anchor 160 (row 40, p mod 32 = 0) never reaches it
+    expect(read(0x1412, 1280, base[1280:1312], 100), (32, False), "anchor 160, row 41 injected")
+    # Anchor 161 reaches bytes 32 and 33 of the pair with a limit of 32, not with 24
+    expect(read(0x1412, 1288, base[1288:1320], 100), (32, True), "anchor 161, limit 32")
+    expect(read(0x1412, 1288, base[1288:1312], 232), (24, False), "anchor 161, limit 24")
+    expect(read(0x1412, 1296, base[1296:1313], 239), (17, True), "anchor 162, limit 17")
+    expect(read(0x1412, 1296, base[1296:1312], 240), (16, False), "anchor 162, limit 16")
+    # A failing candidate gives nothing; a good word gives the count
+    expect(read(0x1402, 1280, base[1280:1290], 100), (10, True), "anchor 160, row 40 injected")
+    expect(read(0x0000, 1280, base[1280:1290], 100), (10, False), "no injection")
+
+
+def test_bank_injection_in_a_job():
+    # Clamp job: anchor 509 at 1100 reads wrapped word 0 unused and keeps its copy, anchor 0
+    # at 1124 uses halfword 0 and loses its copy.
+    bases, target = clamp_job()
+    result = encode(bases, target, inject=0x0002)
+    expect(result.parity_counts, [0, 1, 0], "counts")
+    expect(result.parity_status, 0b010, "status")
+    expect(copy_op(1100, 0, 4072, 24) in result.ops, True, "copy from anchor 509")
+    expect([op for op in result.ops if (op >> 32) & 0xFFF == 1124], [literal_op(1124, target[1124])],
+           "position 1124")
+    expect(result.poisoned, 0, "poisoned operations")
+
+
+def walk_trace():
+    """Literal runs to boundary 20, copies of 4, 20 and 32 to boundary 76, then one literal run.
+
+    The walk-back reads addresses 75, 43, 23 and 19; the forward pass reads 0 to 19, 23, 43
+    and 75 to 255.
+    """
+    trace = [literal_entry(address, address + 1) for address in range(20)]
+    trace += [copy_entry(1, 8 * address, 4) for address in range(20, 76)]
+    trace += [literal_entry(address, address - 75) for address in range(76, 256)]
+    trace[23] = copy_entry(1, 64, 4)
+    trace[43] = copy_entry(2, 640, 20)
+    trace[75] = copy_entry(3, 3200, 32)
+    return trace
+
+
+def emit(trace, flips=()):
+    flips = [Flip(TRACE_CLASS, 0, address, bit, 0) for address, bit in flips]
+    words = write_trace(0, trace, Injection(0), flips)
+    counts = [0, 0, 0]
+    ops, poisoned = emit_segment(0, words, trace[255], False, counts)
+    return ops, counts[TRACE_CLASS], poisoned
+
+
+CLEAN_WALK = (literals(0, 19) + [copy_op(20, 1, 64, 4), copy_op(24, 2, 640, 20), copy_op(44, 3, 3200, 32)]
+              + literals(76, 255))
+
+
+def poisoned(ops):
+    return [POISON_FLAG | op for op in ops]
+
+
+def test_walk_end_conditions():
+    trace = walk_trace()
+    expect(emit(trace), (CLEAN_WALK, 0, False), "clean segment")
+
+    # Step of 0 at boundary 24: a copy of length 0 sent from its own address, then the marks
+    ops, count, flag = emit(trace, [(23, 2)])
+    expect(ops, poisoned([copy_op(24, 1, 64, 0)] + CLEAN_WALK[21:]), "step of 0")
+    expect(count, 2, "the last walk read counted as a step and as an operation")
+
+    # Copy of 20 + 128 at boundary 44 passes boundary 0: sent from its own address at 44 - 148
+    ops, count, flag = emit(trace, [(43, 7)])
+    expect(ops, poisoned([copy_op(152, 2, 640, 148)] + CLEAN_WALK[22:]), "copy past boundary 0")
+    expect(count, 2, "copy past boundary 0, count")
+
+    # Run 20 + 256 at boundary 20 passes boundary 0: the forward pass is unchanged
+    ops, count, flag = emit(trace, [(19, 16)])
+    expect((ops, count), (poisoned(CLEAN_WALK), 2), "run past boundary 0")
+
+
+def test_poison_order():
+    trace = walk_trace()
+    at_100 = CLEAN_WALK.index(literal_op(100, 100))
+
+    # A literal read only by the forward pass poisons its own operation and the later ones
+    ops, count, flag = emit(trace, [(100, 0)])
+    expect(count, 1, "forward read count")
+    expect(ops, CLEAN_WALK[:at_100] + poisoned([literal_op(100, 101)] + CLEAN_WALK[at_100 + 1:]),
+           "failing forward read")
+    expect(flag, True, "job flag")
+
+    # A failing walk step poisons every operation of the segment, and its entry is read
+    # again as an operation
+    expect(emit(trace, [(75, 30)]), (poisoned(CLEAN_WALK), 2, True), "failing walk step")
+
+    # Bits 29 to 22 are not covered
+    expect(emit(trace, [(75, 25)]), (CLEAN_WALK, 0, False), "uncovered bit")
+
+
+def test_trace_injection_every_segment_of_its_macro():
+    trace = walk_trace()
+    for segment in range(16):
+        words = write_trace(segment, trace, Injection(0x6404), [])
+        failing = [address for address, word in enumerate(words) if bin(word & 0xC03FFFFF).count("1") & 1]
+        expect(failing, [100] if segment % 2 == 0 else [], f"segment {segment}")
+
+
+def test_no_setting_gives_the_rules():
+    for bases, target in (clamp_job(), zero_anchor_job()):
+        result = encode(bases, target)
+        expect(result.ops, encode_rules(bases, target), "operations")
+        expect((result.parity_errors, result.parity_status, result.poisoned), (0, 0, 0), "parity")
 
 
 def main():
