@@ -668,7 +668,7 @@ a read or write there gets ``SLVERR`` and read data 0 and changes nothing.
 was written, with its other bits 0.
 
 A check counts once for each use of a word. The index is read once for each
-target position and once for each base beat that inserts into it, so one
+target position and once for each base beat whose anchor hashes to it, so one
 failing bucket can count many times in a job: up to two a position and two
 a beat in each base. A bank failure counts once for each candidate that reads
 it, and a trace failure once for each read of the entry (the last entry that
