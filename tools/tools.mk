@@ -15,7 +15,8 @@ ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,RVT LVT SLVT,\
     $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
     $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-    $(ASAP7_LIBS)/fakeram7_64x256.lib $(ASAP7_LIBS)/fakeram7_256x32.lib
+    $(ASAP7_LIBS)/fakeram7_64x256.lib $(ASAP7_LIBS)/fakeram7_256x32.lib \
+    $(ASAP7_LIBS)/fakeram7_256x34.lib $(ASAP7_LIBS)/fakeram7_64x21.lib
 
 # Synthesis
 SYNTHESIZE = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(MATCH_LEN) $(FUNC_SDC) $(RTL)
