@@ -2602,3 +2602,208 @@ gate-proof-revc-lp-fault: $(L31)/final.odb
 	    $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
 	test "$$(grep -c '^PASS ' $(L31_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 12
 	@echo "gate-proof-revc-lp-fault: the proof fails on all four bad copies"
+
+# Release 4.0: revision D, memory parity
+# Release 3.1's function with parity on every macro word (specification,
+# "Revision D, memory parity (release 4.0)"). The RTL is release 3.1's
+# patched copy with a fourth patch, synthesized at the 900 MHz grade's
+# constraints and laid out by revision C's scripts and settings with
+# revision D's own: a die of 248.616 x 155.25 um under the 38,600 um2 goal,
+# the eight parity macros side by side at the lane channels' mouths with a
+# grid of their own, and the M5 straps moved so that two of each net cross
+# every index and trace macro. The west, north and south pins keep revision
+# C's places along their edges, and the operation pins go south of the trace
+# stack in revision C's order.
+R40 = build/release40
+R40_PATCHES = $(sort $(wildcard eco/release40/*.patch))
+R40_RTL_DIR = $(R40)/rtl
+# The patch may add files, so the list is read once the copy exists
+R40_RTL = $(sort $(wildcard $(R40_RTL_DIR)/*.v))
+L40 = build/denc_900_revd
+
+.PHONY: rtl-40 synth-40
+
+rtl-40: $(R40)/rtl.done
+
+$(R40)/rtl.key: FORCE
+	$(call content_key,$(RTL) $(wildcard rtl/sim/*.v) $(ECO_PATCHES) $(R21_PATCHES) $(R31_PATCHES) $(R40_PATCHES),)
+
+$(R40)/rtl.done: $(R40)/rtl.key
+	@test -n "$(R40_PATCHES)"
+	rm -rf $(R40_RTL_DIR) && mkdir -p $(R40_RTL_DIR)
+	cp -r rtl/. $(R40_RTL_DIR)/
+	@for patch in $(ECO_PATCHES) $(R21_PATCHES) $(R31_PATCHES) $(R40_PATCHES); do \
+	    echo "rtl-40: $$patch"; \
+	    patch -d $(R40_RTL_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+synth-40: $(R40)/synth.v
+
+$(R40)/synth.key: $(R40)/rtl.done FORCE
+	$(call content_key,$(R40_RTL) $(subst $(comma), ,$(G9_SYNTH_SDC)) tools/synth.tcl,$(call SYNTHESIZE_GRADE,$(R40),$(R40_RTL),$(G9_SYNTH_SDC)),$(SYNTHESIS_VERSION))
+
+$(R40)/synth.v: $(R40)/synth.key
+	$(call SYNTHESIZE_GRADE,$(R40),$(R40_RTL),$(G9_SYNTH_SDC)) > $(R40)/synth.log 2>&1 || { tail -30 $(R40)/synth.log; exit 1; }
+	@cat $(R40)/synth_figures.txt
+
+# Layout settings by stage: revision C's and release 3.1's, with revision D's
+# die, strap offset, parity macro places and parity macro grid
+L40_SET_floorplan = DIE_WIDTH=248.616 DIE_HEIGHT=155.25 PINS_FROM=$(G9_PINS) PINS_FROM_EDGES="west north south" \
+    TRACE_COLUMN=north-east PDN_M5_OFFSET=4.332 PARITY_MACROS=mouth PDN_NARROW_MACROS=fakeram7_64x21
+L40_SET_place = $(L31_SET_place)
+L40_SET_cts = $(L31_SET_cts)
+L40_SET_eco = $(L31_SET_eco)
+L40_STAGE = $(L40_SET_$(2)) $(call LAYOUT_STAGE_GRADE,$(1),$(L40)/$(2).log,$(L40),$(R40)/synth.v,$(G9_SDC))
+
+.PHONY: floorplan-revd place-revd cts-revd route-revd eco-revd final-revd
+
+# $(call l40_stage,stage,script,database read,more inputs)
+define l40_stage
+$(L40)/$(1).key: $(3) $(4) FORCE
+	$$(call content_key,$(call stage_scripts,$(2)) $(G9_SDC) $(3) $(4),$$(call L40_STAGE,$(2),$(1)),$(LAYOUT_VERSION))
+
+$(L40)/$(1).odb: $(L40)/$(1).key
+	$$(call L40_STAGE,$(2),$(1)) > /dev/null 2>&1 || { tail -30 $(L40)/$(1).log; exit 1; }
+endef
+
+$(eval $(call l40_stage,floorplan,flow/floorplan.tcl,$(R40)/synth.v,$(G9_PINS)))
+$(eval $(call l40_stage,scan,flow/scan_insert.tcl,$(L40)/floorplan.odb))
+$(eval $(call l40_stage,place,flow/place.tcl,$(L40)/scan.odb))
+$(eval $(call l40_stage,cts,flow/cts.tcl,$(L40)/place.odb))
+$(eval $(call l40_stage,route,flow/route.tcl,$(L40)/cts.odb))
+$(eval $(call l40_stage,eco,flow/eco.tcl,$(L40)/route.odb))
+$(eval $(call l40_stage,final,flow/final.tcl,$(L40)/eco.odb))
+
+floorplan-revd: $(L40)/floorplan.odb
+
+place-revd: $(L40)/place.odb
+
+cts-revd: $(L40)/cts.odb
+
+route-revd: $(L40)/route.odb
+
+eco-revd: $(L40)/eco.odb
+
+final-revd: $(L40)/final.odb
+
+# The outline's global route before placement, as for revision C, with the
+# channel mouths that hold the parity macros among the zones, and a picture
+# of the congestion of the same placement routed again by OpenROAD's router
+.PHONY: outline-route-revd picture-revd
+
+outline-route-revd: $(L40)/outline_route.rpt $(L40)/outline_congestion.png
+
+$(L40)/outline.key: $(L40)/scan.odb FORCE
+	$(call content_key,$(call stage_scripts,flow/outline_route.tcl) scripts/outline_zones.py $(L40)/scan.odb,$(call L40_STAGE,flow/outline_route.tcl,outline),$(LAYOUT_VERSION))
+
+$(L40)/outline_route.rpt: $(L40)/outline.key
+	$(call L40_STAGE,flow/outline_route.tcl,outline) > /dev/null 2>&1 || { tail -30 $(L40)/outline.log; exit 1; }
+	@grep -A12 "Final congestion report" $(L40)/outline.log
+	python3 scripts/outline_zones.py --zones $(L40)/outline_zones.tsv --guides $(L40)/outline.guide \
+	    --congestion $(L40)/outline_congestion.rpt --report $@
+
+$(L40)/outline_congestion.png: $(L40)/outline_route.rpt flow/congestion_picture.tcl
+	RESULTS_DIR=$(L40) PICTURE=$@ PICTURE_WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_splash flow/congestion_picture.tcl > $(L40)/congestion_picture.log 2>&1
+	test -s $@
+
+# The same global route of the placed layout as it stands, for the
+# placement trial's overflow, with each zone's use of its tracks
+.PHONY: place-route-revd
+
+place-route-revd: $(L40)/place.odb
+	OUTLINE_STAGE=place $(call L40_STAGE,flow/outline_route.tcl,place_route) > /dev/null 2>&1 \
+	    || { tail -30 $(L40)/place_route.log; exit 1; }
+	@grep -A12 "Final congestion report" $(L40)/place_route.log
+	python3 scripts/outline_zones.py --zones $(L40)/place_route_zones.tsv --guides $(L40)/place_route.guide \
+	    --congestion $(L40)/place_route_congestion.rpt --report $(L40)/place_route.rpt
+
+# Picture of revision D's routed layout
+picture-revd: $(L40)/final.odb
+	mkdir -p $(PICTURES_DIR)
+	RESULTS_DIR=$(L40) STAGE=final PICTURE=$(PICTURES_DIR)/final_revd.png PICTURE_WIDTH=560 DENSITY_GRID=2 $(DRAW) \
+	    > $(PICTURES_DIR)/final_revd.log 2>&1
+
+# Floorplan and scan targets of revision D: the die under its area goal and
+# its aspect, the 22 macros with the parity macros at the channel mouths, the
+# west and south pins at revision C's places, the north pins at their x on the
+# new north edge, the east pins in revision C's order, and every spare in
+# place. Revision C's west, south and east pins are revision A's, so the
+# placed layout is held to revision A's floorplan, which CI builds anyway.
+L40_SPARES = 476
+L40_FLOORPLAN_FAULT_DIR = $(L40)/check_floorplan_fault
+
+.PHONY: check-floorplan-revd check-floorplan-place-revd check-floorplan-revd-fault
+
+check-floorplan-revd: $(L40)/final.odb $(R3)/final.odb
+	python3 scripts/check_floorplan.py --results $(L40) --def $(L40)/final.def --revision d \
+	    --kept $(R3)/final.def --spares $(L40_SPARES)
+
+check-floorplan-place-revd: $(L40)/place.odb
+	python3 scripts/check_floorplan.py --results $(L40) --revision d --kept $(BUILD)/floorplan.def \
+	    --spares $(L40_SPARES)
+
+# The fault target moves one south pin, turns one parity macro and moves
+# another out of its mouth in a copy of the placed DEF, and passes only when
+# the check fails on all three
+check-floorplan-revd-fault: $(L40)/place.odb
+	mkdir -p $(L40_FLOORPLAN_FAULT_DIR)
+	sed -f tests/cases/revd_place_faults.sed $(L40)/place.def > $(L40_FLOORPLAN_FAULT_DIR)/place.def
+	! python3 scripts/check_floorplan.py --results $(L40) --def $(L40_FLOORPLAN_FAULT_DIR)/place.def --revision d \
+	    --kept $(BUILD)/floorplan.def --spares $(L40_SPARES) > $(L40_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL kept pins: lite_araddr\[2\] is' $(L40_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL orientation: u_lane3/u_parity_even/u_ram is FN' $(L40_FLOORPLAN_FAULT_DIR)/check.out
+	grep -q '^FAIL parity macros: u_lane0/u_parity_odd/u_ram at y 40.000 um is within a halo' \
+	    $(L40_FLOORPLAN_FAULT_DIR)/check.out
+
+# Straps on every macro: at least two M5 straps of each net, counted from the
+# floorplan's DEF and equal to the grid stage's own report. The fault target
+# takes two VSS straps off one parity macro in a copy, and passes only when
+# the check fails on that macro and net alone.
+L40_STRAPS_FAULT_DIR = $(L40)/check_straps_fault
+
+.PHONY: check-straps-revd check-straps-revd-fault
+
+check-straps-revd: $(L40)/floorplan.odb
+	python3 scripts/check_straps.py $(L40)/floorplan.def --report $(L40)/macro_straps.rpt
+
+check-straps-revd-fault: $(L40)/floorplan.odb
+	mkdir -p $(L40_STRAPS_FAULT_DIR)
+	sed -f tests/cases/revd_parity_straps_cut.sed $(L40)/floorplan.def > $(L40_STRAPS_FAULT_DIR)/floorplan.def
+	! python3 scripts/check_straps.py $(L40_STRAPS_FAULT_DIR)/floorplan.def > $(L40_STRAPS_FAULT_DIR)/check.out
+	grep -q '^FAIL u_lane2/u_parity_odd/u_ram (fakeram7_64x21) VSS: 1 straps' $(L40_STRAPS_FAULT_DIR)/check.out
+	test "$$(grep -c '^FAIL ' $(L40_STRAPS_FAULT_DIR)/check.out)" -eq 1
+
+# Gate paths of the 22 macro gates, on the placed layout with ideal clocks
+# and on the final layout
+.PHONY: gate-paths-place-revd gate-paths-revd
+
+gate-paths-place-revd: $(L40)/place.odb
+	GATE_PATHS_STAGE=place $(call L40_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 \
+	    || { tail -30 $(L40)/gate_paths.log; exit 1; }
+	@cat $(L40)/gate_paths.rpt
+
+gate-paths-revd: $(L40)/final.odb
+	$(call L40_STAGE,flow/gate_paths.tcl,gate_paths) > /dev/null 2>&1 || { tail -30 $(L40)/gate_paths.log; exit 1; }
+	@cat $(L40)/gate_paths.rpt
+
+# Sign-off's feed points from revision D's own M9 straps, by revision A's
+# rule, for its configuration's [power] sources
+.PHONY: power-sources-revd
+
+power-sources-revd: $(L40)/floorplan.odb
+	python3 scripts/power_sources.py $(L40)/floorplan.def > $(L40)/power_sources.toml
+	@cat $(L40)/power_sources.toml
+
+# The east pin order for the top, committed in handoff/ from the floorplan's
+# pin file; the west, north and south pins are revision C's along their edges
+.PHONY: handoff-revd-pins
+
+handoff-revd-pins: $(L40)/floorplan.odb
+	mkdir -p handoff
+	{ echo '# Generated by make handoff-revd-pins; edit the flow, not this file'; \
+	  printf 'pin\torder\tlayer\tx_um\ty_um\n'; \
+	  awk -F '\t' '$$1 == "east" {print $$3 "\t" $$2 "\t" $$4 "\t" $$5 "\t" $$6}' $(L40)/pins.tsv; } \
+	    > handoff/denc_900_revd_east_pins.tsv
+	test "$$(grep -c '^ops_' handoff/denc_900_revd_east_pins.tsv)" -eq 67

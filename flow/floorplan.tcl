@@ -146,6 +146,10 @@ foreach lane {0 1 2 3} {
     }
 }
 
+set trace [[find_macro {^u_trace\W+u_trace0\W+u_ram$}] getMaster]
+set trace_width [expr {double([$trace getWidth]) / $dbu}]
+set trace_height [expr {double([$trace getHeight]) / $dbu}]
+
 # Trace macros stand in a column near the east edge, pins east toward the
 # emitter and the operation pins, level with the middle of the lane block.
 # TRACE_COLUMN=north-east stacks them instead flush with the core's east and
@@ -156,16 +160,16 @@ set lanes_top [expr {$north_row_y + $bank_height}]
 set lanes_middle [expr {($south_row_y + $lanes_top) / 2}]
 switch $trace_column {
     middle {
-        set trace_x [snap [expr {$margin + $core_width - $east_gap - $small_width}] 0.054]
-        set trace_south_y [snap [expr {$lanes_middle - $lane_row_gap / 2 - $small_height}] $grid]
-        set trace_north_y [snap_up [expr {$trace_south_y + $small_height + $lane_row_gap}] $grid]
+        set trace_x [snap [expr {$margin + $core_width - $east_gap - $trace_width}] 0.054]
+        set trace_south_y [snap [expr {$lanes_middle - $lane_row_gap / 2 - $trace_height}] $grid]
+        set trace_north_y [snap_up [expr {$trace_south_y + $trace_height + $lane_row_gap}] $grid]
         set trace_orientation MY
     }
     north-east {
         set core_top [expr {$margin + $core_height}]
-        set trace_x [expr {floor(($margin + $core_width - $small_width) / 0.054 + 1e-9) * 0.054}]
-        set trace_north_y [expr {floor(($core_top - $small_height) / $grid + 1e-9) * $grid}]
-        set trace_south_y [expr {floor(($trace_north_y - 2 * $macro_halo - $small_height) / $grid + 1e-9) * $grid}]
+        set trace_x [expr {floor(($margin + $core_width - $trace_width) / 0.054 + 1e-9) * 0.054}]
+        set trace_north_y [expr {floor(($core_top - $trace_height) / $grid + 1e-9) * $grid}]
+        set trace_south_y [expr {floor(($trace_north_y - 2 * $macro_halo - $trace_height) / $grid + 1e-9) * $grid}]
         set trace_orientation R0
     }
     default {
@@ -174,6 +178,39 @@ switch $trace_column {
 }
 place_macro_at [find_macro {^u_trace\W+u_trace0\W+u_ram$}] $trace_x $trace_south_y $trace_orientation
 place_macro_at [find_macro {^u_trace\W+u_trace1\W+u_ram$}] $trace_x $trace_north_y $trace_orientation
+
+# Parity macros
+# PARITY_MACROS=mouth stands a lane's two parity macros side by side at the
+# mouth of its channel, a halo clear of the banks: the south row's in the row
+# gap, the north row's at the foot of the north strip. Their pins face away
+# from each other, toward the rows beside the mouth, since the two halos
+# between them leave no rows. Their y lies on the M4 track pitch alone, as the
+# row gap is too low for the 2.16 um grid.
+set parity_macros [flow_setting PARITY_MACROS none]
+switch $parity_macros {
+    none {}
+    mouth {
+        set parity [[find_macro {^u_lane0\W+u_parity_even\W+u_ram$}] getMaster]
+        set parity_width [expr {double([$parity getWidth]) / $dbu}]
+        set parity_height [expr {double([$parity getHeight]) / $dbu}]
+        foreach lane {0 1 2 3} {
+            set x [expr {$lane % 2 ? $east_lanes_x : $west_lanes_x}]
+            set mouth_x [expr {$x + $bank_width + $lane_channel / 2}]
+            set row_y [expr {$lane < 2 ? $south_row_y : $north_row_y}]
+            set y [snap_up [expr {$row_y + $bank_height + $macro_halo}] 0.048]
+            if {$lane < 2 && $y + $parity_height + $macro_halo > $north_row_y + 1e-6} {
+                error "floorplan: the parity macros of lane $lane do not fit the row gap"
+            }
+            set even_x [expr {floor(($mouth_x - $macro_halo - $parity_width) / 0.054 + 1e-9) * 0.054}]
+            place_macro_at [find_macro "^u_lane${lane}\\W+u_parity_even\\W+u_ram\$"] $even_x $y R0
+            place_macro_at [find_macro "^u_lane${lane}\\W+u_parity_odd\\W+u_ram\$"] \
+                [snap_up [expr {$mouth_x + $macro_halo}] 0.054] $y MY
+        }
+    }
+    default {
+        error "floorplan: unknown PARITY_MACROS $parity_macros"
+    }
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

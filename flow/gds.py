@@ -22,7 +22,12 @@ config = options.lefdef_config
 lef_folder = os.path.join(platform, "lef")
 technology_lef = os.path.join(lef_folder, "asap7_tech_1x_201209.lef")
 cell_lefs = sorted(glob.glob(os.path.join(lef_folder, "asap7sc7p5t_28_*_1x_220121a.lef")))
-macro_lefs = [os.path.join(lef_folder, name) for name in ("fakeram7_64x256.lef", "fakeram7_256x32.lef")]
+# Only the macros that the design holds, so that a layout without revision
+# D's memories reads the same files as before
+with open(def_path) as def_file:
+    def_text = def_file.read()
+macro_names = ("fakeram7_64x256", "fakeram7_256x32", "fakeram7_64x21", "fakeram7_256x34")
+macro_lefs = [os.path.join(lef_folder, name + ".lef") for name in macro_names if f" {name} " in def_text]
 config.lef_files = [technology_lef] + cell_lefs + macro_lefs
 config.read_lef_with_def = False
 config.paths_relative_to_cwd = True

@@ -22,7 +22,12 @@ set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach flavour $flavours {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-lappend lef_files $platform_dir/lef/fakeram7_64x256.lef $platform_dir/lef/fakeram7_256x32.lef
+# Every memory of any release: the banks, the 32-bit index and trace macros,
+# and revision D's parity macros and 34-bit index macros
+set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram7_64x21 fakeram7_256x34}
+foreach master $macro_masters {
+    lappend lef_files $platform_dir/lef/$master.lef
+}
 
 set lib_dir $platform_dir/lib/NLDM
 set lib_files {}
@@ -34,7 +39,9 @@ foreach flavour {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
-lappend lib_files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_256x32.lib
+foreach master $macro_masters {
+    lappend lib_files $lib_dir/$master.lib
+}
 
 # Cells that repair may not add
 # Scan flops and clock gates come only from the netlist and the scan stage, and

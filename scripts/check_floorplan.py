@@ -24,7 +24,14 @@ REVISIONS = {
     "b": {"utilization": 48.0, "aspect": 1.6 * 0.9, "side_share": 1.0},
     "c": {"utilization": 57.0, "aspect_range": (1.6, 1.7), "die": (241.65, 151.02), "side_share": 1.0,
           "trace_column": True, "limits": "signoff/denc_900_revc.limits.toml"},
+    # Revision D keeps revision C's structure and pins in a die held under the
+    # area goal of its limits, with eight parity macros at the channel mouths.
+    "d": {"utilization": 56.5, "aspect_range": (1.6, 1.7), "die": (248.616, 155.25), "side_share": 1.0,
+          "trace_column": True, "limits": "signoff/denc_900_revd.limits.toml", "macros": 22,
+          "parity": True},
 }
+MACRO_MASTERS = ("fakeram7_64x256", "fakeram7_256x32", "fakeram7_64x21", "fakeram7_256x34")
+HALO_UM = 2.16              # rows are cut this far around every macro
 UTILIZATION_TOLERANCE = 1.0  # percentage points
 ASPECT_TOLERANCE = 0.01     # relative
 KEEP_OUT_UM = 2.0           # least space between a macro and any standard cell
@@ -227,6 +234,13 @@ def check_outline(results, floorplan, sizes, target):
                       f"target {target['aspect']:.2f}:1 within {ASPECT_TOLERANCE:.0%}")
     results.report("aspect", faults, f"die {width:.2f} x {height:.2f} um, {aspect:.3f}:1")
 
+    limit = die_limit(target.get("limits"))
+    if limit is not None:
+        faults = []
+        if width * height > limit + 1e-6:
+            faults.append(f"die {width:.3f} x {height:.3f} um is {width * height:.2f} um2, over {limit} um2")
+        results.report("die area", faults, f"{width * height:.2f} um2, at most {limit} um2")
+
     if "die" in target:
         wanted_width, wanted_height = target["die"]
         faults = []
@@ -258,21 +272,37 @@ def check_outline(results, floorplan, sizes, target):
                    f"{utilization:.1f}% of a {core_x2 - core_x1:.2f} x {core_y2 - core_y1:.2f} um core")
 
 
-def check_macros(results, placed, sizes):
+def die_limit(limits_file):
+    """The die area goal of a limits file, or None where it sets none."""
+    if not limits_file:
+        return None
+    limits = tomllib.loads((ROOT / limits_file).read_text())
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal["max"]
+    return None
+
+
+def check_macros(results, placed, sizes, expected=14):
     die, rows, components, *_ = placed
     boxes = macro_boxes(components, sizes)
     faults = []
-    if len(boxes) != 14:
-        faults.append(f"{len(boxes)} placed macros, 14 expected")
+    if len(boxes) != expected:
+        faults.append(f"{len(boxes)} placed macros, {expected} expected")
     for name, box in sorted(boxes.items()):
         orientation = box[4]
         bank = re.match(r"u_lane(\d)\W+u_bank_(even|odd)\W+u_ram$", name)
+        parity = re.match(r"u_lane(\d)\W+u_parity_(even|odd)\W+u_ram$", name)
         if orientation not in UNROTATED:
             faults.append(f"{name} is turned ({orientation})")
         elif bank and bank.group(2) == "even" and orientation != "FN":
             faults.append(f"{name} is {orientation}, even banks are MY (FN)")
         elif bank and bank.group(2) == "odd" and orientation != "N":
             faults.append(f"{name} is {orientation}, odd banks are R0 (N)")
+        elif parity and parity.group(2) == "even" and orientation != "N":
+            faults.append(f"{name} is {orientation}, even parity macros are R0 (N) with their pins west")
+        elif parity and parity.group(2) == "odd" and orientation != "FN":
+            faults.append(f"{name} is {orientation}, odd parity macros are MY (FN) with their pins east")
     results.report("orientation", faults, "even banks MY, odd banks R0, none turned")
 
     faults = []
@@ -326,6 +356,41 @@ def check_pins(results, placed, boxes, side_share):
                 faults.append(f"base_tdata[{bit}] is not level with lane {base} "
                               f"({low:.2f} to {high:.2f} um)")
     results.report("base pins", faults, "each base level with its lane cell")
+
+
+def check_parity_mouths(results, boxes):
+    """Each lane's two parity macros side by side at its channel's mouth: within
+    the channel's width, the even one west of the odd one, a halo clear of the
+    banks, the south row's in the row gap below the north banks' halo and the
+    north row's at the foot of the north strip, one halo above its banks."""
+    faults = []
+    north_foot = min((b[1] for n, b in boxes.items() if re.match(r"u_lane[23]\W+u_bank_", n)), default=0.0)
+    for lane in range(4):
+        even_bank = boxes.get(f"u_lane{lane}/u_bank_even/u_ram")
+        odd_bank = boxes.get(f"u_lane{lane}/u_bank_odd/u_ram")
+        even = boxes.get(f"u_lane{lane}/u_parity_even/u_ram")
+        odd = boxes.get(f"u_lane{lane}/u_parity_odd/u_ram")
+        if not all((even_bank, odd_bank, even, odd)):
+            faults.append(f"lane {lane} lacks a bank or a parity macro")
+            continue
+        banks_top = max(even_bank[3], odd_bank[3])
+        for side, box in (("even", even), ("odd", odd)):
+            name = f"u_lane{lane}/u_parity_{side}/u_ram"
+            if box[0] < even_bank[2] + HALO_UM - 1e-3 or box[2] > odd_bank[0] - HALO_UM + 1e-3:
+                faults.append(f"{name} at x {box[0]:.3f} to {box[2]:.3f} um is not a halo inside lane {lane}'s "
+                              f"channel ({even_bank[2]:.3f} to {odd_bank[0]:.3f} um)")
+            if box[1] < banks_top + HALO_UM - 1e-3:
+                faults.append(f"{name} at y {box[1]:.3f} um is within a halo of its banks' top at {banks_top:.3f} um")
+            elif box[1] > banks_top + HALO_UM + 0.048 + 1e-3:
+                faults.append(f"{name} at y {box[1]:.3f} um is not at the mouth, one halo above {banks_top:.3f} um")
+            if lane < 2 and box[3] > north_foot - HALO_UM + 1e-3:
+                faults.append(f"{name} reaches y {box[3]:.3f} um, within a halo of the north banks at "
+                              f"{north_foot:.3f} um")
+        if even[2] > odd[0] - 2 * HALO_UM + 1e-3:
+            faults.append(f"lane {lane}'s parity macros are not side by side two halos apart, even west")
+        elif abs(even[1] - odd[1]) > 1e-3:
+            faults.append(f"lane {lane}'s parity macros stand at y {even[1]:.3f} and {odd[1]:.3f} um")
+    results.report("parity macros", faults, "each lane's pair side by side at its channel's mouth")
 
 
 def check_trace_column(results, placed, boxes, lef_path):
@@ -620,7 +685,7 @@ def main():
     parser.add_argument("--revision", choices=sorted(REVISIONS), default="a",
                         help="revision whose outline targets apply")
     parser.add_argument("--kept", help="DEF of an earlier layout whose die and pins must be kept; for "
-                        "revision C, whose west, north and south pins keep their places along their "
+                        "revisions C and D, whose west, north and south pins keep their places along their "
                         "edges and whose east pins keep their order")
     parser.add_argument("--spares", type=int, help="number of spare cells and their ties expected")
     parser.add_argument("--spares-used", help="spares that a metal-only change wired, one a line")
@@ -641,21 +706,22 @@ def main():
         print(f"{results.passed} passed, {results.failed} failed")
         return 1
     sizes = read_lef_sizes(sorted((platform / "lef").glob("asap7sc7p5t_28_*_1x_*.lef"))
-                           + [platform / "lef/fakeram7_64x256.lef",
-                              platform / "lef/fakeram7_256x32.lef"])
+                           + [platform / "lef" / f"{master}.lef" for master in MACRO_MASTERS])
 
     floorplan = read_def(floorplan_def)
     placed = read_def(placed_def)
     target = REVISIONS[args.revision]
     print(f"revision {args.revision.upper()}: {placed_def}")
     check_outline(results, floorplan, sizes, target)
-    boxes = check_macros(results, placed, sizes)
+    boxes = check_macros(results, placed, sizes, target.get("macros", 14))
+    if target.get("parity"):
+        check_parity_mouths(results, boxes)
     check_pins(results, placed, boxes, target["side_share"])
     if target.get("trace_column"):
         check_trace_column(results, placed, boxes, platform / "lef/fakeram7_256x32.lef")
     check_chains(results, placed, chain_file)
     check_layers(results, placed, target.get("limits", "signoff/denc.limits.toml"))
-    if args.kept and args.revision == "c":
+    if args.kept and args.revision in ("c", "d"):
         check_kept_edges(results, placed, args.kept)
     elif args.kept:
         check_kept(results, placed, args.kept)

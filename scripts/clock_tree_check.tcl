@@ -25,8 +25,8 @@ source $root/flow/rc.tcl
 # are taken off.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */fakeram7_*]
 
 # Parasitics
 # A routed layout is extracted, a placed one estimated as the flow does.
