@@ -78,7 +78,7 @@ def port_connections(ports, driven):
     return ",\n".join("        " + connection for connection in connections)
 
 
-def simulate(simulator, work, bench, netlist, instances, models_folder, top, timeout):
+def simulate(simulator, work, bench, netlist, instances, models_folder, top, timeout, extra_models=()):
     """Runs the bench on the netlist with the kit's cell models; returns (output, problem)."""
     models = cell_models(models_folder)
     problem = write_wrappers(work / "flavours.v", {master for master, _, _ in instances}, models)
@@ -88,6 +88,7 @@ def simulate(simulator, work, bench, netlist, instances, models_folder, top, tim
     # The kit's files go in as libraries, so that the own models of the clock gate and macros stand
     listing = [str(bench), str(netlist.resolve()), str(work / "flavours.v")]
     listing += [str(ROOT / model) for model in OWN_MODELS]
+    listing += [str(Path(model).resolve()) for model in extra_models]
     listing += [f"-v {path}" for path in sorted(models_folder.glob("asap7sc7p5t_*.v"))]
     listing.append(f"-v {models_folder / 'empty.v'}")
     (work / "files.f").write_text("\n".join(listing) + "\n")
