@@ -1133,3 +1133,172 @@ views, so they are estimates.
        equals release 3.0's.
      - sign-off's frozen check (run c11); ``make revc-lp-pins`` with
        ``revc-lp-pins-fault``; ``make abstract-pins-revc-lp``
+
+Release 4.0: revision D, memory parity
+--------------------------------------
+
+Six faults of the release 4.0 plan were known before work started, and
+each was folded into the specification's section "Revision D, memory parity
+(release 4.0)" before its first version was written down. They are the first
+six rows below. That section and the interface description's "Memory parity
+(release 4.0)" were written and committed first. The RTL patch, the model and
+the bench were then started from them, side by side with a reading of the
+two sections by a reviewer who had only the requirements, the sections and
+the locked limits. Its eleven findings are the rows after the first six. They
+came back while the RTL patch was being written and before it was committed,
+and the specification, the interface and the patch were changed for them
+before the patch's first commit, so no layout ran before the findings were
+applied. Figures of paths through the macros and all power figures rest on
+the macros' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - **Plan 1.** Poison defined by send time depends on ``ops_tready`` and
+       on the next job: a walk-back failure in segment s + 1 would mark
+       segment s's last operation when it waits one stall cycle, and a
+       waiting ``tlast`` operation of job N would be marked by job N + 1's
+       walk-back.
+     - major
+     - An operation is poisoned when a check of its own job failed on a used
+       read at or before the read that formed it. The flag is kept per job,
+       stored with each queued operation and cleared when the job's last
+       operation is formed, so every count and poison bit depends only on
+       the job's data and injection.
+     - bench tests ``parity_stall`` and ``parity_alternate`` against the
+       model; the RTL's own smoke runs with random ``ops_tready``
+   * - **Plan 2.** Registers at 0x28 and 0x2C would break release 2.1's
+       bench, which expects ``SLVERR`` and data 0 there, and the equivalence
+       proof.
+     - major
+     - The registers are at 0x30, 0x34 and 0x38. The register block's read
+       data and error flags and the trace macros' write bit 30 are named
+       points left out of the proof and covered by the bench.
+     - release 2.1's bench on revision D with only ``CONFIG``'s expected
+       value changed (``make bench-40``)
+   * - **Plan 3.** A bank check over all 32 halfwords of the two rows read
+       drops candidates for bytes that are never compared (anchor 508 reads
+       the even bank's wrapped word 0 unused; every p mod 32 = 0 reads row
+       r + 1 unused).
+     - major
+     - A mask of the used halfwords, registered at admission from the anchor
+       and the limit, is ANDed with the failures.
+     - bench test ``parity_wrap`` (the copy is kept, nothing counted);
+       model unit test without the mask
+   * - **Plan 4.** Two M5 straps of one net cannot land on a 64x21 macro: its
+       supply bars are 5.41 um wide and two straps of one net on the 5.4 um
+       pitch need 5.52 um.
+     - major
+     - The parity macros get a macro grid of their own, found by master
+       name (``PDN_NARROW_MACROS``), with a 2.16 um pitch: three straps of
+       each net land on each.
+     - ``make check-straps-revd`` and its fault; sign-off's IR check
+   * - **Plan 5.** The walk-back's new end conditions add a borrow chain in
+       series with the address select on the path that had +101.9 ps in
+       revision C.
+     - major
+     - Budgeted in the specification (about 40 ps). The first placement
+       read the walk-back at +208.6 ps, so the conditions stay on the path
+       and no read is discarded.
+     - first placement trial; sign-off's setup check
+   * - **Plan 6.** One class field would make injecting the three classes in
+       one job impossible.
+     - minor
+     - One enable bit per class, sharing the macro number and word address.
+     - bench test ``parity_all``
+   * - **1.** With the trace macros' read data free, release 3.1's walk-back
+       steps on from a wrapped boundary where revision D's ends (length 20
+       at boundary 10), so the register-paired proof fails in the emitter.
+     - major
+     - The emitter's walk and forward registers and the trace macros'
+       address pins are left out of the proof by name. The emitter stays
+       covered by sign-off's proof of revision D's netlist against its own
+       RTL and by the bench's tests with failing entries.
+     - ``make equivalence-revd``; bench test ``parity_flip``
+   * - **2.** Bit 62 of ``ops_tdata`` is constant in release 3.1, and the
+       poison flag and queue bits left out free would make it differ.
+     - major
+     - The poison flag, the queue's and the output register's poison bits
+       are held at 0 with the checks, so ``ops_tdata[62]`` is compared.
+     - ``make equivalence-revd``
+   * - **3.** The forwarded word's check in the loader was formed without a
+       register, so it could not be held at 0, and with the write register's
+       parity bits free the proof would see an anchor dropped that release
+       3.1 inserts. The list of left-out points was also short.
+     - major
+     - The forwarded word's two checks are registered when the write
+       register loads (the kept slot's check as read, the inserted slot's
+       injection bit), which also takes the XOR trees out of the decision
+       cycle. The exact lists of held and left-out points are committed
+       with the proof, and the 14 common macro gates are replaced by wires
+       in both netlists.
+     - ``make equivalence-revd``; bench test ``parity_index`` (a forwarded
+       word with a failing slot)
+   * - **4.** A copy at a segment's start is read as the walk's last step and
+       again as its first operation, and the count could exceed one trace
+       failure a cycle.
+     - major
+     - The emitter checks the step in its data cycle and the operation in
+       the next, so the two failures count on consecutive edges and the
+       emitter counts at most one a cycle. The specification says so.
+     - model unit test on the double count; bench tests ``parity_trace``
+       and ``parity_flip``
+   * - **5.** The south row's parity macros leave about 4.6 um of the
+       15.84 um row gap at two channel mouths, and revision C's routes
+       already used 42% of the gap's M4 tracks.
+     - major
+     - One global route of the outline with the 22 macros ran before the
+       first placement: 101 gcell edges over capacity against revision C's
+       80 with the same router, the worst at the south mouths (133%). Moving
+       the south pairs outward along the row gap made it worse (262 edges),
+       so all four pairs stay at the mouths, and the routed layout decides.
+     - ``make outline-route-revd``; global route and detailed route of the
+       first trial
+   * - **6.** The interface marked operations from the failing entry on,
+       while the specification also marks the earlier operations of a
+       segment whose walk-back read the entry.
+     - minor
+     - The interface now says that an entry the walk-back reads marks every
+       operation of its segment and of later segments, and one that only
+       the forward pass reads marks from its own operation on.
+     - bench tests ``parity_trace`` (job 0 is marked from mid-segment, a
+       forward-only entry) and ``parity_flip``
+   * - **7.** Flipped bits carried no time, so the segment that a trace flip
+       hits was undefined.
+     - minor
+     - A flip names its segment and is applied after that segment's write
+       and before the emitter's first read of it; bank and index flips after
+       the job's load.
+     - model and bench test ``parity_flip``
+   * - **8.** An upset that parity does not see (two bits) can end a walk
+       early where release 3.1 would not, so "bit for bit without a failing
+       check" was too strong.
+     - minor
+     - The interface now limits the statement to jobs whose memories return
+       what was written, and "What parity misses" names the early end.
+     - none beyond the text
+   * - **9.** The interface gave no edge for a parity count, so a clear
+       could not be aimed at one.
+     - minor
+     - The specification gives each unit's count edge and the two edges in
+       the register block.
+     - bench test ``parity_meet``
+   * - **10.** Index injection on a bucket's first insert, which writes both
+       slots, was ambiguous.
+     - minor
+     - Only the inserted slot's parity bit is inverted, and a first insert
+       writes slot 1 as 0 with parity 0 whatever the setting.
+     - bench test ``parity_index``; model unit tests
+   * - **11.** Field widths, the counters cleared by ``CTRL.clear``, the power
+       and idle estimates and a run name disagreed between documents.
+     - minor
+     - ``MATCH_LEN`` is bits 5 to 0 in both documents, ``CTRL.clear`` clears
+       five counters in release 4.0, and one workload estimate (65.5 mW) and
+       one idle estimate (39.9 mW) are derived with their sums, the parity
+       macros' leakage included, from release 3.1's runs c11 and c12.
+     - sign-off's power check; ``make idle-power-revd``
