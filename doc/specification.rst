@@ -2552,7 +2552,17 @@ bit 30, and the register block's read data and error flags, which differ at
 are replaced by wires in both copies, as in release 3.1's proof. The
 walk-back's new end test is not a check, so with the trace macros' read data
 free the two emitters part wherever a length is 0 or passes the boundary.
-The emitter's walk and forward registers and the trace macros' address pins
-are therefore left out by name too. The emitter stays covered by sign-off's
-proof of revision D's netlist against its own RTL and by the bench's tests
-with failing entries. The gate proof of release 3.1 covers all 22 gates.
+The emitter's walk and forward registers (the operation's landing flag and
+address among them) and the trace macros' address pins are therefore left
+out by name too. The emitter stays covered by sign-off's proof of revision
+D's netlist against its own RTL and by the bench's tests with failing
+entries. A few more points are left out because a net they depend on is new:
+the trace unit's clock gate and the register block's two gates (their
+enables now include ``load_done``, the parity count and the new W1C path; the
+registers behind them are still compared on every edge), the parse's
+position bits 8 to 0 that release 3.1's synthesis dropped because nothing
+read them (revision D reads them only for the held injection mark), and the
+loader's copy of index bit 32 as read. The units' count registers are held
+at 0 with the checks. The exact lists, with a reason for each entry, are
+committed with the proof, and the proof fails on any listed name that a
+netlist lacks. The gate proof of release 3.1 covers all 22 gates.
