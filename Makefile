@@ -52,6 +52,9 @@ design_file = sys.argv[2] if len(sys.argv) > 2 else "design.json"
 design = json.load(open(design_file))
 bench = design["bench"]
 models = ["rtl/sim/fakeram7_64x256.v", "rtl/sim/fakeram7_256x32.v", "rtl/sim/ICGx1_ASAP7_75t_R.v"]
+# Models of a release's own macros lie in its RTL copy
+own = [name for name in design.get("macros", []) if name not in ("fakeram7_64x256", "fakeram7_256x32")]
+models += ["%s/sim/%s.v" % (design["files"][0].rsplit("/", 1)[0], name) for name in own]
 files = [name for name in design["files"] + models if name not in bench["files"]]
 with open(folder + "/bench.f", "w") as listing:
     for path in design["inc"] + bench["inc"]:
@@ -332,7 +335,7 @@ eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
 # order, each even when one before it fails, and logs to build/ci/LANE.log.
 CI_DIR = build/ci
 CI_SHARED = $(BUILD)/cases.done $(BUILD)/floorplan.odb $(ECO_SYNTH_DIR)/rtl.done $(R21)/rtl.done $(R21)/tb.done
-CI_LANES = signoff signoff-21 bench-21 probe eco layout revc revc-lp
+CI_LANES = signoff signoff-21 bench-21 probe eco layout revc revc-lp revd
 
 # Lanes and their threads
 # Most of a bench compile is one large C++ file, so the bench lanes take two
@@ -357,6 +360,9 @@ CI_THREADS_revc = 8
 CI_STEPS_revc = place-revc early-revc check-floorplan-place-revc check-floorplan-revc-fault
 CI_THREADS_revc-lp = 8
 CI_STEPS_revc-lp = place-revc-lp early-revc-lp check-floorplan-place-revc-lp check-floorplan-revc-lp-fault
+CI_THREADS_revd = 8
+CI_STEPS_revd = place-revd early-revd check-floorplan-place-revd check-floorplan-revd-fault check-straps-revd \
+    check-straps-revd-fault
 
 CI_STEPS = ci-shared $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 CI_OLD = $(addprefix --assume-old=,$(CI_SHARED) $(G9_PINS))
@@ -604,7 +610,7 @@ views-eco-b: VIEW_LAYOUT = $(ECO_B)
 views-eco-b: VIEW_EAST_PINS = $(VIEWS_ECO_B)/denc_revb_eco_east_pins.tsv
 views-eco-b: $(ECO_B)/final.odb
 
-views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b views-revc views-revc-lp:
+views-a views-b views-eco-a views-eco-b views-900-a views-900-b views-21-a views-21-b views-revc views-revc-lp views-revd:
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -q '^set_driving_cell' $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEW_DIR)/$(VIEW_NAME)_func_model.sdc
@@ -2807,3 +2813,303 @@ handoff-revd-pins: $(L40)/floorplan.odb
 	  awk -F '\t' '$$1 == "east" {print $$3 "\t" $$2 "\t" $$4 "\t" $$5 "\t" $$6}' $(L40)/pins.tsv; } \
 	    > handoff/denc_900_revd_east_pins.tsv
 	test "$$(grep -c '^ops_' handoff/denc_900_revd_east_pins.tsv)" -eq 67
+
+# Release 4.0's port bench: release 2.1's patched bench with release 4.0's
+# patch, applied to a copy in $(R40_TB_DIR), run on release 4.0's RTL in
+# Verilator and in four states from revision D's design description
+R40_TB_DIR = $(R40)/tb
+R40_TB_PATCHES = $(sort $(wildcard eco/release40/tb/*.patch))
+R40_BENCH_DIR = $(R40)/bench
+
+.PHONY: tb-40 bench-40
+
+tb-40: $(R40)/tb.done
+
+$(R40)/tb.key: FORCE
+	$(call content_key,tb/denc_tb.sv tb/denc_tb_lite.sv tb/denc_probe_tb.sv $(ECO_TB_PATCHES) $(R21_TB_PATCHES) $(R40_TB_PATCHES),)
+
+$(R40)/tb.done: $(R40)/tb.key
+	@test -n "$(R40_TB_PATCHES)"
+	rm -rf $(R40_TB_DIR) && mkdir -p $(R40_TB_DIR)
+	cp tb/denc_tb.sv tb/denc_tb_lite.sv tb/denc_probe_tb.sv $(R40_TB_DIR)/
+	@for patch in $(ECO_TB_PATCHES) $(R21_TB_PATCHES) $(R40_TB_PATCHES); do \
+	    echo "tb-40: $$patch"; \
+	    patch -d $(R40_TB_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+bench-40: $(R40_BENCH_DIR)/bench.done
+
+$(R40_BENCH_DIR)/inputs.txt: $(R40)/rtl.done $(R40)/tb.done FORCE
+	@mkdir -p $(R40_BENCH_DIR)
+	@python3 -c "$$BENCH_LISTS" $(R40_BENCH_DIR) design_900_revd.json
+
+$(R40_BENCH_DIR)/bench.key: $(R40_BENCH_DIR)/inputs.txt $(BUILD)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(R40_BENCH_DIR)/compile.done: $(R40_BENCH_DIR)/bench.key
+	$(call eco_compile,$(R40_BENCH_DIR),$(R40_BENCH_DIR)/bench.f,$$(cat $(R40_BENCH_DIR)/top.txt))
+	touch $@
+
+$(R40_BENCH_DIR)/bench.done: $(R40_BENCH_DIR)/compile.done
+	rm -f $(R40_BENCH_DIR)/*_state.*.log
+	@passed=0; failed=0; top=$$(cat $(R40_BENCH_DIR)/top.txt); \
+	$(call eco_runs,bench-40,$(R40_BENCH_DIR),$(R40_BENCH_DIR)/obj/V$$top,$(R40_BENCH_DIR)/bench.f,$$top,two_state four_state,$(R40_BENCH_DIR)/runs.txt); \
+	echo "bench-40: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Own checks of revision D on its final layout. The gate-level checks take
+# release 4.0's models of the two new macros.
+R40_MACRO_MODELS = $(R40_RTL_DIR)/sim/fakeram7_64x21.v $(R40_RTL_DIR)/sim/fakeram7_256x34.v
+L40_XCHECK_FAULT_DIR = $(L40)/xcheck_fault
+VIEWS_REVD = $(VIEWS_ROOT)/denc_900_revd
+
+.PHONY: scan-flush-revd xcheck-revd xcheck-revd-fault clock-check-revd vt-share-revd views-revd
+.PHONY: abstract-pins-revd east-pins-revd
+
+scan-flush-revd: $(L40)/final.odb
+	$(call ECO_SCAN_FLUSH,$(L40)) --macro-models $(R40_MACRO_MODELS)
+
+# Control outputs after both resets from an all-X start, and all 22 macro
+# clock pins and gate enables. The fault target gives lane 1's odd parity
+# macro's gate an enable from a register without reset in a copy.
+xcheck-revd: $(L40)/final.odb
+	$(XCHECK) $(L40)/final.v --macro-gates --macro-count 22 --macro-models $(R40_MACRO_MODELS) \
+	    --work $(L40)/xcheck --report $(L40)/xcheck.rpt
+
+xcheck-revd-fault: $(L40)/final.odb
+	mkdir -p $(L40_XCHECK_FAULT_DIR)
+	sed -f tests/cases/revd_xcheck_parity_enable_unknown.sed $(L40)/final.v > $(L40_XCHECK_FAULT_DIR)/netlist.v
+	! cmp -s $(L40)/final.v $(L40_XCHECK_FAULT_DIR)/netlist.v
+	! $(XCHECK) $(L40_XCHECK_FAULT_DIR)/netlist.v --macro-gates --macro-count 22 --macro-models $(R40_MACRO_MODELS) \
+	    --work $(L40_XCHECK_FAULT_DIR) --report $(L40_XCHECK_FAULT_DIR)/xcheck.rpt > /dev/null
+	grep "^FAIL u_lane1/u_parity_odd/u_ram: the ENA of u_lane1/u_parity_odd/u_clock_gate/u_icg is X or Z" \
+	    $(L40_XCHECK_FAULT_DIR)/xcheck.rpt
+
+clock-check-revd: $(L40)/final.odb
+	FUNC_SDC=$(G9_SDC) scripts/clock_tree_check $(L40)/final.def --report $(L40)/clock_tree.rpt
+
+vt-share-revd: $(L40)/final.odb
+	scripts/vt_share $(L40)/final.v > $(L40)/vt_share.rpt; status=$$?; cat $(L40)/vt_share.rpt; exit $$status
+
+# Views of revision D; its abstract and east pins are held to the committed
+# files in handoff/
+views-revd: VIEW_NAME = denc_900_revd
+views-revd: VIEW_LAYOUT = $(L40)
+views-revd: VIEW_EAST_PINS = $(VIEWS_REVD)/denc_900_revd_east_pins.tsv
+views-revd: private FUNC_SDC = $(G9_SDC)
+views-revd: private VIEW_SETTINGS = VIEW_PERIOD=1111
+views-revd: $(L40)/final.odb
+
+abstract-pins-revd:
+	python3 scripts/check_abstract_pins.py --committed handoff/denc_900_revd.lef --built $(VIEWS_REVD)/denc_900_revd.lef
+
+east-pins-revd:
+	test -s $(VIEWS_REVD)/denc_900_revd_east_pins.tsv
+	sed 1d handoff/denc_900_revd_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_committed_revd.tsv
+	sed 1d $(VIEWS_REVD)/denc_900_revd_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_revd.tsv
+	diff $(VIEWS_ROOT)/work/east_pins_committed_revd.tsv $(VIEWS_ROOT)/work/east_pins_revd.tsv
+
+# Idle power of revision D beside release 3.1's and under the idle ceiling,
+# and the workload power of both releases' sign-off runs
+L40_IDLE_CEILING_MW = 41.0
+L40_IDLE_FAULT_REPORT = build/signoff/idle_power_revd_fault.rpt
+
+.PHONY: idle-power-revd idle-power-revd-fault
+
+idle-power-revd: $(L40)/final.odb
+	@mkdir -p build/signoff; failed=0; \
+	if [ ! -f build/signoff/denc_900_revc_lp_idle/report.json ]; then \
+	    signoff run signoff/denc_900_revc_lp_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_lp_idle \
+	        > build/signoff/denc_900_revc_lp_idle.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/denc_900_revc_lp_idle.log; \
+	fi; \
+	signoff run signoff/denc_900_revd_idle.toml --only power -j 4 --out build/signoff/denc_900_revd_idle \
+	    > build/signoff/denc_900_revd_idle.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 3 build/signoff/denc_900_revd_idle.log; \
+	python3 scripts/idle_power --report build/signoff/idle_power_revd.rpt --labels "release 3.1" "release 4.0" \
+	    --max-mw $(L40_IDLE_CEILING_MW) --pair D build/signoff/denc_900_revc_lp_idle build/signoff/denc_900_revd_idle \
+	    || failed=$$((failed + 1)); \
+	python3 scripts/idle_power --window workload --report build/signoff/workload_power_revd.rpt \
+	    --labels "release 3.1" "release 4.0" --record-only \
+	    --pair D build/signoff/denc_900_revc_lp build/signoff/denc_900_revd || failed=$$((failed + 1)); \
+	python3 scripts/power_breakdown.py --run "release 3.1 idle window" build/signoff/denc_900_revc_lp_idle \
+	    --run "release 4.0 idle window" build/signoff/denc_900_revd_idle \
+	    --run "release 4.0 workload" build/signoff/denc_900_revd \
+	    --report build/signoff/power_breakdown_revd.rpt || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The ceiling must fail with release 3.0's idle run (70.364 mW) as the later one
+idle-power-revd-fault:
+	! python3 scripts/idle_power --report $(L40_IDLE_FAULT_REPORT) --labels "release 3.1" "release 3.0" --record-only \
+	    --max-mw $(L40_IDLE_CEILING_MW) --pair D build/signoff/denc_900_revc_lp_idle build/signoff/denc_900_revc_idle \
+	    > /dev/null
+	grep '^FAIL D: idle power 70.364 mW, above the ceiling of 41.000 mW$$' $(L40_IDLE_FAULT_REPORT)
+
+# The whole sign-off run of revision D and its own checks, each run even when
+# one before it fails
+L40_CHECKS = check-floorplan-revd check-floorplan-place-revd check-floorplan-revd-fault check-straps-revd \
+    check-straps-revd-fault equivalence-revd equivalence-revd-fault gate-proof-revd gate-proof-revd-fault \
+    scan-flush-revd xcheck-revd xcheck-revd-fault clock-check-revd vt-share-revd views-revd abstract-pins-revd \
+    east-pins-revd bench-40 idle-power-revd idle-power-revd-fault
+
+.PHONY: signoff-revd early-revd
+
+signoff-revd: $(L40)/final.odb $(R40)/tb.done
+	@failed=0; \
+	signoff run signoff/denc_900_revd.toml -j $(THREADS) --out build/signoff/denc_900_revd $(SIGNOFF_FLAGS) \
+	    || failed=$$((failed + 1)); \
+	for step in $(L40_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff-revd: $$step failed"; }; \
+	done; \
+	echo "signoff-revd: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Landing check of revision D on its placed layout
+early-revd: $(L40)/place.odb
+	signoff run signoff/denc_900_revd.toml --early $(L40)/place.def -j $(THREADS) --out build/signoff/denc_900_revd.early
+# Revision D's final netlist against release 3.1's, register by register,
+# with scan_en held at 0 and scan_out taken off both. Revision D cannot equal
+# release 3.1 as it is, so the preparation writes a copy of each netlist:
+# revision D's check results, failure counts, poison bits and injection
+# copies and marks (held list) are tied to a register at 0, the registers
+# that moved only because a vector grew take their revision D names in
+# release 3.1's copy (register map), and the left-out points become free
+# inputs, macro pins read as 0, or gates replaced by connections (left-out
+# list). Spare flip-flops, which drive nothing, are dropped from both. The
+# preparation fails on a listed name that a netlist lacks and on any
+# register or clock gate that is left without its pair, so every other
+# register, macro pin and port is compared.
+L40_NETLIST = $(L40)/final.v
+L40_HELD = eco/release40/held.txt
+L40_LEFT_OUT = eco/release40/left_out.txt
+L40_MAP = eco/release40/register_map.txt
+L40_EQ_DIR = $(L40)/equivalence_31
+L40_EQ_FAULT_DIR = $(L40)/equivalence_31_fault
+L40_COPIES = python3 scripts/parity_proof_copies.py --platform $(FLOW_HOME)/platforms/asap7 --map $(L40_MAP)
+L40_COPY_INPUTS = scripts/parity_proof_copies.py scripts/flat_netlist.py $(L40_HELD) $(L40_LEFT_OUT) $(L40_MAP)
+
+# $(call L40_EQ_INPUTS,folder,revision D netlist,held list,left-out list)
+define L40_EQ_INPUTS
+mkdir -p $(1)/in $(1)/golden/in $(1)/candidate/in
+$(call EQ_NETLIST_IN,$(1)/golden,$(L31_NETLIST))
+$(call EQ_NETLIST_IN,$(1)/candidate,$(2))
+$(L40_COPIES) --golden $(1)/golden/in/net.v --candidate $(1)/candidate/in/net.v --held $(3) --left-out $(4) \
+    --golden-copy $(1)/in/golden.v --candidate-copy $(1)/in/candidate.v --report $(1)/points.tsv
+$(call EQ_PAIR_JOB,$(1))
+endef
+
+.PHONY: equivalence-revd equivalence-revd-fault
+
+equivalence-revd: $(L40_EQ_DIR)/passed
+
+$(L40_EQ_DIR)/equivalence.key: $(L40)/final.odb $(L31)/final.odb FORCE
+	$(call content_key,$(L31_NETLIST) $(L40_NETLIST) $(L40_COPY_INPUTS) $(EQ_INPUTS) $(EQ_PAIR_INPUTS),$(call EQ_PAIR_JOB,$(L40_EQ_DIR)),$(EQUIVALENCE_VERSION))
+
+$(L40_EQ_DIR)/passed: $(L40_EQ_DIR)/equivalence.key
+	rm -rf $(L40_EQ_DIR)/in $(L40_EQ_DIR)/golden $(L40_EQ_DIR)/candidate $(L40_EQ_DIR)/passed
+	$(call L40_EQ_INPUTS,$(L40_EQ_DIR),$(L40_NETLIST),$(L40_HELD),$(L40_LEFT_OUT))
+	$(call EQ_PAIR,$(L40_EQ_DIR)) > $(L40_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L40_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L40_EQ_DIR)/equivalence.out
+	touch $@
+
+# The same proof on three bad inputs, each of which must fail it: lane 2's
+# bank check left free instead of held at 0, a left-out list that names a
+# register no netlist has, and revision D's netlist with an inverter in
+# front of a register that both netlists have
+equivalence-revd-fault: $(L40)/final.odb $(L31)/final.odb
+	rm -rf $(L40_EQ_FAULT_DIR) && mkdir -p $(L40_EQ_FAULT_DIR)/free $(L40_EQ_FAULT_DIR)/unknown $(L40_EQ_FAULT_DIR)/inverted
+	sed -f tests/cases/release40_check_free_held.sed $(L40_HELD) > $(L40_EQ_FAULT_DIR)/free/held.txt
+	sed -f tests/cases/release40_check_free_left_out.sed $(L40_LEFT_OUT) > $(L40_EQ_FAULT_DIR)/free/left_out.txt
+	! cmp -s $(L40_HELD) $(L40_EQ_FAULT_DIR)/free/held.txt
+	$(call L40_EQ_INPUTS,$(L40_EQ_FAULT_DIR)/free,$(L40_NETLIST),$(L40_EQ_FAULT_DIR)/free/held.txt,$(L40_EQ_FAULT_DIR)/free/left_out.txt)
+	! $(call EQ_PAIR,$(L40_EQ_FAULT_DIR)/free) > $(L40_EQ_FAULT_DIR)/free/equivalence.out 2>&1
+	grep -q 'NOT-EQUIVALENT' $(L40_EQ_FAULT_DIR)/free/equivalence.out
+	grep -q 'u_parse/transport_len\[1[2-7]\]' $(L40_EQ_FAULT_DIR)/free/equivalence.out
+
+	sed -f tests/cases/release40_register_unknown.sed $(L40_LEFT_OUT) > $(L40_EQ_FAULT_DIR)/unknown/left_out.txt
+	! cmp -s $(L40_LEFT_OUT) $(L40_EQ_FAULT_DIR)/unknown/left_out.txt
+	mkdir -p $(L40_EQ_FAULT_DIR)/unknown/golden/in $(L40_EQ_FAULT_DIR)/unknown/candidate/in $(L40_EQ_FAULT_DIR)/unknown/in
+	$(call EQ_NETLIST_IN,$(L40_EQ_FAULT_DIR)/unknown/golden,$(L31_NETLIST))
+	$(call EQ_NETLIST_IN,$(L40_EQ_FAULT_DIR)/unknown/candidate,$(L40_NETLIST))
+	! $(L40_COPIES) --golden $(L40_EQ_FAULT_DIR)/unknown/golden/in/net.v --candidate $(L40_EQ_FAULT_DIR)/unknown/candidate/in/net.v \
+	    --held $(L40_HELD) --left-out $(L40_EQ_FAULT_DIR)/unknown/left_out.txt --golden-copy $(L40_EQ_FAULT_DIR)/unknown/in/golden.v \
+	    --candidate-copy $(L40_EQ_FAULT_DIR)/unknown/in/candidate.v --report $(L40_EQ_FAULT_DIR)/unknown/points.tsv \
+	    > $(L40_EQ_FAULT_DIR)/unknown/copies.out 2>&1
+	grep -q '^FAIL .*: no register u_lane0/used_mask\[31\] in the candidate netlist' $(L40_EQ_FAULT_DIR)/unknown/copies.out
+
+	sed -f tests/cases/release40_drop_inverted.sed $(L40_NETLIST) > $(L40_EQ_FAULT_DIR)/inverted/netlist.v
+	! cmp -s $(L40_NETLIST) $(L40_EQ_FAULT_DIR)/inverted/netlist.v
+	$(call L40_EQ_INPUTS,$(L40_EQ_FAULT_DIR)/inverted,$(L40_EQ_FAULT_DIR)/inverted/netlist.v,$(L40_HELD),$(L40_LEFT_OUT))
+	! $(call EQ_PAIR,$(L40_EQ_FAULT_DIR)/inverted) > $(L40_EQ_FAULT_DIR)/inverted/equivalence.out 2>&1
+	grep -q 'NOT-EQUIVALENT' $(L40_EQ_FAULT_DIR)/inverted/equivalence.out
+	grep -q 'u_loader/drop_inc\[0\]' $(L40_EQ_FAULT_DIR)/inverted/equivalence.out
+	@echo "equivalence-revd-fault: the proof fails on all three bad inputs"
+
+# Release 3.1's gate proof on revision D's final netlist, over all 22 macros:
+# each gate found from its macro's clock net, its ENA equal to the macro's
+# ce_in with scan_en at 0 and every register, macro output and input free
+L40_GATES = eco/release40/macro_gates.txt
+L40_GATE_DIR = $(L40)/gate_proof
+L40_GATE_FAULT_DIR = $(L40)/gate_proof_fault
+L40_GATE_PROOF = python3 scripts/gate_proof.py --points $(L40_GATES) --platform $(FLOW_HOME)/platforms/asap7 \
+    --cells $(GATE_PROOF_CELLS) --boxes $(GATE_PROOF_BOXES)
+L40_GATE_PROOF_INPUTS = scripts/gate_proof.py scripts/macro_gate_points.py scripts/flat_netlist.py $(L40_GATES)
+
+.PHONY: gate-proof-revd gate-proof-revd-fault
+
+gate-proof-revd: $(L40_GATE_DIR)/passed
+
+$(L40_GATE_DIR)/gate_proof.key: $(L40)/final.odb FORCE
+	$(call content_key,$(L40_NETLIST) $(L40_GATE_PROOF_INPUTS),$(L40_GATE_PROOF),yosys -V)
+
+$(L40_GATE_DIR)/passed: $(L40_GATE_DIR)/gate_proof.key
+	rm -f $@
+	$(L40_GATE_PROOF) --netlist $(L40_NETLIST) --work $(L40_GATE_DIR) --report $(L40_GATE_DIR)/gate_proof.rpt \
+	    > $(L40_GATE_DIR)/gate_proof.out 2>&1 || { cat $(L40_GATE_DIR)/gate_proof.out; exit 1; }
+	@cat $(L40_GATE_DIR)/gate_proof.out
+	touch $@
+
+# $(call L40_GATE_PROOF_FAULT,case): the proof on a copy of the netlist that
+# the case's sed script changes, which must fail
+define L40_GATE_PROOF_FAULT
+mkdir -p $(L40_GATE_FAULT_DIR)/$(1)
+sed -f tests/cases/release40_gate_$(1).sed $(L40_NETLIST) > $(L40_GATE_FAULT_DIR)/$(1)/netlist.v
+! cmp -s $(L40_NETLIST) $(L40_GATE_FAULT_DIR)/$(1)/netlist.v
+! $(L40_GATE_PROOF) --netlist $(L40_GATE_FAULT_DIR)/$(1)/netlist.v --work $(L40_GATE_FAULT_DIR)/$(1) \
+    --report $(L40_GATE_FAULT_DIR)/$(1)/gate_proof.rpt > $(L40_GATE_FAULT_DIR)/$(1)/gate_proof.out 2>&1
+@grep '^FAIL ' $(L40_GATE_FAULT_DIR)/$(1)/gate_proof.out
+endef
+
+# Four bad copies, each of which must fail on its own macros alone, parity
+# macros among them: lane 2's odd parity gate on the even one's enable, lane
+# 1's even parity gate on an OR of its ce and lane 0's, the outputs of lane
+# 0's odd parity gate and lane 1's even bank gate swapped, and the test
+# enable of lane 3's even parity gate tied to 1 and of its odd one to a tie
+# cell
+gate-proof-revd-fault: $(L40)/final.odb
+	rm -rf $(L40_GATE_FAULT_DIR) && mkdir -p $(L40_GATE_FAULT_DIR)
+	$(call L40_GATE_PROOF_FAULT,enable_cut)
+	grep -q '^FAIL u_lane2/u_parity_odd/u_ram: equality FAIL ' $(L40_GATE_FAULT_DIR)/enable_cut/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L40_GATE_FAULT_DIR)/enable_cut/gate_proof.out)" -eq 21
+
+	$(call L40_GATE_PROOF_FAULT,enable_ored)
+	grep -q '^FAIL u_lane1/u_parity_even/u_ram: equality FAIL .*; structure PASS ' \
+	    $(L40_GATE_FAULT_DIR)/enable_ored/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L40_GATE_FAULT_DIR)/enable_ored/gate_proof.out)" -eq 21
+
+	$(call L40_GATE_PROOF_FAULT,outputs_swapped)
+	grep -q '^FAIL u_lane0/u_parity_odd/u_ram: equality FAIL .*; gate u_lane1/u_bank_even/u_clock_gate/u_icg;' \
+	    $(L40_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	grep -q '^FAIL u_lane1/u_bank_even/u_ram: equality FAIL .*; gate u_lane0/u_parity_odd/u_clock_gate/u_icg;' \
+	    $(L40_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L40_GATE_FAULT_DIR)/outputs_swapped/gate_proof.out)" -eq 20
+
+	$(call L40_GATE_PROOF_FAULT,test_enable_tied)
+	grep -q "^FAIL u_lane3/u_parity_even/u_ram: equality PASS .*; structure FAIL (SE is tied to 1'b1)" \
+	    $(L40_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	grep -q '^FAIL u_lane3/u_parity_odd/u_ram: equality PASS .*; structure FAIL (SE stops at net .*TIEHIx1_' \
+	    $(L40_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out
+	test "$$(grep -c '^PASS ' $(L40_GATE_FAULT_DIR)/test_enable_tied/gate_proof.out)" -eq 20
+	@echo "gate-proof-revd-fault: the proof fails on all four bad copies"
