@@ -420,7 +420,7 @@ signoff: $(BUILD)/final.odb
 	@failed=0; \
 	$(MAKE) --no-print-directory views views-fault || { failed=$$((failed + 1)); echo "signoff: views failed"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/denc $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21 signoff-revc signoff-revc-lp; do \
+	for step in $(OWN_CHECKS) revb-signoff eco-signoff signoff-900 signoff-21 signoff-revc signoff-revc-lp signoff-revd; do \
 	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed failed"; \

@@ -2477,7 +2477,10 @@ in revision C. Its end test was an equality of the length and the boundary.
 It becomes a magnitude compare (d >= b) ORed with a zero test, in series with
 the address select, which we budget at about 40 ps, leaving about +60 ps. If
 the first placement trial shows less than 30 ps on that path, the conditions
-are registered instead and the read issued with them is discarded.
+are registered instead and the read issued with them is discarded. The first
+trial read +67.6 ps at placement and +88.7 ps on the final layout, and the
+lane compare paths +100.5 and +97.7 ps (run d01), so the end test stays on
+the path.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2502,6 +2505,34 @@ the first synthesis and then held by an exact goal. Every interface keeps its
 edge and revision C's order along it, and the clocks and ``rst_n`` stay at
 the south-west corner. The coordinates are replanned and committed with the
 abstract for hand-off.
+
+The first synthesis gave 43,189 cells, against release 3.1's 39,197. The die
+is 248.616 x 155.25 um (4,604 sites across), 38,597.6 um2 at 1.601:1, with
+559 rows in the core and a starting utilization of 56.4%. The lane cells and
+the trace column stand where revision C has them; the east lanes move
+1.14 um east for the wider index macros, and the strip beside lane 3 is
+about 12.7 um wide, so it holds rows. The west and south pins keep revision
+C's coordinates, the north pins keep their x on the new north edge, and the
+67 operation pins keep revision C's order at y = 15.47 to 47.15 um on the
+east edge, south of the trace stack.
+
+.. table:: Parity macros, lower-left corner in um
+
+   ======  ====================  ====================
+   Lane    Even (R0, pins west)  Odd (MY, pins east)
+   ======  ====================  ====================
+   0       45.090, 51.120        54.972, 51.120
+   1       168.102, 51.120       177.984, 51.120
+   2       45.090, 113.760       54.972, 113.760
+   3       168.102, 113.760      177.984, 113.760
+   ======  ====================  ====================
+
+Their y lies on the M4 track pitch alone, because the row gap is too low for
+the 2.16 um grid of the other macros. The outline's global route with all 22
+macros put 101 gcell edges over capacity, against 80 for revision C with the
+same router, the worst at the two south mouths; moving the south pairs along
+the row gap gave 262, so they stay at the mouths. The first trial's detailed
+route finished without a violation (run d01).
 
 Clock, grid and IR
 ~~~~~~~~~~~~~~~~~~
