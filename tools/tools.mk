@@ -35,6 +35,9 @@ LAYOUT_STAGE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(BUILD) \
 # Simulation of the bench, four-state: $(call FOUR_STATE,file list,top,plusargs)
 FOUR_STATE = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3)
 
+# The same for a bench of several top-level modules: $(call FOUR_STATE_TOPS,file list,tops,plusargs)
+FOUR_STATE_TOPS = $(POPPY) sim -f $(1) $(addprefix --top ,$(2)) --seed 1 --threads $(THREADS) $(3)
+
 # Four-state simulation of a netlist with the kit's cell models and no timing:
 # $(call GATE_SIM,file list,top). The gate-level scripts put in {files} and {top}.
 GATE_SIM = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads $(THREADS)
