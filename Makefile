@@ -2847,6 +2847,44 @@ $(R40_BENCH_DIR)/bench.done: $(R40_BENCH_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
+# Flip tests of release 4.0's bench. The flip agent flips bits in the macro
+# models' arrays, which the sign-off bench must not reach because sign-off
+# also runs it on netlists. A second build adds the agent, a top-level module
+# of its own, to the port bench's files and passes +flips, without which the
+# bench fails every job that has flips.
+R40_FLIP_DIR = $(R40)/bench_flip
+R40_FLIP_TOPS = denc_tb denc_flip_agent
+R40_FLIP_TESTS = +test=parity_flip,parity_flip_data +flips
+R40_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_900_revd.json"))["clocks"][0]["period_ns"])')
+
+bench-40: $(R40_FLIP_DIR)/bench.done
+
+$(R40_FLIP_DIR)/inputs.txt: $(R40_BENCH_DIR)/inputs.txt
+	@mkdir -p $(R40_FLIP_DIR)
+	@{ cat $(R40_BENCH_DIR)/bench.f; echo $(R40_TB_DIR)/denc_flip_agent.sv; } > $(R40_FLIP_DIR)/bench.f
+	@echo "$(R40_FLIP_TESTS) +period_ns=$(R40_PERIOD_NS)" > $(R40_FLIP_DIR)/runs.txt
+	@{ cat $<; echo $(R40_TB_DIR)/denc_flip_agent.sv; echo $(R40_FLIP_DIR)/runs.txt; } > $@
+
+$(R40_FLIP_DIR)/bench.key: $(R40_FLIP_DIR)/inputs.txt $(BUILD)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+# With no top named, Verilator takes every module that nothing instantiates as
+# a top, here the bench and the agent.
+$(R40_FLIP_DIR)/compile.done: $(R40_FLIP_DIR)/bench.key
+	rm -rf $(R40_FLIP_DIR)/obj && verilator --binary --timing -Wno-fatal -Wno-MULTITOP --timescale 1ns/1ps -j $(THREADS) \
+	    --prefix Vdenc_tb -Mdir $(R40_FLIP_DIR)/obj -f $(R40_FLIP_DIR)/bench.f > $(R40_FLIP_DIR)/verilator.log 2>&1 \
+	    || { tail -30 $(R40_FLIP_DIR)/verilator.log; exit 1; }
+	touch $@
+
+$(R40_FLIP_DIR)/bench.done: private FOUR_STATE = $(FOUR_STATE_TOPS)
+$(R40_FLIP_DIR)/bench.done: $(R40_FLIP_DIR)/compile.done
+	rm -f $(R40_FLIP_DIR)/*_state.*.log
+	@passed=0; failed=0; \
+	$(call eco_runs,bench-40 flips,$(R40_FLIP_DIR),$(R40_FLIP_DIR)/obj/Vdenc_tb,$(R40_FLIP_DIR)/bench.f,$(R40_FLIP_TOPS),two_state four_state,$(R40_FLIP_DIR)/runs.txt); \
+	echo "bench-40 flips: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
 # Own checks of revision D on its final layout. The gate-level checks take
 # release 4.0's models of the two new macros.
 R40_MACRO_MODELS = $(R40_RTL_DIR)/sim/fakeram7_64x21.v $(R40_RTL_DIR)/sim/fakeram7_256x34.v

@@ -590,35 +590,40 @@ def index_flip_job(rng):
 
 
 def make_parity_index(rng, match_len):
-    return [index_injection_job(rng), index_flip_job(rng)]
+    return [index_injection_job(rng)]
+
+
+def check_index_injection(result, job, rule, label):
+    bucket = (job.inject >> 8) & 0xFF
+    # Beat 101 reads the forwarded word with slot 0 failing, beat 300 both slots.
+    lookup_count = lookups(job.target, bucket)
+    expected = 1 + 2 + 2 * lookup_count
+    require(result.parity_counts == [expected, 0, 0],
+            f"{label}: counts {result.parity_counts}, expected {expected} index")
+    require({(position, slot) for _, position, _, slot, _ in result.lost} >= {(500, 0), (508, 1)},
+            f"{label}: the candidates of anchors 100 and 101 are not dropped")
+    require(copy_at(rule, 500) and not copy_at(result.ops, 500), f"{label}: copy at 500 kept")
+    require(result.dropped_per_base[0] == build_index(job.bases[0]).dropped >= 1,
+            f"{label}: base 0 dropped {result.dropped_per_base[0]}")
+    return (f"bucket {bucket} of base 0 (anchors 100, 101 forwarded, 300 dropped) "
+            f"injected, 3 loader checks and {lookup_count} lookups of two slots fail")
+
+
+def check_index_flip(result, job, rule, label):
+    bucket = job.flips[0].address
+    expected = lookups(job.target, bucket)
+    require(result.parity_counts == [expected, 0, 0],
+            f"{label}: counts {result.parity_counts}, expected {expected} index")
+    require(copy_at(result.ops, 600) == copy_at(rule, 600) is not None,
+            f"{label}: the slot 0 copy at 600 changed")
+    require(copy_at(rule, 2600) and not copy_at(result.ops, 2600),
+            f"{label}: the slot 1 copy at 2600 kept")
+    return (f"slot 1 parity of base 1's bucket {bucket} flipped, {expected} lookups fail, "
+            "the slot 0 copy at 600 kept and the slot 1 copy at 2600 lost")
 
 
 def check_parity_index(results, name, jobs, rules):
-    injected, flipped = results
-    bucket = (jobs[0].inject >> 8) & 0xFF
-    # Beat 101 reads the forwarded word with slot 0 failing, beat 300 both slots.
-    injected_lookups = lookups(jobs[0].target, bucket)
-    expected = 1 + 2 + 2 * injected_lookups
-    require(injected.parity_counts == [expected, 0, 0],
-            f"{name} job 0: counts {injected.parity_counts}, expected {expected} index")
-    require({(position, slot) for _, position, _, slot, _ in injected.lost} >= {(500, 0), (508, 1)},
-            f"{name} job 0: the candidates of anchors 100 and 101 are not dropped")
-    require(copy_at(rules[0], 500) and not copy_at(injected.ops, 500), f"{name} job 0: copy at 500 kept")
-    require(injected.dropped_per_base[0] == build_index(jobs[0].bases[0]).dropped >= 1,
-            f"{name} job 0: base 0 dropped {injected.dropped_per_base[0]}")
-
-    bucket = jobs[1].flips[0].address
-    expected = lookups(jobs[1].target, bucket)
-    require(flipped.parity_counts == [expected, 0, 0],
-            f"{name} job 1: counts {flipped.parity_counts}, expected {expected} index")
-    require(copy_at(flipped.ops, 600) == copy_at(rules[1], 600) is not None,
-            f"{name} job 1: the slot 0 copy at 600 changed")
-    require(copy_at(rules[1], 2600) and not copy_at(flipped.ops, 2600),
-            f"{name} job 1: the slot 1 copy at 2600 kept")
-    return [f"job 0: bucket {jobs[0].inject >> 8} of base 0 (anchors 100, 101 forwarded, 300 dropped) "
-            f"injected, 3 loader checks and {injected_lookups} lookups of two slots fail",
-            f"job 1: slot 1 parity of base 1's bucket {bucket} flipped, {expected} lookups fail, "
-            "the slot 0 copy at 600 kept and the slot 1 copy at 2600 lost"]
+    return ["job 0: " + check_index_injection(results[0], jobs[0], rules[0], f"{name} job 0")]
 
 
 def bank_injection_job(rng):
@@ -633,11 +638,23 @@ def bank_injection_job(rng):
                inject=inject_setting([BANK_CLASS], 2 * 2 + row % 2, row // 2))
 
 
+def even_bank_injection_job(rng):
+    bases, target = random_job(rng)
+    base = bases[1]
+    row = 40
+    for anchor in (4 * row, 4 * row + 1):
+        storable(rng, base, anchor)
+    target[3100:3132] = piece(base, ROW_BYTES * row)
+    return Job([bytes(base) for base in bases], bytes(target),
+               inject=inject_setting([BANK_CLASS], 2 * 1 + row % 2, row // 2))
+
+
 def bank_flip_job(rng):
     bases, target = random_job(rng)
     base = bases[1]
     row = 40
-    storable(rng, base, 4 * row)
+    for anchor in (4 * row, 4 * row + 1):
+        storable(rng, base, anchor)
     target[3100:3132] = piece(base, ROW_BYTES * row)
     # Byte 10 of the row: without the check the copy would stop after 10 bytes
     return Job([bytes(base) for base in bases], bytes(target),
@@ -645,26 +662,43 @@ def bank_flip_job(rng):
 
 
 def make_parity_bank(rng, match_len):
-    return [bank_injection_job(rng), bank_flip_job(rng)]
+    return [bank_injection_job(rng), even_bank_injection_job(rng)]
+
+
+def check_bank_injection(result, rule, label):
+    lost = {(position, base) for kind, position, base, *_ in result.lost if kind == BANK_CLASS}
+    require(lost >= {(1000, 2), (2000, 2), (2008, 2)}, f"{label}: lost candidates {sorted(lost)}")
+    require(result.parity_counts == [0, len(result.lost), 0], f"{label}: counts {result.parity_counts}")
+    require(copy_at(rule, 1000) and copy_at(result.ops, 1000) is None, f"{label}: the copy at 1000 is not lost")
+    return ("halfword 0 of base 2's row 77 injected, read as row r at 1000 and 2008 "
+            "and as row r + 1 at 2000")
+
+
+def check_even_bank_injection(result, rule, label):
+    # Anchor 161 reads row 40 from byte 8 on, so its candidate at 3108 keeps the copy.
+    lost = {(position, base) for kind, position, base, *_ in result.lost if kind == BANK_CLASS}
+    require((3100, 1) in lost and (3108, 1) not in lost, f"{label}: lost candidates {sorted(lost)}")
+    require(result.unused_failures >= 1, f"{label}: no candidate read the injected halfword unused")
+    require(result.parity_counts == [0, len(result.lost), 0], f"{label}: counts {result.parity_counts}")
+    require((copy_at(rule, 3100) or ())[:2] == (1, 1280) and copy_at(result.ops, 3100) is None,
+            f"{label}: the copy at 3100 is not lost")
+    require(copy_at(result.ops, 3108) == (1, 1288, 24), f"{label}: no 24-byte copy at 3108")
+    return ("halfword 0 of base 1's row 40 (even bank) injected, the copy at 3100 lost "
+            "and the one at 3108, which does not use it, kept")
+
+
+def check_bank_flip(result, rule, label):
+    lost = {(position, base) for kind, position, base, *_ in result.lost}
+    require(lost >= {(3100, 1), (3108, 1)}, f"{label}: lost candidates {sorted(lost)}")
+    require(result.parity_counts == [0, len(result.lost), 0], f"{label}: counts {result.parity_counts}")
+    require((copy_at(rule, 3100) or ())[:2] == (1, 1280) and copy_at(result.ops, 3100) is None,
+            f"{label}: the copy at 3100 is not lost")
+    return "byte 10 of base 1's row 40 flipped, the copy at 3100 lost"
 
 
 def check_parity_bank(results, name, jobs, rules):
-    injected, flipped = results
-    lost = {(position, base) for kind, position, base, *_ in injected.lost if kind == BANK_CLASS}
-    require(lost >= {(1000, 2), (2000, 2), (2008, 2)}, f"{name} job 0: lost candidates {sorted(lost)}")
-    require(injected.parity_counts == [0, len(injected.lost), 0],
-            f"{name} job 0: counts {injected.parity_counts}")
-    require(copy_at(rules[0], 1000) and copy_at(injected.ops, 1000) is None,
-            f"{name} job 0: the copy at 1000 is not lost")
-    lost = {(position, base) for kind, position, base, *_ in flipped.lost}
-    require(lost >= {(3100, 1), (3108, 1)}, f"{name} job 1: lost candidates {sorted(lost)}")
-    require(flipped.parity_counts == [0, len(flipped.lost), 0],
-            f"{name} job 1: counts {flipped.parity_counts}")
-    require((copy_at(rules[1], 3100) or ())[:2] == (1, 1280) and copy_at(flipped.ops, 3100) is None,
-            f"{name} job 1: the copy at 3100 is not lost")
-    return ["job 0: halfword 0 of base 2's row 77 injected, read as row r at 1000 and 2008 "
-            "and as row r + 1 at 2000",
-            "job 1: byte 10 of base 1's row 40 flipped, the copy at 3100 lost"]
+    return ["job 0: " + check_bank_injection(results[0], rules[0], f"{name} job 0"),
+            "job 1: " + check_even_bank_injection(results[1], rules[1], f"{name} job 1")]
 
 
 def first_reading_segment(reads, macro, address):
@@ -776,20 +810,26 @@ def all_flip_job(rng, match_len):
 
 
 def make_parity_all(rng, match_len):
-    return [all_injection_job(rng, match_len), all_flip_job(rng, match_len)]
+    return [all_injection_job(rng, match_len)]
+
+
+def check_all_classes(result, label):
+    require(all(result.parity_counts) and result.parity_status == 7, f"{label}: counts {result.parity_counts}")
+    require_poison_tail(result, label)
 
 
 def check_parity_all(results, name, jobs, rules):
-    for number, result in enumerate(results):
-        require(all(result.parity_counts) and result.parity_status == 7,
-                f"{name} job {number}: counts {result.parity_counts}")
-        require_poison_tail(result, f"{name} job {number}")
-    require(copy_at(rules[0], 700) and not copy_at(results[0].ops, 700), f"{name} job 0: index copy kept")
-    require(copy_at(rules[0], 1900) and not copy_at(results[0].ops, 1900), f"{name} job 0: bank copy kept")
-    require({kind for kind, *_ in results[1].lost} == {INDEX_CLASS, BANK_CLASS},
-            f"{name} job 1: lost candidates {results[1].lost}")
-    return ["job 0: the three classes injected at one macro number and word",
-            "job 1: one flip of each class, an index and a bank candidate lost"]
+    label = f"{name} job 0"
+    check_all_classes(results[0], label)
+    require(copy_at(rules[0], 700) and not copy_at(results[0].ops, 700), f"{label}: index copy kept")
+    require(copy_at(rules[0], 1900) and not copy_at(results[0].ops, 1900), f"{label}: bank copy kept")
+    return ["job 0: the three classes injected at one macro number and word"]
+
+
+def check_all_flip(result, label):
+    check_all_classes(result, label)
+    require({kind for kind, *_ in result.lost} == {INDEX_CLASS, BANK_CLASS}, f"{label}: lost candidates {result.lost}")
+    return "one flip of each class, an index and a bank candidate lost"
 
 
 def wrap_job(rng, match_len, base_number, anchor, position, macro, address):
@@ -876,6 +916,19 @@ def check_parity_flip(results, name, jobs, rules):
     return notes
 
 
+# Bank and index flips, kept apart from the injection cases because only a
+# bench with the flip agent can make them
+
+def make_parity_flip_data(rng, match_len):
+    return [index_flip_job(rng), bank_flip_job(rng), all_flip_job(rng, match_len)]
+
+
+def check_parity_flip_data(results, name, jobs, rules):
+    return ["job 0: " + check_index_flip(results[0], jobs[0], rules[0], f"{name} job 0"),
+            "job 1: " + check_bank_flip(results[1], rules[1], f"{name} job 1"),
+            "job 2: " + check_all_flip(results[2], f"{name} job 2")]
+
+
 def alternate_job(rng, match_len, macro, inject):
     job = workload_job(rng)
     if inject:
@@ -916,7 +969,10 @@ CASES = {
 # count: PARITY_INJECT, the number of flips F (0 to 4), four flip words
 # {class[31:30] (0 index, 1 bank, 2 trace), macro[29:27], segment[26:23],
 # address[22:15], bit[14:6], 6'd0} with the unused ones 0, the job's
-# PARITY_ERRORS increment and the PARITY_STATUS bits that it sets.
+# PARITY_ERRORS increment and the PARITY_STATUS bits that it sets. Flips
+# reach into the macros' arrays, which sign-off's bench may not do, so only
+# the cases whose names start with FLIP_PREFIX hold them.
+FLIP_PREFIX = "parity_flip"
 PARITY_CASES = {
     "parity_index": (0x5EED0401, make_parity_index, check_parity_index),
     "parity_bank": (0x5EED0402, make_parity_bank, check_parity_bank),
@@ -925,6 +981,7 @@ PARITY_CASES = {
     "parity_wrap": (0x5EED0405, make_parity_wrap, check_parity_wrap),
     "parity_flip": (0x5EED0406, make_parity_flip, check_parity_flip),
     "parity_alternate": (0x5EED0407, make_parity_alternate, check_parity_alternate),
+    "parity_flip_data": (0x5EED0408, make_parity_flip_data, check_parity_flip_data),
 }
 CASES.update(PARITY_CASES)
 
@@ -954,6 +1011,7 @@ def build_case(name, match_len):
         if not job.inject and not job.flips:
             require(result.ops == rules[-1], f"{label}: operations differ from the encoding rules")
         require(len(job.flips) <= MAX_FLIPS, f"{label}: {len(job.flips)} flips")
+        require(not job.flips or name.startswith(FLIP_PREFIX), f"{label}: flips outside a {FLIP_PREFIX} case")
         results.append(result)
     if name in PARITY_CASES:
         notes = check(results, name, jobs, rules)
