@@ -1148,7 +1148,10 @@ the locked limits. Its eleven findings are the rows after the first six. They
 came back while the RTL patch was being written and before it was committed,
 and the specification, the interface and the patch were changed for them
 before the patch's first commit, so no layout ran before the findings were
-applied. Figures of paths through the macros and all power figures rest on
+applied. The bench's tests that flip bits in the memory models run in a
+build of their own (``make bench-40``), because sign-off also runs its bench
+on netlists, where the models' arrays do not exist, and its bench may not
+reach inside the design. Figures of paths through the macros and all power figures rest on
 the macros' typical-only views, so they are estimates.
 
 .. list-table::
@@ -1219,7 +1222,8 @@ the macros' typical-only views, so they are estimates.
        address pins are left out of the proof by name. The emitter stays
        covered by sign-off's proof of revision D's netlist against its own
        RTL and by the bench's tests with failing entries.
-     - ``make equivalence-revd``; bench test ``parity_flip``
+     - ``make equivalence-revd``; the flip build of ``make bench-40``
+       (``parity_flip``)
    * - **2.** Bit 62 of ``ops_tdata`` is constant in release 3.1, and the
        poison flag and queue bits left out free would make it differ.
      - major
@@ -1246,8 +1250,8 @@ the macros' typical-only views, so they are estimates.
      - The emitter checks the step in its data cycle and the operation in
        the next, so the two failures count on consecutive edges and the
        emitter counts at most one a cycle. The specification says so.
-     - model unit test on the double count; bench tests ``parity_trace``
-       and ``parity_flip``
+     - model unit test on the double count; bench test ``parity_trace``;
+       the flip build of ``make bench-40``
    * - **5.** The south row's parity macros leave about 4.6 um of the
        15.84 um row gap at two channel mouths, and revision C's routes
        already used 42% of the gap's M4 tracks.
@@ -1266,15 +1270,16 @@ the macros' typical-only views, so they are estimates.
      - The interface now says that an entry the walk-back reads marks every
        operation of its segment and of later segments, and one that only
        the forward pass reads marks from its own operation on.
-     - bench tests ``parity_trace`` (job 0 is marked from mid-segment, a
-       forward-only entry) and ``parity_flip``
+     - bench test ``parity_trace`` (job 0 is marked from mid-segment, a
+       forward-only entry); the flip build of ``make bench-40``
    * - **7.** Flipped bits carried no time, so the segment that a trace flip
        hits was undefined.
      - minor
      - A flip names its segment and is applied after that segment's write
        and before the emitter's first read of it; bank and index flips after
        the job's load.
-     - model and bench test ``parity_flip``
+     - model; the flip build of ``make bench-40`` (``parity_flip``,
+       ``parity_flip_data``)
    * - **8.** An upset that parity does not see (two bits) can end a walk
        early where release 3.1 would not, so "bit for bit without a failing
        check" was too strong.
