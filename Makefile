@@ -2993,7 +2993,7 @@ signoff-revd: $(L40)/final.odb $(R40)/tb.done
 	[ $$failed -eq 0 ]
 
 # Landing check of revision D on its placed layout
-early-revd: $(L40)/place.odb
+early-revd: $(L40)/place.odb $(R40)/tb.done
 	signoff run signoff/denc_900_revd.toml --early $(L40)/place.def -j $(THREADS) --out build/signoff/denc_900_revd.early
 # Revision D's final netlist against release 3.1's, register by register,
 # with scan_en held at 0 and scan_out taken off both. Revision D cannot equal
