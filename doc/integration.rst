@@ -816,3 +816,149 @@ workload, which has a candidate at about 650 of a job's 4,096 target
 positions, so each bank is accessed on about 4.6% of the edges. With one
 candidate at every position, every bank is read on about 81% of the edges,
 and the estimate rises to about 76 mW.
+
+Release 4.0 (revision D)
+------------------------
+
+Release 4.0 is release 3.1 with parity on every word that DENC keeps in a
+memory, in 22 macros and a new outline (DENC specification, Revision D,
+memory parity (release 4.0)). A failing bank or index word costs only
+compression, because the candidate that it would give is dropped. A failing
+trace entry marks the operations formed after it with bit 62 of
+``ops_tdata``. No port is added or removed, and a job whose memories return
+what was written gives release 3.1's operations bit for bit. It is a new
+layout, so the top takes a new abstract, a larger outline and new east pin
+places.
+
+For software
+~~~~~~~~~~~~
+
+- ``CONFIG`` reads 0x00014020: ``REVISION`` 0x40 and the new ``PARITY`` bit
+  (16). A driver that must also run on earlier releases tests that bit
+  before it touches the new registers.
+- ``PARITY_STATUS`` (0x30) says which class failed since the last W1C,
+  ``PARITY_ERRORS`` (0x34) counts failing checks and is cleared by
+  ``CTRL.clear`` with the other counters, and ``PARITY_INJECT`` (0x38)
+  makes the next job store one wrong parity bit, to test the driver's
+  handling (DENC interface description, Memory parity (release 4.0)).
+- An operation with bit 62 set may be wrong. A consumer that rebuilds the
+  target should treat the job as failed from the first such operation and
+  send it again. Index and bank failures mark nothing and need no action;
+  they show only in the counter and the status.
+- Parity misses an even number of flipped bits in one word, a read of the
+  wrong word, a lost write and any upset in a flip-flop, and such a job is
+  not marked. A job never stops for a parity failure.
+- The injection register is for testing: a job with injection gives a
+  smaller compression (index, bank) or marked operations (trace) by design.
+
+For the top level
+~~~~~~~~~~~~~~~~~
+
+The die is 248.616 x 155.25 um (38,597.6 um2, 1.601:1), with its origin at
+the south-west corner and the core 2.16 um inside the die on the west, south
+and east edges, 559 rows of 0.27 um. The 22 macros are the eight banks, eight
+64x21 parity macros at the lane channels' mouths, four 256x34 index macros
+and the two trace macros stacked in the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - centres in revision D
+   * - west
+     - ``base_*``
+     - 259
+     - M4
+     - y from 2.364 to 111.420 um, as in revisions A and C
+   * - north
+     - ``target_*``
+     - 67
+     - M5
+     - x from 97.884 to 129.564 um, as in revisions A and C, at
+       y = 155.208 um
+   * - east
+     - ``ops_*``
+     - 67
+     - M4
+     - y from 15.468 to 47.148 um at x = 248.574 um, in revision A's order
+   * - south
+     - AXI4-Lite, ``lite_rst_n``, ``scan_*``
+     - 132
+     - M5
+     - x as in revisions A and C
+   * - south-west corner
+     - ``clk``, ``lite_clk``, ``rst_n``
+     - 3
+     - M5
+     - x 2.652, 3.660 and 4.668 um
+
+The east pins are in ``handoff/denc_900_revd_east_pins.tsv`` in the columns
+of revision C's file, and every pin is in the committed abstract
+``handoff/denc_900_revd.lef``. ``make views-revd`` writes the GDS, LEF,
+netlist, SPEF, Liberty at SS, TT and FF and both mode constraints into
+``build/views/denc_900_revd/`` and reads them back. The supply pins are
+revision D's own M9 straps, and sign-off models the feed by revision A's
+rule (points every 43.2 um along each strap) from revision D's straps. The
+scan chains are 16, as before, stitched by revision D's placement.
+
+Hand-off figures of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures from sign-off on run d02 and from the block's clock check and idle
+power check on the same layout (timing at SS for setup, FF for hold; figures
+that rest on the fakeram views are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0, run d02
+     - release 3.1, run c11
+   * - setup slack, functional mode, SS / TT / FF
+     - +51.1 / +176.3 / +239.2 ps
+     - +134.2 / +229.6 / +276.1 ps
+   * - hold slack, functional mode, SS / TT / FF
+     - +39.6 / +20.5 / +10.6 ps
+     - +40.1 / +23.5 / +11.8 ps
+   * - worst setup path
+     - ``ops_tready`` into the emitter's operation queue
+     - ``target_tvalid`` into ``u_window/win_count[6]``
+   * - ``clk`` insertion delay and skew at SS (own check)
+     - 253.4 to 295.2 ps, 41.8 ps
+     - 259.3 to 298.7 ps, 39.4 ps
+   * - the same at TT
+     - 196.8 to 224.3 ps, 27.4 ps
+     - 196.8 to 226.7 ps, 29.9 ps
+   * - the same at FF
+     - 164.2 to 188.8 ps, 24.7 ps
+     - 163.8 to 192.2 ps, 28.4 ps
+   * - static IR drop, VDD and VSS
+     - 1.01% and 1.80%
+     - 1.14% and 1.74%
+   * - power on the workload run, TT
+     - 65.575 mW
+     - 60.555 mW
+   * - power in the idle window, TT
+     - 40.039 mW
+     - 36.351 mW
+   * - of it, the macros' stated power
+     - 36.290 mW
+     - 33.750 mW
+
+The worst VSS drop sits on index macro 1, and the worst VDD drop at a clock
+trunk buffer in the row gap. The ``ops_tready`` path is a port path: the
+625 ps input delay leaves the emitter's queue select 51 ps at SS, through a
+hold buffer that the ECO stage put on that input for FF.
+
+Power
+~~~~~
+
+The power figures are estimates, for the same reason as release 3.1's: they
+rest on the fakeram views' clock energy and leakage. Against release 3.1 the
+parity adds the eight parity macros' stated power (0.28 mW each at 900 MHz),
+the index macros' wider words, the parity macros' leakage (0.129 mW each in
+their views) and their clock energy on the banks' duty, and the checks. A
+top that puts its own memories in should redo the estimate with their views.

@@ -318,6 +318,27 @@ timing views, which are typical-only, are estimates.
      - 0
      - 48,983
      - 6,528
+   * - d01
+     - revision D, release 4.0's synthesis (43,189 cells), files of commit
+       32d6026
+     - outline route, placement, final layout
+     - +41.2
+     - 0
+     - +41.5 / +12.2
+     - 0
+     - 0
+     - 54,205
+     - 7,146
+   * - d02
+     - revision D, files of commit 90bb213 (layout of d01)
+     - whole sign-off, ``--record``, PASS
+     - +51.1 (sign-off)
+     - 0
+     - +39.6 / +10.6
+     - 0
+     - 0
+     - 54,205
+     - 7,146
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -362,6 +383,10 @@ Records
 - ``c10-power-recovery.rst``: release 3.1's macro clock gates, its placement
   and clock tree trials, its final layout and sign-off (runs c10 to c12),
   and its power by group, unit and macro duty, beside release 3.0
+- ``d01-revision-d.rst``: revision D's cells against the plan, its outline
+  route, placement trial, first final layout and strap count (run d01)
+- ``d02-signoff.rst``: revision D's sign-off (run d02) beside release 3.1,
+  its two mutant survivors, and its own checks
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.
@@ -375,4 +400,5 @@ is revision C's routed layout of runs c01 and c02, drawn 560 pixels wide
 with the placement density like ``final.png``. ``final_revc_lp.png`` is
 release 3.1's routed layout of runs c11 and c12, drawn by ``make
 picture-revc-lp`` 560 pixels wide with the placement density like
-``final_revc.png``.
+``final_revc.png``. ``final_revd.png`` is revision D's routed layout of runs d01
+and d02, drawn by ``make picture-revd`` in the same way.

@@ -104,6 +104,21 @@ denc_900_revc_lp,setup_slack_ns,0.134185
 denc_900_revc_lp,synth_cells,39197
 denc_900_revc_lp,timed_endpoints,38262
 denc_900_revc_lp,wire_length_um,436664
+denc_900_revd,bench_cycles,15599
+denc_900_revd,bench_job_cycles,5136
+denc_900_revd,bench_latency_cycles,5254
+denc_900_revd,cell_area_um2,7146.4
+denc_900_revd,core_area_um2,36871.6
+denc_900_revd,die_area_um2,38597.6
+denc_900_revd,excepted_endpoints,0
+denc_900_revd,exceptions,2
+denc_900_revd,hold_slack_ns,0.010569
+denc_900_revd,period_ns,1.111
+denc_900_revd,power_mw,65.5752
+denc_900_revd,setup_slack_ns,0.051096
+denc_900_revd,synth_cells,43189
+denc_900_revd,timed_endpoints,39968
+denc_900_revd,wire_length_um,512105
 denc_eco,bench_cycles,15599
 denc_eco,bench_job_cycles,5136
 denc_eco,bench_latency_cycles,5254
