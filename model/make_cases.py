@@ -919,14 +919,53 @@ def check_parity_flip(results, name, jobs, rules):
 # Bank and index flips, kept apart from the injection cases because only a
 # bench with the flip agent can make them
 
+def last_half_job(rng):
+    """Base 2 with a bit flipped in halfword 4 (anchor mod 4) + 3 of two candidates' rows.
+
+    Only a flip reaches that halfword, since injection changes halfword 0
+    alone. Anchor 221 starts at byte 8 of row 55 and is copied to 1200, where
+    byte 6 of its compare lies in the flipped halfword 7. Anchor 331 starts at
+    byte 24 of row 82 and is copied to 6 bytes before a segment end, so its
+    compare stops short of the flipped halfword 15.
+    """
+    bases, target = random_job(rng)
+    base = bases[2]
+    flips = []
+    for anchor, position, bit in ((221, 1200, 8 * 6 + 5), (331, 5 * SEGMENT_BYTES - 6, 8 * 7 + 1)):
+        storable(rng, base, anchor)
+        offset = anchor * ANCHOR_STRIDE
+        length = min(32, SEGMENT_BYTES - position % SEGMENT_BYTES)
+        target[position:position + length] = piece(base, offset, length)
+        row = offset // ROW_BYTES
+        byte = offset % ROW_BYTES + bit // 8
+        flips.append(Flip(BANK_CLASS, 2 * 2 + row % 2, row // 2, 8 * byte + bit % 8))
+    return Job([bytes(base) for base in bases], bytes(target), flips=tuple(flips))
+
+
 def make_parity_flip_data(rng, match_len):
-    return [index_flip_job(rng), bank_flip_job(rng), all_flip_job(rng, match_len)]
+    return [index_flip_job(rng), bank_flip_job(rng), all_flip_job(rng, match_len), last_half_job(rng)]
+
+
+def check_last_half(result, rule, label):
+    # Chance candidates may also read the flipped rows and be lost
+    short = 5 * SEGMENT_BYTES - 6
+    lost = {(position, base) for kind, position, base, *_ in result.lost}
+    require((1200, 2) in lost and (short, 2) not in lost, f"{label}: lost candidates {sorted(lost)}")
+    require(result.parity_counts == [0, len(result.lost), 0], f"{label}: counts {result.parity_counts}")
+    require(copy_at(rule, 1200) == (2, 1768, 32) and copy_at(result.ops, 1200) is None,
+            f"{label}: the copy at 1200 is not lost")
+    require(copy_at(result.ops, short) == copy_at(rule, short) == (2, 2648, 6),
+            f"{label}: no 6-byte copy at {short}")
+    return ("halfword 7 of base 2's row 55 flipped, used by the compare at 1200, whose copy is lost; "
+            f"halfword 15 of row 82 flipped beyond the segment end of the compare at {short}, "
+            "whose 6-byte copy is kept")
 
 
 def check_parity_flip_data(results, name, jobs, rules):
     return ["job 0: " + check_index_flip(results[0], jobs[0], rules[0], f"{name} job 0"),
             "job 1: " + check_bank_flip(results[1], rules[1], f"{name} job 1"),
-            "job 2: " + check_all_flip(results[2], f"{name} job 2")]
+            "job 2: " + check_all_flip(results[2], f"{name} job 2"),
+            "job 3: " + check_last_half(results[3], rules[3], f"{name} job 3")]
 
 
 def alternate_job(rng, match_len, macro, inject):

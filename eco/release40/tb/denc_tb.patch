@@ -82,7 +82,7 @@
      endtask
  
      // A read accepted with its response held, then a second address offered from the next clk
-@@ -2522,11 +2533,625 @@
+@@ -2522,11 +2533,645 @@
              "stop_enable": run_stop_enable();
              "stop_reset_lite": run_stop_reset_lite();
              "stop_reset_core": run_stop_reset_core();
@@ -291,6 +291,9 @@
 +
 +    // Reset values, read-back, strobes and W1C of the parity registers
 +    task automatic parity_registers();
++        logic [31:0] value;
++        logic [31:0] previous [3];
++        int          accept_edge;
 +        parity_regs_done = 1;
 +        step(StepExpect, AddrParityInject, 32'h0, "PARITY_INJECT");
 +        step(StepWrite, AddrParityInject, 32'hFFFFFFFF, "PARITY_INJECT all ones");
@@ -306,6 +309,23 @@
 +            fail($sformatf("PARITY_ERRORS after a write reads %0d, expected %0d", step_result, parity_errors_expected));
 +        step(StepWrite, AddrParityStatus, 32'hFFFFFFF8, "PARITY_STATUS write of unused bits");
 +        step(StepExpect, AddrParityStatus, 32'h0, "PARITY_STATUS");
++
++        // Word 0x0F, the first above PARITY_INJECT, is unmapped
++        reg_read(AddrCtrl, previous[0], accept_edge, Okay, "CTRL before 0x3C");
++        reg_read(AddrLitWeight, previous[1], accept_edge, Okay, "LIT_WEIGHT before 0x3C");
++        reg_read(AddrCopyWeight, previous[2], accept_edge, Okay, "COPY_WEIGHT before 0x3C");
++        reg_read(8'h3C, value, accept_edge, SlvErr, "unmapped read 0x3C");
++        if (value !== 0) fail($sformatf("unmapped read of 0x3C returned 0x%08x", value));
++        reg_write(8'h3C, 32'hFFFFFFFF, 4'hF, 0, SlvErr, "unmapped write 0x3C");
++        step(StepExpect, AddrParityInject, 32'h0, "PARITY_INJECT after the write to 0x3C");
++        step(StepExpect, AddrParityStatus, 32'h0, "PARITY_STATUS after the write to 0x3C");
++        step(StepRead, AddrParityErrors, 0, "PARITY_ERRORS after the write to 0x3C");
++        if (step_result !== parity_errors_expected)
++            fail($sformatf("PARITY_ERRORS after the write to 0x3C reads %0d, expected %0d", step_result,
++                           parity_errors_expected));
++        reg_expect(AddrCtrl, previous[0], "CTRL after the write to 0x3C");
++        reg_expect(AddrLitWeight, previous[1], "LIT_WEIGHT after the write to 0x3C");
++        reg_expect(AddrCopyWeight, previous[2], "COPY_WEIGHT after the write to 0x3C");
 +    endtask
 +
 +    // ------------------------------------------------------------------
@@ -708,7 +728,7 @@
      // Main
  
      initial begin : main
-@@ -2535,6 +3160,7 @@
+@@ -2535,6 +3180,7 @@
          if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
          if (!$value$plusargs("seed=%d", seed)) seed = 1;
          if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
@@ -716,7 +736,7 @@
          $display("denc_tb: test %s, seed %0d, cases in %s", test_name, seed, case_dir);
  
          // A list of tests is separated by commas
-@@ -2542,6 +3168,7 @@
+@@ -2542,6 +3188,7 @@
          for (int k = 0; k <= test_name.len(); k++) begin
              if (k == test_name.len() || test_name[k] == ",") begin
                  if (test_name.substr(cut, k - 1) == "stop") foreach (stop_tests[n]) tests.push_back(stop_tests[n]);
@@ -724,7 +744,7 @@
                  else tests.push_back(test_name.substr(cut, k - 1));
                  cut = k + 1;
              end
-@@ -2557,6 +3184,7 @@
+@@ -2557,6 +3204,7 @@
          repeat (4) @(negedge clk);
          lite_rst_n = 1'b1;
          armed = 1'b1;
