@@ -49,8 +49,12 @@ Two mutants survived sign-off's draw of 30:
   a bit flip in the bank's array can reach that halfword, and flips run only
   in the flip build of ``make bench-40``, which sign-off does not run.
 
-Both got better tests after this run (see the record of the tests that
-followed). The project's own checks on the same layout (``make
+Both got better tests after this run (commit 204c189): the parity register
+test reads and writes 0x3C and expects ``SLVERR``, and a flip job in lane 2's
+bank hits pair halfword 4a + 3 once inside and once beyond the compare's
+limit. Each was seen to fail on a hand-made copy of its mutant, in Verilator
+and in four states, and pass on the design. Survivor 19 stays out of reach of
+the bench that sign-off runs, because only a flip reaches that halfword. The project's own checks on the same layout (``make
 signoff-revd``'s list) passed: floorplan, straps, equivalence with release
 3.1 (7,994 registers and gates paired, 34,454 points) and its three faults,
 gate proof of the 22 gates and its four faults, scan flush, the reset check
