@@ -2393,7 +2393,10 @@ list of flipped bits, and gives the operations, poison bits,
 ``PARITY_ERRORS`` and ``PARITY_STATUS``. A flip is applied at a point that
 the model knows: a bank or index word after the job's load and before its
 lookup, and a trace entry after its segment's write and before the
-emitter's first read of it, with the segment named in the list.
+emitter's first read of it, with the segment named in the list. The bench
+makes its flips with an agent of its own, a second top-level module in a
+build of its own (``make bench-40``), because sign-off also runs the bench
+on netlists, where the models' arrays do not exist.
 
 What parity does not catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
