@@ -2920,13 +2920,14 @@ vt-share-revd: $(L40)/final.odb
 	scripts/vt_share $(L40)/final.v > $(L40)/vt_share.rpt; status=$$?; cat $(L40)/vt_share.rpt; exit $$status
 
 # Views of revision D; its abstract and east pins are held to the committed
-# files in handoff/
+# files in handoff/. The east pin file gives each pin's height in revision
+# A as well, so revision A's final layout is made first.
 views-revd: VIEW_NAME = denc_900_revd
 views-revd: VIEW_LAYOUT = $(L40)
 views-revd: VIEW_EAST_PINS = $(VIEWS_REVD)/denc_900_revd_east_pins.tsv
 views-revd: private FUNC_SDC = $(G9_SDC)
 views-revd: private VIEW_SETTINGS = VIEW_PERIOD=1111
-views-revd: $(L40)/final.odb
+views-revd: $(L40)/final.odb $(BUILD)/final.odb
 
 abstract-pins-revd:
 	python3 scripts/check_abstract_pins.py --committed handoff/denc_900_revd.lef --built $(VIEWS_REVD)/denc_900_revd.lef
