@@ -2941,13 +2941,20 @@ east-pins-revd:
 # Idle power of revision D beside release 3.1's and under the idle ceiling,
 # and the workload power of both releases' sign-off runs. The parity macros
 # add power by design, so only the ceiling is required (--record-only).
+# Release 3.1's runs belong to signoff-revc-lp and are made here, power
+# check alone, only when they are missing.
 L40_IDLE_CEILING_MW = 41.0
 L40_IDLE_FAULT_REPORT = build/signoff/idle_power_revd_fault.rpt
 
 .PHONY: idle-power-revd idle-power-revd-fault
 
-idle-power-revd: $(L40)/final.odb
+idle-power-revd: $(L40)/final.odb $(L31)/final.odb $(R21)/tb.done
 	@mkdir -p build/signoff; failed=0; \
+	if [ ! -f build/signoff/denc_900_revc_lp/report.json ]; then \
+	    signoff run signoff/denc_900_revc_lp.toml --only power -j 4 --out build/signoff/denc_900_revc_lp \
+	        > build/signoff/denc_900_revc_lp_power.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 3 build/signoff/denc_900_revc_lp_power.log; \
+	fi; \
 	if [ ! -f build/signoff/denc_900_revc_lp_idle/report.json ]; then \
 	    signoff run signoff/denc_900_revc_lp_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_lp_idle \
 	        > build/signoff/denc_900_revc_lp_idle.log 2>&1 || failed=$$((failed + 1)); \
