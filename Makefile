@@ -2975,8 +2975,14 @@ idle-power-revd: $(L40)/final.odb $(L31)/final.odb $(R21)/tb.done
 	    --report build/signoff/power_breakdown_revd.rpt || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
-# The ceiling must fail with release 3.0's idle run (70.364 mW) as the later one
-idle-power-revd-fault:
+# The ceiling must fail with release 3.0's idle run (70.364 mW) as the later
+# one. That run belongs to idle-power-revc and is made here only when it is
+# missing.
+idle-power-revd-fault: $(R3)/final.odb $(R21)/tb.done
+	@mkdir -p build/signoff
+	test -f build/signoff/denc_900_revc_idle/report.json || \
+	    signoff run signoff/denc_900_revc_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_idle \
+	        > build/signoff/denc_900_revc_idle.log 2>&1
 	! python3 scripts/idle_power --report $(L40_IDLE_FAULT_REPORT) --labels "release 3.1" "release 3.0" --record-only \
 	    --max-mw $(L40_IDLE_CEILING_MW) --pair D build/signoff/denc_900_revc_lp_idle build/signoff/denc_900_revc_idle \
 	    > /dev/null
