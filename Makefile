@@ -2938,11 +2938,14 @@ east-pins-revd:
 	sed 1d $(VIEWS_REVD)/denc_900_revd_east_pins.tsv > $(VIEWS_ROOT)/work/east_pins_revd.tsv
 	diff $(VIEWS_ROOT)/work/east_pins_committed_revd.tsv $(VIEWS_ROOT)/work/east_pins_revd.tsv
 
+# $(call POWER_PASSED,folder) is true when that sign-off run's power check passed
+POWER_PASSED = python3 -c "import json, sys; sys.exit(json.load(open('$(1)/report.json'))['checks']['power']['status'] != 'pass')" 2> /dev/null
+
 # Idle power of revision D beside release 3.1's and under the idle ceiling,
 # and the workload power of both releases' sign-off runs. The parity macros
 # add power by design, so only the ceiling is required (--record-only).
 # Release 3.1's runs belong to signoff-revc-lp and are made here, power
-# check alone, only when they are missing.
+# check alone, only when they are missing or their power check did not pass.
 L40_IDLE_CEILING_MW = 41.0
 L40_IDLE_FAULT_REPORT = build/signoff/idle_power_revd_fault.rpt
 
@@ -2950,12 +2953,12 @@ L40_IDLE_FAULT_REPORT = build/signoff/idle_power_revd_fault.rpt
 
 idle-power-revd: $(L40)/final.odb $(L31)/final.odb $(R21)/tb.done
 	@mkdir -p build/signoff; failed=0; \
-	if [ ! -f build/signoff/denc_900_revc_lp/report.json ]; then \
+	if ! $(call POWER_PASSED,build/signoff/denc_900_revc_lp); then \
 	    signoff run signoff/denc_900_revc_lp.toml --only power -j 4 --out build/signoff/denc_900_revc_lp \
 	        > build/signoff/denc_900_revc_lp_power.log 2>&1 || failed=$$((failed + 1)); \
 	    tail -n 3 build/signoff/denc_900_revc_lp_power.log; \
 	fi; \
-	if [ ! -f build/signoff/denc_900_revc_lp_idle/report.json ]; then \
+	if ! $(call POWER_PASSED,build/signoff/denc_900_revc_lp_idle); then \
 	    signoff run signoff/denc_900_revc_lp_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_lp_idle \
 	        > build/signoff/denc_900_revc_lp_idle.log 2>&1 || failed=$$((failed + 1)); \
 	    tail -n 3 build/signoff/denc_900_revc_lp_idle.log; \
@@ -2980,7 +2983,7 @@ idle-power-revd: $(L40)/final.odb $(L31)/final.odb $(R21)/tb.done
 # missing.
 idle-power-revd-fault: $(R3)/final.odb $(R21)/tb.done
 	@mkdir -p build/signoff
-	test -f build/signoff/denc_900_revc_idle/report.json || \
+	$(call POWER_PASSED,build/signoff/denc_900_revc_idle) || \
 	    signoff run signoff/denc_900_revc_idle.toml --only power -j 4 --out build/signoff/denc_900_revc_idle \
 	        > build/signoff/denc_900_revc_idle.log 2>&1
 	! python3 scripts/idle_power --report $(L40_IDLE_FAULT_REPORT) --labels "release 3.1" "release 3.0" --record-only \
