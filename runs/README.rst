@@ -339,6 +339,17 @@ timing views, which are typical-only, are estimates.
      - 0
      - 54,205
      - 7,146
+   * - d03
+     - revision D, clean checkout of commit 204c189, empty build folder
+     - final layout (identical to d01), whole sign-off with ``--release``,
+       PASS, own checks
+     - +51.1 (sign-off)
+     - 0
+     - +39.6 / +10.6
+     - 0
+     - 0
+     - 54,205
+     - 7,146
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -387,6 +398,9 @@ Records
   route, placement trial, first final layout and strap count (run d01)
 - ``d02-signoff.rst``: revision D's sign-off (run d02) beside release 3.1,
   its two mutant survivors, and its own checks
+- ``d03-clean-checkout.rst``: revision D built and signed off with
+  ``--release`` from a clean checkout, and the own checks' missing
+  prerequisites that it found
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.

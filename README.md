@@ -4,99 +4,114 @@ DENC is the multi-base delta encoder of a deduplication accelerator: it
 loads four 4 KB bases, streams a 4 KB target past them, finds a copy at
 every target byte, picks the cheapest mix of copies and literals by an
 optimal parse and sends the operations to the entropy coder. It is one flat
-ASAP7 block of about 50,000 cells and 14 fakeram macros.
+ASAP7 block of about 50,000 cells and 14 fakeram macros (54,000 cells and
+22 macros in release 4.0).
 
-<img src="runs/final_revc_lp.png" width="560" alt="revision C, release 3.1, routed">
+<img src="runs/final_revd.png" width="560" alt="revision D, release 4.0, routed">
 
-Release 3.1 of revision C, routed: the four lane cells with their banks, the
-index columns between them, and the trace macros stacked in the north-east
-corner, each macro now clocked through a gate of its own at its clock pin.
-The other layouts are in [runs/](runs/README.rst).
+Release 4.0 (revision D), routed: the four lane cells with their banks and,
+at each lane channel's mouth, the two small parity macros; the index columns
+between the lane cells, and the trace macros stacked in the north-east
+corner. The other layouts are in [runs/](runs/README.rst).
 
 ## Status
 
-**Release 3.1 is revision C with its power recovered**: release 2.1's
-function, release 3.0's outline, pins, pin order and abstract, and the same
-targets, with each macro's clock gated by the macro's own chip enable. The
-RTL is release 2.1's with one more patch (`eco/release31/`), laid out anew
-from its synthesis by revision C's stage scripts and settings plus two new
-ones (the macro gates' place and early hang in the clock tree, and a setup
-repair on the final placement).
+**Release 4.0 is revision D: release 3.1 with parity on every macro word**,
+in 22 macros and a new outline of 248.616 x 155.25 um. A failing bank or
+index word drops its candidate; a failing trace entry marks the job's later
+operations with bit 62. `CONFIG` reads 0x00014020, with three new registers
+for status, count and injection. The RTL is release 3.1's with one more
+patch (`eco/release40/`), laid out anew from its synthesis by the shared
+stage scripts with revision D's settings.
 
-`signoff` gave SIGNOFF PASS for `signoff/denc_900_revc_lp.toml` (run c12,
-29 passed, with `--record`, on the build of the files committed as
-3cfdffe, with the configuration of d5ea4e2, whose layout later commits
-leave unchanged), and every own check of release 3.1 in `make
-signoff-revc-lp`'s list passed, each run by its target. The release run (commit ce7cb21 in a clean checkout beside the locked
-files, empty build folder, runs a21, b18 and c13) gave SIGNOFF PASS with
-`--release` for all ten configurations of releases 1.0 to 3.1, with `lock`
-judged and `record` holding every figure to `runs/signoff.csv`, and all 115
-own-check steps of `make signoff` passed
-([runs/a21-release.rst](runs/a21-release.rst)). **Release 3.1 is declared
-on commit ce7cb21**; the commits after it add only this record.
+`signoff` gave SIGNOFF PASS for `signoff/denc_900_revd.toml` (run d02,
+28 passed, with `--record`, on the layout built from the files of commit
+32d6026, with the configuration and bench of 90bb213), and every own check
+in `make signoff-revd`'s list passed, each run by its target
+([runs/d02-signoff.rst](runs/d02-signoff.rst)). The release run, all eleven
+configurations from one commit in a clean checkout beside the locked files,
+was not made for release 4.0, so **release 4.0 is not yet declared, and
+release 3.1 (commit ce7cb21) stays the declared release**.
 
-Open, and not checked by any run:
+Revision D alone was also built and signed off from a clean checkout of
+commit 204c189 beside the locked files with an empty build folder (run
+d03): the layout came out byte-identical, `signoff run --release` gave
+SIGNOFF PASS (29 passed, `lock` and `record` judged, every figure equal to
+`runs/signoff.csv`), and all 20 own-check steps passed there, four of
+them only after their targets were given prerequisites that the clean
+checkout lacked (commits 6c50793 to 9c18d8f)
+([runs/d03-clean-checkout.rst](runs/d03-clean-checkout.rst)).
 
-- The power figures are estimates. They rest on the fakeram views, which are
-  typical only and charge 1.345 pJ of clock energy on every edge whatever
-  `ce_in` is, and on the specification's stated macro power. A memory whose
-  view charges less on an edge without an access saves less from the gate.
-- The 65.0 mW goal is the bench workload's (a candidate at about 650 of
-  4,096 positions). With one candidate per position the estimate is about
-  76 mW ([doc/integration.rst](doc/integration.rst), "Release 3.1").
-- Each lane's target registers load at every admitted position though the
-  lane compares at about 4% of them, about 1.6 mW over the four lanes; no
-  logic beyond the macros was changed in release 3.1.
-- Sign-off's and the port bench's runs see a gated macro hold its last read
-  word where release 3.0's model gave X. Only the probe bench's four-state
-  runs (`make probe-31`) turn stale read data into X again.
-- No power run was made with one macro gate held open; the idle ceiling is
-  seen to fail only on release 3.0's idle run.
-- The index macros' 4,976 to 4,980 accesses a job, against the 5,117
-  planned, were not traced to their cause.
-- The RTL patch, its synthesis and the first trial to the final layout ran
-  before the specification's section on release 3.1 was written, and the
-  reading of that section came after the trial
-  ([doc/design_review.rst](doc/design_review.rst), "Release 3.1").
+Open:
+
+- The release run of all eleven configurations with `--release` from one
+  commit is open. Release 4.0 changed shared files (the stage scripts'
+  platform list, the constraints' macro derate, the synthesis script's macro
+  views, the equivalence libraries); revision C's and release 3.1's layouts
+  were rebuilt with them to identical final DEFs and netlists, release 2.1's
+  synthesis to an identical netlist, and revision A's and B's floorplans and
+  release 3.1's placement to identical DEFs, but the other earlier layouts
+  were not rebuilt.
+- Sign-off's mutant draw leaves one survivor (run d03: 29 of 30): byte 6's
+  bit of lane 2's used-halfword mask. Only a bit flip in a memory model
+  reaches that halfword, and flips run in the flip build of `make bench-40`
+  (which catches a hand-made copy of the mutant), not in the bench that
+  sign-off runs. The survivor of run d02 in the address decode is caught
+  since commit 204c189.
+- The proof against release 3.1 leaves the emitter's walk and forward logic,
+  three unit clock gates' enables and the register block's read data out by
+  name; they rest on sign-off's proof of the netlist against its own RTL and
+  on the bench ([doc/specification.rst](doc/specification.rst), "Revision D,
+  memory parity (release 4.0)").
+- The power figures are estimates on the fakeram views and the stated macro
+  power, the parity macros' taken at 21/256 of a 64x256's.
+- Release 3.1's probe bench names its 14 macros; it was not extended to the
+  eight parity macros.
+- The RTL patch was written beside the reading of the plan, and its findings
+  were applied before the patch's first commit
+  ([doc/design_review.rst](doc/design_review.rst), "Release 4.0").
 - Still open from earlier releases: the fakeram macros have typical-only
   timing views and no layout; the DRC deck samples 80 of the die's 400
   windows; sign-off's check of the RTL against the final netlist rests 2
-  compare points on random cycles; revision C's feed points follow revision
-  A's rule, and IR drop with feed rows at another phase was not run.
+  compare points on random cycles; the lanes' target registers (about
+  1.6 mW) load at every admitted position; feed points follow revision A's
+  rule at one phase only.
 
-## Release 3.1 targets and results
+## Release 4.0 targets and results
 
-Release 3.1 measured by `signoff` on run c11 (the same layout as c12)
-unless an own check is named, beside release 3.0's run c02; the
-before-and-after with the power breakdown is in
-[runs/c10-power-recovery.rst](runs/c10-power-recovery.rst).
+Release 4.0 measured by `signoff` on run d02 unless an own check is named,
+beside release 3.1's run c11.
 
-| target | limit | release 3.1 | release 3.0 |
+| target | limit | release 4.0 | release 3.1 |
 | --- | --- | --- | --- |
-| power on the workload, TT | 65.0 mW | 60.555 mW (estimate) | 81.805 mW |
-| power in the idle window (`make idle-power-revc-lp`) | 38.0 mW | 36.351 mW (estimate) | 70.364 mW |
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup +134.2 ps (estimate) | +71.4 ps |
-| hold at SS and FF | 0 ps | +40.1 and +11.8 ps | +36.0 and +10.8 ps |
+| power on the workload, TT | 69.0 mW | 65.575 mW (estimate) | 60.555 mW |
+| power in the idle window (`make idle-power-revd`) | 41.0 mW | 40.039 mW (estimate) | 36.351 mW |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup +51.1 ps (estimate) | +134.2 ps |
+| hold at SS and FF | 0 ps | +39.6 and +10.6 ps | +40.1 and +11.8 ps |
 | AXI4-Lite clock, scan shift | 2.222 ns, 10 ns | met | met |
-| insertion delay at SS, every sink (own check) | 350 ps | 298.7 ps | 295.5 ps |
-| skew, both clocks, SS (own check) | 80 ps | 39.4 ps | 38.3 ps |
-| SLVT share of cells (own check) | 28% | 3.4% | 2.8% |
-| static IR drop per rail | 3% | VDD 1.14%, VSS 1.74% (estimate) | VDD 1.57%, VSS 2.12% |
-| signal routing | M1 to M7 | 0 nets above M7, 0 violations, 0 opens | same |
+| insertion delay at SS, every sink with 22 macro pins (own check) | 350 ps | 295.2 ps | 298.7 ps |
+| skew, both clocks, SS (own check) | 80 ps | 41.8 ps | 39.4 ps |
+| SLVT share of cells (own check) | 28% | 3.4% | 3.4% |
+| static IR drop per rail | 3% | VDD 1.01%, VSS 1.80% (estimate) | VDD 1.14%, VSS 1.74% |
+| signal routing | M1 to M7 | 0 violations | same |
 | DRC | no rule beyond a stock block's | none judged, 80 of 400 windows | same |
 | job interval (`job_cycles`) | 5,500 cycles | 5,136 | 5,136 |
-| die area | 36,500 um2 | 36,494.0 um2, as release 3.0 | 36,494.0 um2 |
-| outline, pins, pin order, abstract pins (frozen and own checks) | release 3.0's exactly | equal | |
-| equivalence with release 3.0 (own check) | register by register, the 14 gates left out | equivalent, 36,019 points | |
-| gate proof (own check) | each gate's enable equals its macro's `ce_in` | 14 of 14 | |
-| coverage, mutants | 90%; 85% and 70% | 100%; 30 of 30 and 20 of 20 | 100%; 29 of 30 and 20 of 20 |
-| placed cells | about 50,000 | 48,983, with 476 spares and ties | 50,146 |
+| die area, aspect | 38,600 um2, 1.6 to 1.7 | 38,597.6 um2, 1.601 | 36,494.0 um2 |
+| pins (own check) | every interface on its edge in revision C's order | met | |
+| M5 straps on every macro (own check) | two of each net | 2 to 7 | |
+| equivalence with release 3.1 (own check) | register by register, checks held at 0 | equivalent, 34,454 points | |
+| gate proof (own check) | each gate's enable equals its macro's `ce_in` | 22 of 22 | 14 of 14 |
+| coverage, mutants | 90%; 85% and 70% | 100%; 29 of 30 and 20 of 20 (run d03) | 100%; 30 of 30 and 20 of 20 |
+| placed cells | about 54,000 | 54,205, with 476 spares and ties | 48,983 |
 
 ## Earlier releases
 
 All stay delivered, and `make signoff` still gives their figures to the
 digits of `runs/signoff.csv`.
 
+- **Release 3.1** (runs c11, c12; release run a21/b18/c13 on commit
+  ce7cb21): revision C with each macro's clock gated by its chip enable,
+  60.555 mW on the workload.
 - **Release 3.0** (runs c02, c03; commit 4bfa907): revision C, release
   2.1's function at 900 MHz in a die of 241.65 x 151.02 um, 27% smaller
   than revision A's.
@@ -120,14 +135,14 @@ in [tools/README.rst](tools/README.rst).
 
 `make ci` is the landing check (`.ci/run` calls it): sign-off's lock,
 design, bench, mutant and coverage groups, the probe bench and its faults,
-the flow through placement of releases 1.0, 2.0, 3.0 and 3.1 with their
-early sign-off runs and floorplan checks, and the benches of releases 1.1
-and 2.1. It makes the shared files first and then runs eight lanes side by
-side, logged in `build/ci/`. From a clean clone of 9950a34 with an empty
-HOME it took 10.8 minutes (26 steps) on the 15-core, 48 GB machine while
-release 3.1's own checks ran beside it.
-`make signoff` builds and signs off every configuration, with every own
-check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The full list of
+the flow through placement of releases 1.0, 2.0, 3.0, 3.1 and 4.0 with their
+early sign-off runs and floorplan checks (and revision D's strap count), and
+the benches of releases 1.1 and 2.1. It makes the shared files first and
+then runs nine lanes side by side, logged in `build/ci/`. From a clean clone
+of 58adb46 with an empty HOME it took 15.5 minutes (32 steps) on the
+15-core, 48 GB machine while release 4.0's bench compiled beside it.
+`make signoff` builds and signs off every configuration, revision D
+included, with every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The full list of
 make targets is in [flow/README.rst](flow/README.rst), "Make targets".
 `build/` may be a link to a scratch folder; every result is rebuilt from the
 committed files.
@@ -142,6 +157,6 @@ committed files.
   level, for every release and revision
 - [doc/design_review.rst](doc/design_review.rst): the reviews' cases and
   what covers them
-- [eco/](eco/): the RTL and bench patches of releases 1.1, 2.1 and 3.1
+- [eco/](eco/): the RTL and bench patches of releases 1.1, 2.1, 3.1 and 4.0
 - [runs/](runs/README.rst): the table of layout and sign-off runs, with a
   record of each run that decided something
