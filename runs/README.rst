@@ -350,6 +350,16 @@ timing views, which are typical-only, are estimates.
      - 0
      - 54,205
      - 7,146
+   * - a22, b19, c14, d04
+     - commit 1d653da
+     - release run of releases 1.0 to 4.0, PASS on all eleven
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -388,6 +398,8 @@ Records
 - ``a20-release.rst``: the release run of releases 1.0 to 3.0 on all nine
   configurations, with every own check of ``make signoff``
 - ``a21-release.rst``: the release run of releases 1.0 to 3.1 on all ten
+  configurations, with every own check of ``make signoff``
+- ``a22-release.rst``: the release run of releases 1.0 to 4.0 on all eleven
   configurations, with every own check of ``make signoff``
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1

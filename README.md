@@ -24,36 +24,22 @@ for status, count and injection. The RTL is release 3.1's with one more
 patch (`eco/release40/`), laid out anew from its synthesis by the shared
 stage scripts with revision D's settings.
 
-`signoff` gave SIGNOFF PASS for `signoff/denc_900_revd.toml` (run d02,
-28 passed, with `--record`, on the layout built from the files of commit
-32d6026, with the configuration and bench of 90bb213), and every own check
-in `make signoff-revd`'s list passed, each run by its target
-([runs/d02-signoff.rst](runs/d02-signoff.rst)). The release run, all eleven
-configurations from one commit in a clean checkout beside the locked files,
-was not made for release 4.0, so **release 4.0 is not yet declared, and
-release 3.1 (commit ce7cb21) stays the declared release**.
-
-Revision D alone was also built and signed off from a clean checkout of
-commit 204c189 beside the locked files with an empty build folder (run
-d03): the layout came out byte-identical, `signoff run --release` gave
-SIGNOFF PASS (29 passed, `lock` and `record` judged, every figure equal to
-`runs/signoff.csv`), and all 20 own-check steps passed there, four of
-them only after their targets were given prerequisites that the clean
-checkout lacked (commits 6c50793 to 9c18d8f)
-([runs/d03-clean-checkout.rst](runs/d03-clean-checkout.rst)).
+**Release 4.0 is declared on commit 1d653da.** The release run (runs
+a22, b19, c14 and d04: that commit cloned into a clean folder beside the
+locked files, the lock copied with no change, an empty build folder) built
+all eleven layouts, and `signoff run --release` gave SIGNOFF PASS for every
+configuration, `denc_900_revd` (29 passed) and the ten of releases 1.0 to
+3.1, with `lock` judged and `record` holding every figure to
+`runs/signoff.csv`; all 135 own-check steps of `make signoff` passed
+([runs/a22-release.rst](runs/a22-release.rst)). Release 4.0's figures below
+are those of run d02 (the layout built from the files of commit 32d6026,
+with the configuration and bench of 90bb213), rebuilt to their digits by
+the release run; the mutant figures are those of runs d03 and d04.
 
 Open:
 
-- The release run of all eleven configurations with `--release` from one
-  commit is open. Release 4.0 changed shared files (the stage scripts'
-  platform list, the constraints' macro derate, the synthesis script's macro
-  views, the equivalence libraries); revision C's and release 3.1's layouts
-  were rebuilt with them to identical final DEFs and netlists, release 2.1's
-  synthesis to an identical netlist, and revision A's and B's floorplans and
-  release 3.1's placement to identical DEFs, but the other earlier layouts
-  were not rebuilt.
-- Sign-off's mutant draw leaves one survivor (run d03: 29 of 30): byte 6's
-  bit of lane 2's used-halfword mask. Only a bit flip in a memory model
+- Sign-off's mutant draw leaves one survivor (runs d03 and d04: 29 of
+  30): byte 6's bit of lane 2's used-halfword mask. Only a bit flip in a memory model
   reaches that halfword, and flips run in the flip build of `make bench-40`
   (which catches a hand-made copy of the mutant), not in the bench that
   sign-off runs. The survivor of run d02 in the address decode is caught
@@ -101,7 +87,7 @@ beside release 3.1's run c11.
 | M5 straps on every macro (own check) | two of each net | 2 to 7 | |
 | equivalence with release 3.1 (own check) | register by register, checks held at 0 | equivalent, 34,454 points | |
 | gate proof (own check) | each gate's enable equals its macro's `ce_in` | 22 of 22 | 14 of 14 |
-| coverage, mutants | 90%; 85% and 70% | 100%; 29 of 30 and 20 of 20 (run d03) | 100%; 30 of 30 and 20 of 20 |
+| coverage, mutants | 90%; 85% and 70% | 100%; 29 of 30 and 20 of 20 (runs d03, d04) | 100%; 30 of 30 and 20 of 20 |
 | placed cells | about 54,000 | 54,205, with 476 spares and ties | 48,983 |
 
 ## Earlier releases
@@ -110,8 +96,8 @@ All stay delivered, and `make signoff` still gives their figures to the
 digits of `runs/signoff.csv`.
 
 - **Release 3.1** (runs c11, c12; release run a21/b18/c13 on commit
-  ce7cb21): revision C with each macro's clock gated by its chip enable,
-  60.555 mW on the workload.
+  ce7cb21, and again in the release run of 1d653da): revision C with each
+  macro's clock gated by its chip enable, 60.555 mW on the workload.
 - **Release 3.0** (runs c02, c03; commit 4bfa907): revision C, release
   2.1's function at 900 MHz in a die of 241.65 x 151.02 um, 27% smaller
   than revision A's.
