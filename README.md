@@ -125,8 +125,8 @@ the flow through placement of releases 1.0, 2.0, 3.0, 3.1 and 4.0 with their
 early sign-off runs and floorplan checks (and revision D's strap count), and
 the benches of releases 1.1 and 2.1. It makes the shared files first and
 then runs nine lanes side by side, logged in `build/ci/`. From a clean clone
-of 58adb46 with an empty HOME it took 15.5 minutes (32 steps) on the
-15-core, 48 GB machine while release 4.0's bench compiled beside it.
+of 7a802f5 with an empty HOME, `.ci/run` passed in 8.6 minutes (32 steps)
+on the 15-core, 48 GB machine with nothing else running.
 `make signoff` builds and signs off every configuration, revision D
 included, with every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The full list of
 make targets is in [flow/README.rst](flow/README.rst), "Make targets".
