@@ -2885,6 +2885,107 @@ $(R40_FLIP_DIR)/bench.done: $(R40_FLIP_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
+# Release 4.0's probe bench: the locked probe bench with release 1.1's and
+# release 3.1's patches and then release 4.0's, which adds the eight bank
+# parity macros to the macro clock and stale read checks, applied to a copy
+# in $(R40_PROBE_TB_DIR). It runs on release 4.0's RTL in Verilator and in
+# four states, and a run passes as in probe-31, with all 22 macros counted.
+R40_PROBE_PATCHES = $(sort $(wildcard eco/release40/probe/*.patch))
+R40_PROBE_TB_DIR = $(R40)/probe_tb
+R40_PROBE_DIR = $(R40)/probe
+R40_PROBE_FAULT_DIR = $(R40)/probe_fault
+R40_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design_900_revd.json"))["clocks"][0]["period_ns"])')
+R40_PARITY_MACROS = $(foreach lane,0 1 2 3,u_lane$(lane)/u_parity_even u_lane$(lane)/u_parity_odd)
+
+.PHONY: probe-40 probe-40-fault
+
+$(R40)/probe_tb.key: FORCE
+	$(call content_key,tb/denc_probe_tb.sv $(ECO_TB_PATCHES) $(R31_TB_PATCHES) $(R40_PROBE_PATCHES),)
+
+$(R40)/probe_tb.done: $(R40)/probe_tb.key
+	@test -n "$(R40_PROBE_PATCHES)"
+	rm -rf $(R40_PROBE_TB_DIR) && mkdir -p $(R40_PROBE_TB_DIR)
+	cp tb/denc_probe_tb.sv $(R40_PROBE_TB_DIR)/
+	@for patch in $(ECO_TB_PATCHES) $(R31_TB_PATCHES) $(R40_PROBE_PATCHES); do \
+	    echo "probe-tb-40: $$patch"; \
+	    patch -d $(R40_PROBE_TB_DIR) -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+probe-40: $(R40_PROBE_DIR)/probe.done
+
+$(R40_PROBE_DIR)/probe.f: $(R40)/rtl.done $(R40)/tb.done $(R40)/probe_tb.done FORCE
+	@mkdir -p $(R40_PROBE_DIR)/lists
+	@python3 -c "$$BENCH_LISTS" $(R40_PROBE_DIR)/lists design_900_revd.json
+	@{ grep -v '/denc_tb\.sv$$' $(R40_PROBE_DIR)/lists/bench.f; echo $(R40_PROBE_TB_DIR)/denc_probe_tb.sv; } > $@
+	@printf '+test=%s +period_ns=$(R40_PERIOD_NS)\n' $(PROBE_RUNS) > $(R40_PROBE_DIR)/runs.txt
+
+$(R40_PROBE_DIR)/probe.key: $(R40_PROBE_DIR)/probe.f FORCE
+	$(call content_key,$$(cat $<) $< $(R40_PROBE_DIR)/runs.txt,THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(R40_PROBE_DIR)/compile.done: $(R40_PROBE_DIR)/probe.key
+	$(call eco_compile,$(R40_PROBE_DIR),$(R40_PROBE_DIR)/probe.f,denc_probe_tb)
+	touch $@
+
+$(R40_PROBE_DIR)/probe.done: $(R40_PROBE_DIR)/compile.done
+	rm -f $(R40_PROBE_DIR)/*_state.*.log
+	@passed=0; failed=0; \
+	$(call eco_runs,probe-40,$(R40_PROBE_DIR),$(R40_PROBE_DIR)/obj/Vdenc_probe_tb,$(R40_PROBE_DIR)/probe.f,denc_probe_tb,two_state four_state,$(R40_PROBE_DIR)/runs.txt); \
+	for log in $(R40_PROBE_DIR)/*_state.*.log; do \
+	    counted=$$(grep -c '^macro clock: u_.* ce high on ' $$log); \
+	    if [ $$counted -ne 22 ]; then \
+	        echo "probe-40: $$log counts $$counted macros, expected 22"; failed=$$((failed + 1)); \
+	    fi; \
+	    for macro in $(R40_PARITY_MACROS); do \
+	        grep -q "^macro clock: $$macro  *ce high on " $$log \
+	            || { echo "probe-40: $$log has no count of $$macro"; failed=$$((failed + 1)); }; \
+	    done; \
+	    case $$log in \
+	        */four_state.*) \
+	            counted=$$(grep -c '^stale read: u_.* read data unknown on ' $$log); \
+	            if [ "$$counted" != 22 ]; then \
+	                echo "probe-40: $$log makes $$counted macros' read data unknown, expected 22"; failed=$$((failed + 1)); \
+	            fi;; \
+	        *) \
+	            grep -q '^stale read: two states, read data held ' $$log \
+	                || { echo "probe-40: $$log does not say that read data are held"; failed=$$((failed + 1)); };; \
+	    esac; \
+	done; \
+	grep '^macro clock: ' $(R40_PROBE_DIR)/two_state.gating.log; \
+	grep '^stale read: ' $(R40_PROBE_DIR)/four_state.gating.log; \
+	echo "probe-40: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# A fault that release 4.0's probe bench must catch: the parity wrapper's gate
+# enable tied high on a copy of release 4.0's RTL. Every probe run in
+# Verilator must fail with an error for each of the eight parity macros, whose
+# clocks then run on edges with ce low, and for none of the other 14.
+R40_PARITY_OPEN_DIR = $(R40_PROBE_FAULT_DIR)/parity_gate_open
+
+probe-40-fault: $(R40_PROBE_DIR)/probe.f
+	rm -rf $(R40_PARITY_OPEN_DIR) && mkdir -p $(R40_PARITY_OPEN_DIR)
+	sed -f tests/cases/release40_parity_gate_open.sed $(R40_RTL_DIR)/denc_ram_64x21.v \
+	    > $(R40_PARITY_OPEN_DIR)/denc_ram_64x21.v
+	! cmp -s $(R40_RTL_DIR)/denc_ram_64x21.v $(R40_PARITY_OPEN_DIR)/denc_ram_64x21.v
+	sed 's|^$(R40_RTL_DIR)/denc_ram_64x21\.v$$|$(R40_PARITY_OPEN_DIR)/denc_ram_64x21.v|' \
+	    $(R40_PROBE_DIR)/probe.f > $(R40_PARITY_OPEN_DIR)/probe.f
+	grep -q '^$(R40_PARITY_OPEN_DIR)/denc_ram_64x21\.v$$' $(R40_PARITY_OPEN_DIR)/probe.f
+	$(call eco_compile,$(R40_PARITY_OPEN_DIR),$(R40_PARITY_OPEN_DIR)/probe.f,denc_probe_tb)
+	@for run in $(PROBE_RUNS); do \
+	    log=$(R40_PARITY_OPEN_DIR)/$$run.log; \
+	    if $(R40_PARITY_OPEN_DIR)/obj/Vdenc_probe_tb +test=$$run +period_ns=$(R40_PERIOD_NS) > $$log 2>&1; then \
+	        echo "probe-40-fault: $$run passed on $(R40_PARITY_OPEN_DIR)"; exit 1; \
+	    fi; \
+	    grep 'ERROR macro clock: ' $$log | sed "s/^/$$run: /"; \
+	    for macro in $(R40_PARITY_MACROS); do \
+	        grep -q "ERROR macro clock: $$macro clock rose at edge [0-9]* with ce low" $$log \
+	            || { echo "probe-40-fault: $$run names no fault of $$macro"; exit 1; }; \
+	    done; \
+	    count=$$(grep -c 'ERROR macro clock: ' $$log); \
+	    if [ $$count -ne 8 ]; then echo "probe-40-fault: $$run names $$count macros, expected the 8 parity macros"; exit 1; fi; \
+	done
+
 # Own checks of revision D on its final layout. The gate-level checks take
 # release 4.0's models of the two new macros.
 R40_MACRO_MODELS = $(R40_RTL_DIR)/sim/fakeram7_64x21.v $(R40_RTL_DIR)/sim/fakeram7_256x34.v
@@ -2996,7 +3097,7 @@ idle-power-revd-fault: $(R3)/final.odb $(R21)/tb.done
 L40_CHECKS = check-floorplan-revd check-floorplan-place-revd check-floorplan-revd-fault check-straps-revd \
     check-straps-revd-fault equivalence-revd equivalence-revd-fault gate-proof-revd gate-proof-revd-fault \
     scan-flush-revd xcheck-revd xcheck-revd-fault clock-check-revd vt-share-revd views-revd abstract-pins-revd \
-    east-pins-revd bench-40 idle-power-revd idle-power-revd-fault
+    east-pins-revd bench-40 probe-40 probe-40-fault idle-power-revd idle-power-revd-fault
 
 .PHONY: signoff-revd early-revd
 
