@@ -2957,13 +2957,22 @@ $(R40_PROBE_DIR)/probe.done: $(R40_PROBE_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
-# A fault that release 4.0's probe bench must catch: the parity wrapper's gate
-# enable tied high on a copy of release 4.0's RTL. Every probe run in
-# Verilator must fail with an error for each of the eight parity macros, whose
-# clocks then run on edges with ce low, and for none of the other 14.
+# Faults that release 4.0's probe bench must catch, each on a copy of release
+# 4.0's RTL. With the parity wrapper's gate enable tied high, every probe run
+# in Verilator must fail with an error for each of the eight parity macros,
+# whose clocks then run on edges with ce low, and for none of the other 14.
+# With a lane that reads no parity macro on a second beat, the runs in
+# Verilator must pass and those in four states must fail, which only the
+# unknown read data of the parity macros show.
+R40_PROBE_FAULTS = parity_gate_open stale_read
 R40_PARITY_OPEN_DIR = $(R40_PROBE_FAULT_DIR)/parity_gate_open
+R40_STALE_DIR = $(R40_PROBE_FAULT_DIR)/stale_read
 
-probe-40-fault: $(R40_PROBE_DIR)/probe.f
+.PHONY: $(addprefix probe-40-fault-,$(R40_PROBE_FAULTS))
+
+probe-40-fault: $(addprefix probe-40-fault-,$(R40_PROBE_FAULTS))
+
+probe-40-fault-parity_gate_open: $(R40_PROBE_DIR)/probe.f
 	rm -rf $(R40_PARITY_OPEN_DIR) && mkdir -p $(R40_PARITY_OPEN_DIR)
 	sed -f tests/cases/release40_parity_gate_open.sed $(R40_RTL_DIR)/denc_ram_64x21.v \
 	    > $(R40_PARITY_OPEN_DIR)/denc_ram_64x21.v
@@ -2984,6 +2993,32 @@ probe-40-fault: $(R40_PROBE_DIR)/probe.f
 	    done; \
 	    count=$$(grep -c 'ERROR macro clock: ' $$log); \
 	    if [ $$count -ne 8 ]; then echo "probe-40-fault: $$run names $$count macros, expected the 8 parity macros"; exit 1; fi; \
+	done
+
+probe-40-fault-stale_read: $(R40_PROBE_DIR)/probe.f
+	rm -rf $(R40_STALE_DIR) && mkdir -p $(R40_STALE_DIR)
+	sed -f tests/cases/release40_parity_stale_read.sed $(R40_RTL_DIR)/denc_lane.v > $(R40_STALE_DIR)/denc_lane.v
+	test $$(grep -c '\.ce      (write_[a-z]* | read & ~second),' $(R40_STALE_DIR)/denc_lane.v) -eq 2
+	test $$(grep -c '\.ce    (write_[a-z]* | read),' $(R40_STALE_DIR)/denc_lane.v) -eq 2
+	sed 's|^$(R40_RTL_DIR)/denc_lane\.v$$|$(R40_STALE_DIR)/denc_lane.v|' $(R40_PROBE_DIR)/probe.f > $(R40_STALE_DIR)/probe.f
+	grep -q '^$(R40_STALE_DIR)/denc_lane\.v$$' $(R40_STALE_DIR)/probe.f
+	$(call eco_compile,$(R40_STALE_DIR),$(R40_STALE_DIR)/probe.f,denc_probe_tb)
+	@for run in $(PROBE_RUNS); do \
+	    log=$(R40_STALE_DIR)/two_state.$$run.log; \
+	    $(R40_STALE_DIR)/obj/Vdenc_probe_tb +test=$$run +period_ns=$(R40_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	        echo "probe-40-fault: two_state $$run failed on stale_read (exit $$status, $$log), expected a pass"; exit 1; \
+	    fi; \
+	    echo "two_state $$run: BENCH PASS"; \
+	    log=$(R40_STALE_DIR)/four_state.$$run.log; \
+	    if $(call FOUR_STATE,$(R40_STALE_DIR)/probe.f,denc_probe_tb,+test=$$run +period_ns=$(R40_PERIOD_NS)) > $$log 2>&1; then \
+	        echo "probe-40-fault: four_state $$run passed on stale_read"; exit 1; \
+	    fi; \
+	    grep -m 1 'ERROR' $$log | sed "s/^/four_state $$run: /"; \
+	    grep -q 'ERROR' $$log || { echo "probe-40-fault: four_state $$run shows no error ($$log)"; exit 1; }; \
+	    grep '^BENCH FAIL ' $$log | sed "s/^/four_state $$run: /"; \
+	    grep -q '^BENCH FAIL ' $$log || { echo "probe-40-fault: four_state $$run ends without BENCH FAIL ($$log)"; exit 1; }; \
 	done
 
 # Own checks of revision D on its final layout. The gate-level checks take

@@ -414,7 +414,7 @@ Records
   ``--release`` from a clean checkout, and the own checks' missing
   prerequisites that it found
 - ``d05-probe-bench.rst``: release 4.0's probe bench with the eight parity
-  macros, and its fault
+  macros, and its two faults
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.

@@ -38,6 +38,20 @@ commands, run by hand on logs of the probe bench with release 3.1's patch
 alone on release 4.0's RTL, gave ``counts 14 macros, expected 22`` and ``has
 no count of u_lane0/u_parity_even``.
 
-Not made: a fault of a logic that takes a parity macro's held word, like
-release 3.1's ``stale_read`` fault of the banks. The stale read check is
-seen to act on the eight parity macros but not seen to fail on them.
+``make probe-40-fault`` also builds the probe bench on a copy of release
+4.0's lane that reads the banks but neither parity macro on a second beat,
+so that the parity checks take the words held from the first beat
+(``tests/cases/release40_parity_stale_read.sed``). The probe bench's bases
+are all zero, so the held words equal those a read would return: both runs
+passed in Verilator, and both failed in four states, where the held parity
+words are made unknown and the unknown check results reach the trace
+macros' enables::
+
+    two_state gating: BENCH PASS
+    four_state gating: BENCH FAIL 2 errors, first: macro clock: u_trace/u_trace0 ce unknown at edge 1634
+    two_state wrap: BENCH PASS
+    four_state wrap: BENCH FAIL 2 errors, first: macro clock: u_trace/u_trace0 ce unknown at edge 1466
+
+The same lane with release 3.1's probe bench (14 macros, run by hand in
+four states) passed the ``gating`` run, so it is release 4.0's patch that
+shows this fault.
