@@ -360,6 +360,17 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
      - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+   * - a23, b20, c15, d06
+     - commit c982c04
+     - release run of releases 1.0 to 4.0 with release 4.0's probe bench,
+       PASS on all eleven
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -401,6 +412,8 @@ Records
   configurations, with every own check of ``make signoff``
 - ``a22-release.rst``: the release run of releases 1.0 to 4.0 on all eleven
   configurations, with every own check of ``make signoff``
+- ``a23-release.rst``: the same on the commit that adds release 4.0's probe
+  bench to the own checks
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1
 - ``c10-power-recovery.rst``: release 3.1's macro clock gates, its placement

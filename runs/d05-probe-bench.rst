@@ -10,6 +10,8 @@ its wrapper's ``ce`` on every edge) and to the four-state stale read check
 The target was added after the release run of commit 1d653da (runs a22,
 b19, c14 and d04), so that run did not include it; it was run by its target
 in the working tree of the commit that adds it.
+The release run of commit c982c04 (runs a23, b20, c15 and d06) then ran both
+targets among the own checks, and both passed.
 
 On release 4.0's RTL both probe runs passed in Verilator and in four states
 (``probe-40: 4 passed, 0 failed``), with all 22 macros counted. Excerpt of
