@@ -234,7 +234,8 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - 0 ``busy``
      - R
      - 0
-     - a job is loading, being looked up or being sent
+     - a job is loading, being looked up or being sent; reads 0 while the
+       block waits for a job's first base beat
    * - 
      - 
      - 1 ``base_framing``
@@ -289,18 +290,26 @@ the register-domain fields, and after ``rst_n`` for counters and status.
      - 
      - 15 to 8 ``REVISION``
      - R
-     - 0x21
-     - release of the function: 0x21 in release 2.1, 0x00 in releases 1.0
-       to 2.0
+     - 0x40
+     - release of the function: 0x40 in release 4.0, 0x21 in releases 2.1
+       to 3.1, 0x00 in releases 1.0 to 2.0
+   * - 
+     - 
+     - 16 ``PARITY``
+     - R
+     - 1
+     - every memory word carries parity: 1 in release 4.0, 0 before
 
-With ``MATCH_LEN`` at 32, ``CONFIG`` reads 0x00002120 in release 2.1 and
-0x00000020 in releases 1.0 to 2.0. Unused bits read 0. Counters wrap at
+With ``MATCH_LEN`` at 32, ``CONFIG`` reads 0x00014020 in release 4.0,
+0x00002120 in releases 2.1 to 3.1 and 0x00000020 in releases 1.0 to 2.0. Unused bits read 0. Counters wrap at
 2^32. A read or write at any other address gets ``SLVERR`` (response 2'b10)
 and read data 0, and changes nothing. A write to a read-only register is ignored with ``OKAY``.
 
 The weights are copied into the core when a job's first base beat is
 accepted, so a write to them, or a register reset, never changes a job under
-way.
+way. A write that takes effect on the ``clk`` edge that accepts that beat
+gives the job the value from before the write, and the next job the new
+one.
 
 AXI4-Lite handshakes
 ~~~~~~~~~~~~~~~~~~~~
@@ -339,8 +348,10 @@ the ``lite_clk`` edge that accepts the address. ``clear`` acts once, on one
 The cases above are defined by edges. A counter counts on the ``clk`` edge
 after the one at which its event is transferred (an operation with
 ``ops_tvalid`` and ``ops_tready`` both high, for ``JOBS``, ``COPIES`` and
-``LITERALS``). A framing bit is set on the ``clk`` edge after the one that
-accepts the beat with the wrong ``tlast``. A ``clear`` or a W1C acts on the
+``LITERALS``). ``DROPPED`` counts the anchors that the base beat accepted at
+A drops at A + 7, after the loader's insert pipeline and a register, so a
+``clear`` that acts at A + 7 loses them. A framing bit is set on the ``clk``
+edge after the one that accepts the beat with the wrong ``tlast``. A ``clear`` or a W1C acts on the
 ``clk`` edge after the ``lite_clk`` edge at which the write takes effect. The
 two requests meet when those edges coincide, that is, when the write takes
 effect on the same edge at which the operation or the faulty beat is
@@ -385,7 +396,9 @@ with the rest of the state. In the first cycle after a reset ends the
 block's ready outputs may still be low, and every request made from that
 cycle on is served.
 
-A counter read while ``rst_n`` is low returns 0. Operations of a job
+A counter or ``STATUS`` read accepted at the edge at which ``rst_n`` is
+first seen returns the value from before the reset, and one accepted later
+while the reset lasts returns 0. Operations of a job
 dropped by ``rst_n`` are not sent; the next job starts clean with its first
 base beat. A register reset during a job does not disturb it.
 
@@ -492,7 +505,7 @@ Cases where requests meet
      - the response returns the counter's value unchanged, because the
        read data register loads only at an edge that accepts an address.
        0x24 is accepted at the first ``lite_clk`` edge after that response
-       is taken, and its response reads 0x00002120
+       is taken, and its response reads ``CONFIG``'s value
    * - ``enable`` cleared while stopped
      - any
      - the block stays stopped after the W1C. It starts at the first start
@@ -528,11 +541,20 @@ Cases where requests meet
        at S + 1, the edge that would set the bit
      - the reset wins: both bits are clear after S + 1, and the block
        starts once ``enable`` is set
-   * - W1C on the edge at which ``lite_rst_n`` is first seen
-     - the W1C's command would load at a ``lite_clk`` edge at which the
-       registered ``lite_rst_n`` is high
-     - the reset wins and the W1C is lost, so the bits stay set and the
-       block stays stopped; software writes the W1C again after the reset
+   * - W1C or ``clear`` accepted on the edge at which ``lite_rst_n`` is
+       first seen
+     - the write's handshake completes at the ``lite_clk`` edge at which
+       the reset is first seen
+     - the reset wins: the write is dropped with its response, the bits
+       stay set (the counters keep their counts) and the block stays
+       stopped; software writes it again after the reset
+   * - W1C or ``clear`` that takes effect on the edge at which
+       ``lite_rst_n`` is first seen
+     - the write is accepted at ``lite_clk`` edge H and takes effect at the
+       next one, W, at which the reset is first seen
+     - the write acts at ``clk`` edge W + 1, although its response is
+       dropped: a W1C of both bits clears them and the held job's load
+       starts at W + 2, and a ``clear`` empties the counters
    * - W1C made while the failing job still runs
      - the W1C acts after the edge at which the job's last faulty beat sets
        its bit, and no later than P + 1
@@ -707,7 +729,9 @@ so the next check of the word fails. The three classes share ``macro`` and
 
 The setting is copied with the weights when a job's first base beat is
 accepted and holds for every write of that job, so a write to
-``PARITY_INJECT`` while a job runs acts from the next job on. To test a
+``PARITY_INJECT`` while a job runs acts from the next job on. A write that
+takes effect on the ``clk`` edge that accepts that beat gives the job the
+value from before the write. To test a
 driver's handling of each class, write ``PARITY_INJECT``, run one job,
 write 0 to it, run a clean job, and read ``PARITY_ERRORS`` and
 ``PARITY_STATUS`` after each.

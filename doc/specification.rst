@@ -2450,10 +2450,12 @@ registered increment (at most 8 index, 4 bank and 1 trace failure a cycle,
 on the edge that ends the cycle of the check: the loader and the lookup on
 the edge after the slot select (beat A's count at edge A + 5), a lane at
 edge 9 of the latency table, and the emitter on the edge after the read's
-data cycle. The register block registers the sum on the next edge and adds
-it to ``PARITY_ERRORS``, and sets ``PARITY_STATUS``, on the one after. A
-``CTRL.clear`` or W1C that acts on that last edge meets the failure. The interface description gives the
-driver's view and the cases where requests meet.
+data cycle. The register block sets ``PARITY_STATUS`` and registers the sum
+on the edge after the unit's count (beat A's loader failure at A + 6), and
+adds the sum to ``PARITY_ERRORS`` on the next (A + 7). A W1C that acts on the
+first of these edges, or a ``CTRL.clear`` on the second, meets the failure.
+The interface description gives the driver's view and the cases where
+requests meet.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
