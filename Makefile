@@ -2885,6 +2885,219 @@ $(R40_FLIP_DIR)/bench.done: $(R40_FLIP_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 	touch $@
 
+# Release 4.0's bench at MATCH_LEN 16. The bench instantiates denc without
+# parameters, because sign-off also runs it on netlists, so this build
+# compiles its own copy of denc.v with the parameter's default set to 16, and
+# reads cases that the model makes for that length in its folder. It runs
+# sign-off's list with every parity test but parity_bank, whose case the
+# model cannot build at 16, and the two tests of a target source that pauses
+# after a job's first beat. Those two also run at MATCH_LEN 32 on the build
+# of sign-off's list, in $(R40_PAUSE_DIR).
+R40_ML16_DIR = $(R40)/bench_ml16
+R40_ML16_CASES = workload collide second shapes rows weights parity_index parity_trace parity_all parity_wrap parity_alternate
+R40_ML16_PARITY = parity_index,parity_trace,parity_all,parity_wrap,parity_alternate,parity_stall,parity_meet,parity_reset_core,parity_reset_lite,parity_reset_both
+R40_PAUSE_TESTS = '+test=first_pause +seed=11' '+test=target_pauses +seed=1'
+R40_PAUSE_DIR = $(R40)/lead_ml32
+
+# A copy of denc.v whose MATCH_LEN default is changed, on that line alone:
+# $(call match_len_copy,denc.v,copy,MATCH_LEN)
+match_len_copy = sed "s/^\(    parameter MATCH_LEN = \)32,\$$/\1$(3),/" $(1) > $(2) \
+    && grep -q "^    parameter MATCH_LEN = $(3),\$$" $(2) && test "$$(diff $(1) $(2) | grep -c '^[<>]')" -le 2
+
+bench-40: $(R40_ML16_DIR)/bench.done $(R40_PAUSE_DIR)/bench.done
+
+$(R40_ML16_DIR)/cases.key: FORCE
+	$(call content_key,$(wildcard model/*.py),MATCH_LEN=16 $(R40_ML16_CASES))
+
+$(R40_ML16_DIR)/cases.done: $(R40_ML16_DIR)/cases.key
+	rm -rf $(R40_ML16_DIR)/cases
+	python3 model/make_cases.py --match-len 16 --out $(R40_ML16_DIR)/cases --only $(R40_ML16_CASES) \
+	    > $(R40_ML16_DIR)/cases.log 2>&1 || { tail -5 $(R40_ML16_DIR)/cases.log; exit 1; }
+	touch $@
+
+$(R40_ML16_DIR)/inputs.txt: $(R40)/rtl.done $(R40)/tb.done FORCE
+	@mkdir -p $(R40_ML16_DIR)/rtl
+	@python3 -c "$$BENCH_LISTS" $(R40_ML16_DIR) design_900_revd.json
+	@$(call match_len_copy,$(R40_RTL_DIR)/denc.v,$(R40_ML16_DIR)/rtl/denc.v,16)
+	@sed -i 's|^$(R40_RTL_DIR)/denc\.v$$|$(R40_ML16_DIR)/rtl/denc.v|' $(R40_ML16_DIR)/bench.f
+	@grep -q '^$(R40_ML16_DIR)/rtl/denc\.v$$' $(R40_ML16_DIR)/bench.f
+	@sed -i -e 's/,parity /,$(R40_ML16_PARITY) /' -e 's|$$| +cases=$(R40_ML16_DIR)/cases|' $(R40_ML16_DIR)/runs.txt
+	@grep -q ',parity_reset_both ' $(R40_ML16_DIR)/runs.txt
+	@printf '%s +period_ns=$(R40_PERIOD_NS) +cases=$(R40_ML16_DIR)/cases\n' $(R40_PAUSE_TESTS) >> $(R40_ML16_DIR)/runs.txt
+	@sed -i -e 's|^$(R40_RTL_DIR)/denc\.v$$|$(R40_ML16_DIR)/rtl/denc.v|' -e 's|^tests/cases$$|$(R40_ML16_DIR)/cases|' \
+	    $(R40_ML16_DIR)/inputs.txt
+	@echo $(R40_ML16_DIR)/runs.txt >> $(R40_ML16_DIR)/inputs.txt
+
+$(R40_ML16_DIR)/bench.key: $(R40_ML16_DIR)/inputs.txt $(R40_ML16_DIR)/cases.done FORCE
+	$(call content_key,$$(find $$(cat $<) -type f),THREADS=$(THREADS),verilator --version; $(FOUR_STATE_VERSION))
+
+$(R40_ML16_DIR)/compile.done: $(R40_ML16_DIR)/bench.key
+	$(call eco_compile,$(R40_ML16_DIR),$(R40_ML16_DIR)/bench.f,$$(cat $(R40_ML16_DIR)/top.txt))
+	touch $@
+
+$(R40_ML16_DIR)/bench.done: $(R40_ML16_DIR)/compile.done
+	rm -f $(R40_ML16_DIR)/*_state.*.log
+	@passed=0; failed=0; top=$$(cat $(R40_ML16_DIR)/top.txt); \
+	$(call eco_runs,bench-40 ML16,$(R40_ML16_DIR),$(R40_ML16_DIR)/obj/V$$top,$(R40_ML16_DIR)/bench.f,$$top,two_state four_state,$(R40_ML16_DIR)/runs.txt); \
+	echo "bench-40 ML16: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+$(R40_PAUSE_DIR)/bench.done: $(R40_BENCH_DIR)/compile.done
+	rm -rf $(R40_PAUSE_DIR) && mkdir -p $(R40_PAUSE_DIR)
+	@printf '%s +period_ns=$(R40_PERIOD_NS)\n' $(R40_PAUSE_TESTS) > $(R40_PAUSE_DIR)/runs.txt
+	@passed=0; failed=0; top=$$(cat $(R40_BENCH_DIR)/top.txt); \
+	$(call eco_runs,bench-40 ML32 pauses,$(R40_PAUSE_DIR),$(R40_BENCH_DIR)/obj/V$$top,$(R40_BENCH_DIR)/bench.f,$$top,two_state four_state,$(R40_PAUSE_DIR)/runs.txt); \
+	echo "bench-40 ML32 pauses: $$passed passed, $$failed failed"; \
+	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
+	touch $@
+
+# Release 4.0's RTL without the window's wait on the prefetch's lead
+# (eco/release40/denc_prefetch_lead.patch), in $(R40_UNMENDED_DIR)/rtl. The
+# fault target builds the MATCH_LEN 16 bench on it, and passes only when
+# first_pause fails in both simulators with the RTL's latency assertion and
+# no error of the bench.
+R40_UNMENDED_DIR = $(R40)/lead_unmended
+R40_LEAD_PATCH = eco/release40/denc_prefetch_lead.patch
+R40_UNMENDED_PATCHES = $(ECO_PATCHES) $(R21_PATCHES) $(R31_PATCHES) $(filter-out $(R40_LEAD_PATCH),$(R40_PATCHES))
+R40_UNMENDED_BENCH = $(R40_UNMENDED_DIR)/bench_ml16
+R40_LATENCY_ERROR = candidate latency over 12 cycles at position
+
+.PHONY: lead-40-fault lead-sweep-40
+
+$(R40_UNMENDED_DIR)/rtl.key: FORCE
+	$(call content_key,$(RTL) $(wildcard rtl/sim/*.v) $(R40_UNMENDED_PATCHES),)
+
+$(R40_UNMENDED_DIR)/rtl.done: $(R40_UNMENDED_DIR)/rtl.key
+	@test -n "$(filter $(R40_LEAD_PATCH),$(R40_PATCHES))"
+	rm -rf $(R40_UNMENDED_DIR)/rtl && mkdir -p $(R40_UNMENDED_DIR)/rtl
+	cp -r rtl/. $(R40_UNMENDED_DIR)/rtl/
+	@for patch in $(R40_UNMENDED_PATCHES); do \
+	    echo "lead-unmended: $$patch"; \
+	    patch -d $(R40_UNMENDED_DIR)/rtl -p2 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+$(R40_UNMENDED_BENCH)/bench.key: $(R40_UNMENDED_DIR)/rtl.done $(R40_ML16_DIR)/inputs.txt $(R40_ML16_DIR)/cases.done FORCE
+	@mkdir -p $(R40_UNMENDED_BENCH)
+	@$(call match_len_copy,$(R40_UNMENDED_DIR)/rtl/denc.v,$(R40_UNMENDED_BENCH)/denc.v,16)
+	@sed -e 's|^$(R40_ML16_DIR)/rtl/denc\.v$$|$(R40_UNMENDED_BENCH)/denc.v|' \
+	    -e 's|^$(R40_RTL_DIR)/|$(R40_UNMENDED_DIR)/rtl/|' $(R40_ML16_DIR)/bench.f > $(R40_UNMENDED_BENCH)/bench.f
+	@! grep -q '^$(R40_RTL_DIR)/\|^$(R40_ML16_DIR)/' $(R40_UNMENDED_BENCH)/bench.f
+	$(call content_key,$$(cat $(R40_UNMENDED_BENCH)/bench.f) $(R40_UNMENDED_BENCH)/bench.f,THREADS=$(THREADS),verilator --version)
+
+$(R40_UNMENDED_BENCH)/compile.done: $(R40_UNMENDED_BENCH)/bench.key
+	$(call eco_compile,$(R40_UNMENDED_BENCH),$(R40_UNMENDED_BENCH)/bench.f,denc_tb)
+	touch $@
+
+lead-40-fault: $(R40_UNMENDED_BENCH)/compile.done
+	@words='+test=first_pause +seed=11 +period_ns=$(R40_PERIOD_NS) +cases=$(R40_ML16_DIR)/cases'; \
+	for simulator in two_state four_state; do \
+	    log=$(R40_UNMENDED_BENCH)/$$simulator.first_pause.log; \
+	    if [ $$simulator = two_state ]; then \
+	        $(R40_UNMENDED_BENCH)/obj/Vdenc_tb $$words > $$log 2>&1; \
+	    else \
+	        $(call FOUR_STATE,$(R40_UNMENDED_BENCH)/bench.f,denc_tb,$$words) > $$log 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "lead-40-fault: $$simulator first_pause passed without the lead patch ($$log)"; exit 1; fi; \
+	    grep -q '$(R40_LATENCY_ERROR)' $$log \
+	        || { echo "lead-40-fault: $$simulator first_pause failed without the latency message ($$log)"; exit 1; }; \
+	    if grep -q '\] ERROR \|^BENCH FAIL' $$log; then \
+	        echo "lead-40-fault: $$simulator first_pause also failed in the bench's own checks ($$log)"; exit 1; \
+	    fi; \
+	    echo "$$simulator first_pause: exit $$status, $$(grep -c '$(R40_LATENCY_ERROR)' $$log) latency failures"; \
+	    grep -m 2 '$(R40_LATENCY_ERROR)' $$log | sed "s/^/    /"; \
+	done
+
+# Every MATCH_LEN from 16 to 32, on release 4.0's RTL and on the same without
+# the lead patch, in four states: the workload back to back, first_pause, and
+# target_pauses with three seeds, each length with its own cases and copies
+# of denc.v. It passes when every run on release 4.0's RTL passes and
+# first_pause fails without the lead patch at 16 with the latency assertion alone;
+# sweep.txt gives each length's outcome on both.
+R40_SWEEP_DIR = $(R40)/lead_sweep
+R40_SWEEP_LENGTHS = $(shell seq 16 32)
+R40_SWEEP_RUNS = '+test=workload' '+test=first_pause +seed=11' '+test=target_pauses +seed=1' \
+    '+test=target_pauses +seed=2' '+test=target_pauses +seed=3'
+
+lead-sweep-40: $(R40_UNMENDED_DIR)/rtl.done $(R40_ML16_DIR)/inputs.txt
+	rm -rf $(R40_SWEEP_DIR) && mkdir -p $(R40_SWEEP_DIR)
+	@failed=0; \
+	for length in $(R40_SWEEP_LENGTHS); do \
+	    folder=$(R40_SWEEP_DIR)/$$length; \
+	    mkdir -p $$folder/mended $$folder/unmended; \
+	    python3 model/make_cases.py --match-len $$length --out $$folder/cases --only workload collide shapes \
+	        > $$folder/cases.log 2>&1 || { tail -5 $$folder/cases.log; exit 1; }; \
+	    for rtl in mended unmended; do \
+	        source=$(R40_RTL_DIR)/denc.v; \
+	        [ $$rtl = unmended ] && source=$(R40_UNMENDED_DIR)/rtl/denc.v; \
+	        $(call match_len_copy,$$source,$$folder/$$rtl/denc.v,$$length) || exit 1; \
+	        sed -e "s|^$(R40_ML16_DIR)/rtl/denc\.v\$$|$$folder/$$rtl/denc.v|" $(R40_ML16_DIR)/bench.f > $$folder/$$rtl/bench.f; \
+	        [ $$rtl = unmended ] && sed -i 's|^$(R40_RTL_DIR)/|$(R40_UNMENDED_DIR)/rtl/|' $$folder/$$rtl/bench.f; \
+	        grep -q "^$$folder/$$rtl/denc\.v\$$" $$folder/$$rtl/bench.f || exit 1; \
+	        passes=0; runs=0; late=""; \
+	        for words in $(R40_SWEEP_RUNS); do \
+	            name=$$(echo "$$words" | sed 's/^+test=//; s/ +seed=/_seed/'); \
+	            log=$$folder/$$rtl/$$name.log; \
+	            $(call FOUR_STATE,$$folder/$$rtl/bench.f,denc_tb,$$words +period_ns=$(R40_PERIOD_NS) +cases=$$folder/cases) \
+	                > $$log 2>&1; \
+	            status=$$?; \
+	            runs=$$((runs + 1)); \
+	            if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	                passes=$$((passes + 1)); \
+	            else \
+	                late="$$late $$name:$$(grep -c '$(R40_LATENCY_ERROR)' $$log)"; \
+	                [ $$rtl = mended ] && { failed=$$((failed + 1)); grep -m 3 'ERROR' $$log | sed "s/^/    $$length $$name: /"; }; \
+	            fi; \
+	        done; \
+	        echo "MATCH_LEN $$length $$rtl: $$passes of $$runs pass$${late:+, failing (latency errors):$$late}" \
+	            | tee -a $(R40_SWEEP_DIR)/sweep.txt; \
+	    done; \
+	done; \
+	grep -q '$(R40_LATENCY_ERROR)' $(R40_SWEEP_DIR)/16/unmended/first_pause_seed11.log \
+	    || { echo "lead-sweep-40: first_pause did not fail without the lead patch at 16"; exit 1; }; \
+	if grep -q '\] ERROR \|^BENCH FAIL' $(R40_SWEEP_DIR)/16/unmended/first_pause_seed11.log; then \
+	    echo "lead-sweep-40: first_pause without the lead patch at 16 failed in the bench's own checks"; exit 1; \
+	fi; \
+	echo "lead-sweep-40: $$failed runs failed on release 4.0's RTL"; \
+	[ $$failed -eq 0 ]
+
+# For CI: the two pause tests of the MATCH_LEN 16 build in four states on
+# release 4.0's RTL, which must pass, and first_pause on the same without the
+# lead patch, which must fail on the latency assertion alone. The four-state
+# simulator compiles the bench in seconds, where a Verilator build takes
+# about ten minutes.
+R40_LEAD_CI_DIR = $(R40)/lead_ci
+
+.PHONY: ci-lead-40
+
+ci-lead-40: $(R40_ML16_DIR)/cases.done $(R40_UNMENDED_BENCH)/bench.key
+	rm -rf $(R40_LEAD_CI_DIR) && mkdir -p $(R40_LEAD_CI_DIR)
+	@failed=0; \
+	for words in $(R40_PAUSE_TESTS); do \
+	    name=$$(echo "$$words" | sed 's/^+test=//; s/ +seed=/_seed/'); \
+	    log=$(R40_LEAD_CI_DIR)/$$name.log; \
+	    $(call FOUR_STATE,$(R40_ML16_DIR)/bench.f,denc_tb,$$words +period_ns=$(R40_PERIOD_NS) +cases=$(R40_ML16_DIR)/cases) \
+	        > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "ci-lead-40: $$name passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci-lead-40: $$name failed ($$log)"; grep -m 3 'ERROR' $$log; \
+	    fi; \
+	done; \
+	log=$(R40_LEAD_CI_DIR)/first_pause_unmended.log; \
+	$(call FOUR_STATE,$(R40_UNMENDED_BENCH)/bench.f,denc_tb,+test=first_pause +seed=11 +period_ns=$(R40_PERIOD_NS) +cases=$(R40_ML16_DIR)/cases) \
+	    > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(R40_LATENCY_ERROR)' $$log && ! grep -q '\] ERROR \|^BENCH FAIL' $$log; then \
+	    echo "ci-lead-40: first_pause without the lead patch failed on the latency assertion"; \
+	else \
+	    failed=$$((failed + 1)); echo "ci-lead-40: first_pause without the lead patch did not fail as expected ($$log)"; \
+	fi; \
+	[ $$failed -eq 0 ]
+
 # Release 4.0's probe bench: the locked probe bench with release 1.1's and
 # release 3.1's patches and then release 4.0's, which adds the eight bank
 # parity macros to the macro clock and stale read checks, applied to a copy

@@ -189,8 +189,10 @@ Window
 The window holds the target bytes from the next position to admit, A,
 onwards, and shifts by one byte whenever a position is admitted. It takes a
 beat in a cycle in which it holds fewer than ML bytes, or exactly ML bytes
-while the lookup admits a position in that same cycle. Both conditions come
-from registers, so ``target_tready`` is a short path. After the 512th beat it
+while the lookup admits a position in that same cycle, and in either case
+only while the prefetch has the lead that the latency bound needs (the lead
+rule, see Latency). These conditions come from registers, so
+``target_tready`` is a short path. After the 512th beat it
 goes on taking virtual beats by the same rule, without a handshake, until
 position 4095 has its ML bytes; their contents never count, since every
 limit stops at the segment end.
@@ -261,16 +263,39 @@ that accepts the beat holding it to the edge at which i is folded:
    * - 11
      - folded
 
-The window's rule takes a beat exactly when the position before the
-beat's first completed one is admitted, so the beat's eight positions follow
-it at edges 1 to 8 and the last is folded at edge 11, a cycle inside the
-bound. Without the second part of the rule, the first beats of a job would
-be taken while the prefetch is still filling, and the last position of the
-fifth beat would be folded 13 cycles after it. Only a second candidate or a
-trace hold after the beat is taken can push a position later; both are
-excused. For the tail, virtual beats are taken at the same pace, and each
-tail position is timed from the virtual beat holding its byte i + ML - 1. An
-assertion in the RTL checks every position of every run.
+A beat taken while the window holds c bytes completes the positions up to
+A + c + 8 - ML. The prefetch presents a position for admission seven edges
+after it issues it, and the lookup admits one position an edge, so the last
+of these positions is admitted within eight edges of the beat only if every
+position before it has been issued by the edge that takes the beat. This is
+the lead rule, and the window takes no beat that breaks it.
+
+In a running job the window takes each beat at exactly ML bytes, at the
+edge that admits A. The prefetch then holds A to A + 6 and issues A + 7 at
+that edge, so the beat's eight positions follow it at edges 1 to 8 and the
+last is folded at edge 11, a cycle inside the bound. Taking a beat at ML
+bytes only with an admission also keeps the window from filling ahead of the
+prefetch; without it, the last position of a job's fifth beat would be
+folded 13 cycles after the beat.
+
+The lead rule binds only at the start of a job, while the prefetch waits for
+the bytes that it hashes. At ML = 16, if the source pauses for seven cycles
+or more after the first beat, the prefetch has issued only positions 0 to 4
+when the second beat brings the window to 16 bytes. Position 0 is admitted
+at once, but the third beat, which completes positions 1 to 8, waits two
+edges more, until position 7 is issued. At ML = 20 the third beat completes
+positions 0 to 4, and at a back-to-back start it waits until position 3 is
+issued. Such a wait comes before the beat is accepted, and only while a job
+starts. From ML = 29 up, the window needs four beats before its first
+admission, by which time the prefetch has issued the positions that they
+complete, and the rule holds by itself. Those builds, ML = 32 among them,
+take beats by the first rule alone, and the hold is built only below 29.
+
+Only a second candidate or a trace hold after the beat is taken can push a
+position later; both are excused. For the tail, virtual beats are taken at
+the same pace and under the same rule, and each tail position is timed from
+the virtual beat holding its byte i + ML - 1. Assertions in the RTL check the
+bound for every position and the lead rule for every beat, in every run.
 
 Window depth
 ~~~~~~~~~~~~
@@ -2166,10 +2191,12 @@ word costs compression only, because the candidate that it would give is
 dropped. A failing trace entry cannot be repaired, so the operations formed
 after it are marked in the stream. The layout is new from synthesis, at the
 900 MHz grade, with release 3.1's macro clock gates, revision C's floorplan
-structure and a new outline. The RTL is release 3.1's patched copy with one
-more patch (``eco/release40/``), so ``rtl/`` and releases 1.0 to 3.1 build as
-they are. ``CONFIG.REVISION`` reads 0x40 and ``CONFIG.PARITY`` reads 1,
-because software sees new registers. No port is added or removed.
+structure and a new outline. The RTL is release 3.1's patched copy with
+release 4.0's two patches (``eco/release40/``), parity and the window's hold
+on the prefetch's lead (Pipeline, Latency), so ``rtl/`` and releases 1.0 to
+3.1 build as they are. The hold is not built at ML = 32. ``CONFIG.REVISION``
+reads 0x40 and ``CONFIG.PARITY`` reads 1, because software sees new
+registers. No port is added or removed.
 
 Every target of release 3.1 holds: ``clk`` at 1.111 ns and ``lite_clk`` at
 2.222 ns at SS with 5% OCV and 40 ps of setup and 10 ps of hold uncertainty,
