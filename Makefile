@@ -324,9 +324,9 @@ early: $(BUILD)/place.odb
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci
 
-# Sign-off's design and bench checks of release 1.1 on the patched RTL
+# Sign-off's function checks of release 1.1 on the patched RTL
 eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
-	signoff run signoff/denc_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_ci
+	signoff run signoff/denc_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco_ci
 
 # The steps of every landing
 # The files that several lanes need are made first, in one step, because two
@@ -334,8 +334,25 @@ eco-ci-signoff: $(ECO_SYNTH_DIR)/rtl.done
 # and take those files as made (--assume-old). Each lane runs its steps in
 # order, each even when one before it fails, and logs to build/ci/LANE.log.
 CI_DIR = build/ci
-CI_SHARED = $(BUILD)/cases.done $(BUILD)/floorplan.odb $(ECO_SYNTH_DIR)/rtl.done $(R21)/rtl.done $(R21)/tb.done
-CI_LANES = signoff signoff-21 bench-21 probe eco layout revc revc-lp revd
+CI_SHARED = $(BUILD)/cases.done $(BUILD)/floorplan.odb $(ECO_SYNTH_DIR)/rtl.done $(R21)/rtl.done $(R21)/tb.done \
+    $(R31)/rtl.done $(R40)/rtl.done $(R40)/tb.done
+CI_LANES = signoff signoff-11 signoff-900 signoff-21 signoff-revc signoff-revc-lp signoff-revd bench-21 probe eco \
+    lead-40 layout revc revc-lp revd
+
+# Sign-off's function groups run once for each release, on the configuration
+# of revision A, C or D. Revision B's configurations name revision A's design
+# description and add no bench, mutant or coverage entries, so their runs
+# would repeat revision A's. Their lock check would add nothing either,
+# because no locked limits file carries a revision B name.
+#
+# The placed netlists of revisions A, C and D and of release 3.1 are each
+# proved equal to their RTL. Releases 1.1 and 2.1 have no placement of their
+# own, since each is a change to routed layouts that the landing check does
+# not build, so no netlist of theirs is proved here. Their RTL is still
+# proved against the placements made from it (release 2.0's from release
+# 1.1's RTL, revision C's from release 2.1's). Their own netlists are proved
+# only in make signoff, by sign-off's equiv and rtl checks and, for release
+# 2.1, by metal-equivalence-21-a and -b.
 
 # Lanes and their threads
 # Most of a bench compile is one large C++ file, so the bench lanes take two
@@ -345,24 +362,37 @@ CI_LANES = signoff signoff-21 bench-21 probe eco layout revc revc-lp revd
 # file lists.
 CI_THREADS_signoff = 4
 CI_STEPS_signoff = ci-signoff
+CI_THREADS_signoff-11 = 4
+CI_STEPS_signoff-11 = eco-ci-signoff
+CI_THREADS_signoff-900 = 4
+CI_STEPS_signoff-900 = ci-signoff-900
 CI_THREADS_signoff-21 = 4
 CI_STEPS_signoff-21 = ci-signoff-21
+CI_THREADS_signoff-revc = 4
+CI_STEPS_signoff-revc = ci-signoff-revc
+CI_THREADS_signoff-revc-lp = 4
+CI_STEPS_signoff-revc-lp = ci-signoff-revc-lp
+CI_THREADS_signoff-revd = 4
+CI_STEPS_signoff-revd = ci-signoff-revd
 CI_THREADS_bench-21 = 2
 CI_STEPS_bench-21 = ci-bench-21
 CI_THREADS_probe = 2
 CI_STEPS_probe = probe probe-faults
 CI_THREADS_eco = 2
-CI_STEPS_eco = eco-ci eco-ci-signoff
+CI_STEPS_eco = eco-ci
+CI_THREADS_lead-40 = 2
+CI_STEPS_lead-40 = ci-lead-40
 CI_THREADS_layout = 8
 CI_STEPS_layout = place equivalence early check-floorplan check-floorplan-fault \
     place-900 equivalence-900 early-900 check-floorplan-place-900 check-floorplan-900-fault
 CI_THREADS_revc = 8
-CI_STEPS_revc = place-revc early-revc check-floorplan-place-revc check-floorplan-revc-fault
+CI_STEPS_revc = place-revc equivalence-place-revc early-revc check-floorplan-place-revc check-floorplan-revc-fault
 CI_THREADS_revc-lp = 8
-CI_STEPS_revc-lp = place-revc-lp early-revc-lp check-floorplan-place-revc-lp check-floorplan-revc-lp-fault
+CI_STEPS_revc-lp = place-revc-lp equivalence-place-revc-lp early-revc-lp check-floorplan-place-revc-lp \
+    check-floorplan-revc-lp-fault
 CI_THREADS_revd = 8
-CI_STEPS_revd = place-revd early-revd check-floorplan-place-revd check-floorplan-revd-fault check-straps-revd \
-    check-straps-revd-fault
+CI_STEPS_revd = place-revd equivalence-place-revd equivalence-place-revd-fault early-revd check-floorplan-place-revd \
+    check-floorplan-revd-fault check-straps-revd check-straps-revd-fault
 
 CI_STEPS = ci-shared $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 CI_OLD = $(addprefix --assume-old=,$(CI_SHARED) $(G9_PINS))
@@ -1180,6 +1210,13 @@ $(G9_EQ_DIR)/passed: $(G9_EQ_DIR)/equivalence.key
 	@tail -1 $(G9_EQ_DIR)/equivalence.out
 	touch $@
 
+# Sign-off's function checks of release 2.0, which runs release 1.1's RTL and
+# bench at the grade's period
+.PHONY: ci-signoff-900
+
+ci-signoff-900: $(ECO_SYNTH_DIR)/rtl.done
+	signoff run signoff/denc_900.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_900
+
 # Own checks of both layouts of the grade: floorplan and scan targets with
 # release 1.0's die and pins kept and every spare cell in place, scan shift
 # through every chain, control outputs after reset from an all-X start, clock
@@ -1433,7 +1470,7 @@ $(R21_PROBE_DIR)/probe.done: $(R21_PROBE_DIR)/compile.done
 	touch $@
 
 # For CI: the patched benches on release 2.1's RTL in Verilator alone, and
-# sign-off's design, bench and mutant checks of that RTL
+# sign-off's function checks of that RTL
 .PHONY: ci-bench-21 ci-signoff-21
 
 ci-bench-21: $(R21_BENCH_DIR)/compile.done $(R21_PROBE_DIR)/compile.done
@@ -1444,7 +1481,7 @@ ci-bench-21: $(R21_BENCH_DIR)/compile.done $(R21_PROBE_DIR)/compile.done
 	[ $$passed -gt 0 ] && [ $$failed -eq 0 ]
 
 ci-signoff-21: $(R21)/rtl.done $(R21)/tb.done
-	signoff run signoff/denc_900_eco.toml --only design,bench,mutants -j $(THREADS) --out build/signoff/ci_21
+	signoff run signoff/denc_900_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_21
 
 # Faults that the patched port bench's stop and revision runs must catch
 # Each applies a bad-input edit from tests/cases to a copy of release 2.1's
@@ -1904,6 +1941,32 @@ equivalence-revc-fault: $(R3)/final.odb $(M21)/final.odb
 	$(call EQ_PAIR_JOB,$(R3_EQ_FAULT_DIR))
 	! $(call EQ_PAIR,$(R3_EQ_FAULT_DIR)) > $(R3_EQ_FAULT_DIR)/equivalence.out 2>&1
 	grep -q 'scan_out' $(R3_EQ_FAULT_DIR)/equivalence.out
+
+# Equivalence of revision C's placed netlist with release 2.1's RTL
+R3_RTL_EQ_DIR = $(R3)/equivalence_rtl
+
+.PHONY: equivalence-place-revc
+
+equivalence-place-revc: $(R3_RTL_EQ_DIR)/passed
+
+$(R3_RTL_EQ_DIR)/equivalence.key: $(R3)/place.odb FORCE
+	$(call content_key,$(R3)/place.v $(R21)/synth.v $(R21_RTL) $(EQ_INPUTS),$(call REFERENCE_IN,$(R3_RTL_EQ_DIR),$(R21_RTL)),$(SYNTHESIS_VERSION); $(EQUIVALENCE_VERSION))
+
+$(R3_RTL_EQ_DIR)/passed: $(R3_RTL_EQ_DIR)/equivalence.key
+	rm -rf $(R3_RTL_EQ_DIR)/in && mkdir -p $(R3_RTL_EQ_DIR)/in
+	$(call REFERENCE_IN,$(R3_RTL_EQ_DIR),$(R21_RTL)) > $(R3_RTL_EQ_DIR)/reference.log 2>&1 || { tail -30 $(R3_RTL_EQ_DIR)/reference.log; exit 1; }
+	$(call EQ_NETLIST_IN,$(R3_RTL_EQ_DIR),$(R3)/place.v)
+	cp -r $(R21)/synth_stages $(R3_RTL_EQ_DIR)/in/stages
+	$(call EQ_JOB_IN,$(R3_RTL_EQ_DIR))
+	$(call EQUIVALENCE_IN,$(R3_RTL_EQ_DIR)) > $(R3_RTL_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(R3_RTL_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(R3_RTL_EQ_DIR)/equivalence.out
+	touch $@
+
+# Sign-off's function checks of revision C, on release 2.1's RTL and bench
+.PHONY: ci-signoff-revc
+
+ci-signoff-revc: $(R21)/rtl.done $(R21)/tb.done
+	signoff run signoff/denc_900_revc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_revc
 
 scan-flush-revc: $(R3)/final.odb
 	$(call ECO_SCAN_FLUSH,$(R3))
@@ -2535,6 +2598,33 @@ equivalence-revc-lp-fault: $(L31)/final.odb $(R3)/final.odb
 	! $(call EQ_PAIR,$(L31_EQ_FAULT_DIR)/unlisted) > $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out 2>&1
 	grep -q 'u_trace/u_trace1/u_ram' $(L31_EQ_FAULT_DIR)/unlisted/equivalence.out
 	@echo "equivalence-revc-lp-fault: the proof fails on all three bad inputs"
+
+# Equivalence of release 3.1's placed netlist with its RTL
+L31_RTL_EQ_DIR = $(L31)/equivalence_rtl
+
+.PHONY: equivalence-place-revc-lp
+
+equivalence-place-revc-lp: $(L31_RTL_EQ_DIR)/passed
+
+$(L31_RTL_EQ_DIR)/equivalence.key: $(L31)/place.odb FORCE
+	$(call content_key,$(L31)/place.v $(R31)/synth.v $(R31_RTL) $(EQ_INPUTS),$(call REFERENCE_IN,$(L31_RTL_EQ_DIR),$(R31_RTL)),$(SYNTHESIS_VERSION); $(EQUIVALENCE_VERSION))
+
+$(L31_RTL_EQ_DIR)/passed: $(L31_RTL_EQ_DIR)/equivalence.key
+	rm -rf $(L31_RTL_EQ_DIR)/in && mkdir -p $(L31_RTL_EQ_DIR)/in
+	$(call REFERENCE_IN,$(L31_RTL_EQ_DIR),$(R31_RTL)) > $(L31_RTL_EQ_DIR)/reference.log 2>&1 || { tail -30 $(L31_RTL_EQ_DIR)/reference.log; exit 1; }
+	$(call EQ_NETLIST_IN,$(L31_RTL_EQ_DIR),$(L31)/place.v)
+	cp -r $(R31)/synth_stages $(L31_RTL_EQ_DIR)/in/stages
+	$(call EQ_JOB_IN,$(L31_RTL_EQ_DIR))
+	$(call EQUIVALENCE_IN,$(L31_RTL_EQ_DIR)) > $(L31_RTL_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L31_RTL_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L31_RTL_EQ_DIR)/equivalence.out
+	touch $@
+
+# Sign-off's function checks of release 3.1, on its RTL and release 2.1's bench
+.PHONY: ci-signoff-revc-lp
+
+ci-signoff-revc-lp: $(R31)/rtl.done $(R21)/tb.done
+	signoff run signoff/denc_900_revc_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci_revc_lp
 
 # The gate proof on release 3.1's final netlist, with scan_en at 0. Each
 # listed macro's gate is found from the macro's clock net, which must have
@@ -3345,7 +3435,8 @@ idle-power-revd-fault: $(R3)/final.odb $(R21)/tb.done
 L40_CHECKS = check-floorplan-revd check-floorplan-place-revd check-floorplan-revd-fault check-straps-revd \
     check-straps-revd-fault equivalence-revd equivalence-revd-fault gate-proof-revd gate-proof-revd-fault \
     scan-flush-revd xcheck-revd xcheck-revd-fault clock-check-revd vt-share-revd views-revd abstract-pins-revd \
-    east-pins-revd bench-40 probe-40 probe-40-fault idle-power-revd idle-power-revd-fault
+    east-pins-revd equivalence-place-revd equivalence-place-revd-fault equivalence-final-revd-rtl bench-40 lead-40-fault \
+    lead-sweep-40 probe-40 probe-40-fault idle-power-revd idle-power-revd-fault
 
 .PHONY: signoff-revd early-revd
 
@@ -3439,6 +3530,64 @@ equivalence-revd-fault: $(L40)/final.odb $(L31)/final.odb
 	grep -q 'NOT-EQUIVALENT' $(L40_EQ_FAULT_DIR)/inverted/equivalence.out
 	grep -q 'u_loader/drop_inc\[0\]' $(L40_EQ_FAULT_DIR)/inverted/equivalence.out
 	@echo "equivalence-revd-fault: the proof fails on all three bad inputs"
+
+# Equivalence of revision D's placed netlist with release 4.0's RTL, and of
+# its final netlist, which shows that the RTL as mended since the layout
+# still equals what was laid out. The final proof is not a landing step.
+L40_RTL_EQ_DIR = $(L40)/equivalence_rtl
+L40_RTL_EQ_FAULT_DIR = $(L40)/equivalence_rtl_fault
+L40_FINAL_EQ_DIR = $(L40)/equivalence_final_rtl
+
+# $(call L40_RTL_EQ_INPUTS,folder,netlist)
+define L40_RTL_EQ_INPUTS
+rm -rf $(1)/in && mkdir -p $(1)/in
+$(call REFERENCE_IN,$(1),$(R40_RTL)) > $(1)/reference.log 2>&1 || { tail -30 $(1)/reference.log; exit 1; }
+$(call EQ_NETLIST_IN,$(1),$(2))
+cp -r $(R40)/synth_stages $(1)/in/stages
+$(call EQ_JOB_IN,$(1))
+endef
+
+.PHONY: equivalence-place-revd equivalence-place-revd-fault equivalence-final-revd-rtl
+
+equivalence-place-revd: $(L40_RTL_EQ_DIR)/passed
+
+$(L40_RTL_EQ_DIR)/equivalence.key: $(L40)/place.odb FORCE
+	$(call content_key,$(L40)/place.v $(R40)/synth.v $(R40_RTL) $(EQ_INPUTS),$(call REFERENCE_IN,$(L40_RTL_EQ_DIR),$(R40_RTL)),$(SYNTHESIS_VERSION); $(EQUIVALENCE_VERSION))
+
+$(L40_RTL_EQ_DIR)/passed: $(L40_RTL_EQ_DIR)/equivalence.key
+	$(call L40_RTL_EQ_INPUTS,$(L40_RTL_EQ_DIR),$(L40)/place.v)
+	$(call EQUIVALENCE_IN,$(L40_RTL_EQ_DIR)) > $(L40_RTL_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L40_RTL_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L40_RTL_EQ_DIR)/equivalence.out
+	touch $@
+
+# The same proof on a copy of the placed netlist with an inverter in front of
+# PARITY_ERRORS bit 0 must fail, at the read data bit that returns it
+equivalence-place-revd-fault: $(L40)/place.odb
+	rm -rf $(L40_RTL_EQ_FAULT_DIR) && mkdir -p $(L40_RTL_EQ_FAULT_DIR)
+	sed -f tests/cases/revd_place_parity_inverted.sed $(L40)/place.v > $(L40_RTL_EQ_FAULT_DIR)/place.v
+	! cmp -s $(L40)/place.v $(L40_RTL_EQ_FAULT_DIR)/place.v
+	$(call L40_RTL_EQ_INPUTS,$(L40_RTL_EQ_FAULT_DIR),$(L40_RTL_EQ_FAULT_DIR)/place.v)
+	! $(call EQUIVALENCE_IN,$(L40_RTL_EQ_FAULT_DIR)) > $(L40_RTL_EQ_FAULT_DIR)/equivalence.out 2>&1
+	grep -q 'NOT-EQUIVALENT' $(L40_RTL_EQ_FAULT_DIR)/equivalence.out
+	grep -q 'Found difference for PO: lite_rdata\[0\] ' $(L40_RTL_EQ_FAULT_DIR)/equivalence.out
+	@tail -1 $(L40_RTL_EQ_FAULT_DIR)/equivalence.out
+
+equivalence-final-revd-rtl: $(L40_FINAL_EQ_DIR)/passed
+
+$(L40_FINAL_EQ_DIR)/equivalence.key: $(L40)/final.odb FORCE
+	$(call content_key,$(L40)/final.v $(R40)/synth.v $(R40_RTL) $(EQ_INPUTS),$(call REFERENCE_IN,$(L40_FINAL_EQ_DIR),$(R40_RTL)),$(SYNTHESIS_VERSION); $(EQUIVALENCE_VERSION))
+
+$(L40_FINAL_EQ_DIR)/passed: $(L40_FINAL_EQ_DIR)/equivalence.key
+	$(call L40_RTL_EQ_INPUTS,$(L40_FINAL_EQ_DIR),$(L40)/final.v)
+	$(call EQUIVALENCE_IN,$(L40_FINAL_EQ_DIR)) > $(L40_FINAL_EQ_DIR)/equivalence.out 2>&1 || { tail -5 $(L40_FINAL_EQ_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(L40_FINAL_EQ_DIR)/equivalence.out
+	touch $@
+
+# Sign-off's function checks of revision D, on release 4.0's RTL and bench
+.PHONY: ci-signoff-revd
+
+ci-signoff-revd: $(R40)/rtl.done $(R40)/tb.done
+	signoff run signoff/denc_900_revd.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci_revd
 
 # Release 3.1's gate proof on revision D's final netlist, over all 22 macros:
 # each gate found from its macro's clock net, its ENA equal to the macro's

@@ -122,11 +122,16 @@ and equivalence tools, their versions and the step each one runs are listed
 in [tools/README.rst](tools/README.rst).
 
 `make ci` is the landing check (`.ci/run` calls it): sign-off's lock,
-design, bench, mutant and coverage groups, the probe bench and its faults,
-the flow through placement of releases 1.0, 2.0, 3.0, 3.1 and 4.0 with their
-early sign-off runs and floorplan checks (and revision D's strap count), and
-the benches of releases 1.1 and 2.1. It makes the shared files first and
-then runs nine lanes side by side, logged in `build/ci/`. From a clean clone
+design, bench, mutant and coverage groups on one configuration of each
+release from 1.0 to 4.0, the probe bench and its faults, the benches of
+releases 1.1 and 2.1, release 4.0's pause tests at MATCH_LEN 16 with their
+fault, and the flow through placement of releases 1.0, 2.0,
+3.0, 3.1 and 4.0. Each placed netlist is proved equal to its release's RTL
+and gets an early sign-off run and the floorplan check, and revision D adds
+a fault of its proof and the strap count. Releases 1.1 and 2.1 are changes
+to routed layouts, so their netlists are proved only by `make signoff`. The
+landing check makes the shared files first and then runs fifteen lanes
+side by side, logged in `build/ci/`. From a clean clone
 of 7a802f5 with an empty HOME, `.ci/run` passed in 8.6 minutes (32 steps)
 on the 15-core, 48 GB machine with nothing else running.
 `make signoff` builds and signs off every configuration, revision D
