@@ -371,6 +371,18 @@ timing views, which are typical-only, are estimates.
      - 0
      - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
      - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+   * - d07
+     - release 4.0's RTL with ``eco/release40/denc_prefetch_lead.patch``,
+       commit 0651b3d
+     - synthesis (netlist equal to d01's byte for byte), final netlist
+       proved equal to the patched RTL, benches at MATCH_LEN 16 to 32
+     - as d02
+     - 0
+     - as d02
+     - 0
+     - 0
+     - 54,205
+     - 7,146
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -428,6 +440,9 @@ Records
   prerequisites that it found
 - ``d05-probe-bench.rst``: release 4.0's probe bench with the eight parity
   macros, and its two faults
+- ``d07-prefetch-lead.rst``: the window's hold on the prefetch's lead, which
+  keeps the candidate bound below MATCH_LEN 29, its sweep of MATCH_LEN 16 to
+  32, and the proof that revision D's netlist equals the patched RTL
 
 The pictures are drawn by ``make pictures``. ``place.png`` is revision A of
 release 2.0 after placement, with the macros, the cells and the clock nets.
