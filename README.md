@@ -20,9 +20,15 @@ corner. The other layouts are in [runs/](runs/README.rst).
 in 22 macros and a new outline of 248.616 x 155.25 um. A failing bank or
 index word drops its candidate; a failing trace entry marks the job's later
 operations with bit 62. `CONFIG` reads 0x00014020, with three new registers
-for status, count and injection. The RTL is release 3.1's with one more
-patch (`eco/release40/`), laid out anew from its synthesis by the shared
-stage scripts with revision D's settings.
+for status, count and injection. The RTL is release 3.1's with release
+4.0's two patches (`eco/release40/`): parity, and the window's hold on the
+prefetch's lead, which keeps the 12-cycle candidate bound in builds with
+`MATCH_LEN` below 29 ([runs/d07-prefetch-lead.rst](runs/d07-prefetch-lead.rst)).
+At `MATCH_LEN` 32 the hold builds no logic: the synthesized netlist is the
+one that revision D was laid out from, byte for byte, and
+`make equivalence-final-revd-rtl` proves revision D's final netlist equal to
+the patched RTL. Revision D was laid out anew from its synthesis by the
+shared stage scripts with revision D's settings.
 
 **Release 4.0 is declared on commit c982c04.** Its release run (runs
 a23, b20, c15 and d06: that commit cloned into a clean folder beside the
@@ -38,6 +44,9 @@ release 4.0's probe bench (run d05) included
 are those of run d02 (the layout built from the files of commit 32d6026,
 with the configuration and bench of 90bb213), rebuilt to their digits by
 both release runs; the mutant figures are those of runs d03, d04 and d06.
+The lead patch, its benches and the landing check's new steps came after
+that commit (3d501eb to 0e3ba91), and no release run of them is recorded
+yet.
 
 Open:
 
@@ -54,6 +63,17 @@ Open:
   memory parity (release 4.0)").
 - The power figures are estimates on the fakeram views and the stated macro
   power, the parity macros' taken at 21/256 of a 64x256's.
+- That the lead rule binds only while a job starts rests on the
+  specification's reasoning (Pipeline, Latency) and on run d07's sweep of
+  `MATCH_LEN` 16 to 32, not on a proof. Without the patch, two of
+  `first_pause`'s eight jobs pass, because the latency assertion excuses
+  positions held for second candidates.
+- Releases 1.0 to 3.1 keep their RTL without the lead hold. They are built
+  at `MATCH_LEN` 32, where the rule holds by itself; no build of theirs
+  below 29 was run.
+- The landing check took 20.2 minutes, 12 s over its 20-minute aim (see
+  Building). It proves no netlist of releases 1.1 and 2.1, which are
+  changes to routed layouts that it does not build; `make signoff` does.
 - The RTL patch was written beside the reading of the plan, and its findings
   were applied before the patch's first commit
   ([doc/design_review.rst](doc/design_review.rst), "Release 4.0").
@@ -83,6 +103,7 @@ beside release 3.1's run c11.
 | signal routing | M1 to M7 | 0 violations | same |
 | DRC | no rule beyond a stock block's | none judged, 80 of 400 windows | same |
 | job interval (`job_cycles`) | 5,500 cycles | 5,136 | 5,136 |
+| candidate bound, `MATCH_LEN` 16 to 32 (`make lead-sweep-40`) | 12 cycles | met in 85 of 85 runs (run d07) | not run below 32 |
 | die area, aspect | 38,600 um2, 1.6 to 1.7 | 38,597.6 um2, 1.601 | 36,494.0 um2 |
 | pins (own check) | every interface on its edge in revision C's order | met | |
 | M5 straps on every macro (own check) | two of each net | 2 to 7 | |
@@ -131,9 +152,11 @@ and gets an early sign-off run and the floorplan check, and revision D adds
 a fault of its proof and the strap count. Releases 1.1 and 2.1 are changes
 to routed layouts, so their netlists are proved only by `make signoff`. The
 landing check makes the shared files first and then runs fifteen lanes
-side by side, logged in `build/ci/`. From a clean clone
-of 7a802f5 with an empty HOME, `.ci/run` passed in 8.6 minutes (32 steps)
-on the 15-core, 48 GB machine with nothing else running.
+side by side, logged in `build/ci/`. From a clean clone of 52b4a73 with an
+empty HOME, `.ci/run` passed its 41 steps in 20.2 minutes (1,212 s) on the
+15-core, 48 GB machine with nothing else running, 12 s over the 20-minute
+aim. The probe bench's lane (19.7 minutes) and the seven sign-off runs (15
+to 18 minutes each, side by side) set the pace.
 `make signoff` builds and signs off every configuration, revision D
 included, with every own check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The full list of
 make targets is in [flow/README.rst](flow/README.rst), "Make targets".
