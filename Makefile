@@ -2702,7 +2702,7 @@ gate-proof-revc-lp-fault: $(L31)/final.odb
 # Release 4.0: revision D, memory parity
 # Release 3.1's function with parity on every macro word (specification,
 # "Revision D, memory parity (release 4.0)"). The RTL is release 3.1's
-# patched copy with a fourth patch, synthesized at the 900 MHz grade's
+# patched copy with release 4.0's patches, synthesized at the 900 MHz grade's
 # constraints and laid out by revision C's scripts and settings with
 # revision D's own: a die of 248.616 x 155.25 um under the 38,600 um2 goal,
 # the eight parity macros side by side at the lane channels' mouths with a
