@@ -383,6 +383,17 @@ timing views, which are typical-only, are estimates.
      - 0
      - 54,205
      - 7,146
+   * - a24, b21, c16, d08
+     - commit 0e3ba91
+     - release run of releases 1.0 to 4.0 with release 4.0's lead patch,
+       PASS on all eleven
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - 0
+     - 0
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
+     - as a09, b06, a12, b09, a15, b12, a18, b15, c02, c12 and d02
 
 Runs a01 to a03 were made with the layout scripts while they were being
 written; a04 is the first whole run of ``make signoff`` from a commit.
@@ -426,6 +437,8 @@ Records
   configurations, with every own check of ``make signoff``
 - ``a23-release.rst``: the same on the commit that adds release 4.0's probe
   bench to the own checks
+- ``a24-release.rst``: the same on the commit that adds release 4.0's lead
+  patch, its benches and the new proofs
 - ``c01-revision-c.rst``: revision C's outline route, its first layout, and
   its sign-off (runs c01 and c02), beside revision A 2.1
 - ``c10-power-recovery.rst``: release 3.1's macro clock gates, its placement

@@ -30,27 +30,27 @@ one that revision D was laid out from, byte for byte, and
 the patched RTL. Revision D was laid out anew from its synthesis by the
 shared stage scripts with revision D's settings.
 
-**Release 4.0 is declared on commit c982c04.** Its release run (runs
-a23, b20, c15 and d06: that commit cloned into a clean folder beside the
+**Release 4.0 is declared on commit 0e3ba91.** Its release run (runs
+a24, b21, c16 and d08: that commit cloned into a clean folder beside the
 locked files, the lock copied with no change, an empty build folder) built
 all eleven layouts, and `signoff run --release` gave SIGNOFF PASS for every
 configuration, `denc_900_revd` (29 passed) and the ten of releases 1.0 to
 3.1, with `lock` judged and `record` holding every figure to
-`runs/signoff.csv`; all 137 own-check steps of `make signoff` passed,
-release 4.0's probe bench (run d05) included
-([runs/a23-release.rst](runs/a23-release.rst)). The same run on commit
-1d653da, before the probe bench was added, passed its 135 steps
-([runs/a22-release.rst](runs/a22-release.rst)). Release 4.0's figures below
+`runs/signoff.csv`; all 142 own-check steps of `make signoff` passed, the
+lead patch's MATCH_LEN 16 bench, fault and sweep and the proof of revision
+D's final netlist against the patched RTL included
+([runs/a24-release.rst](runs/a24-release.rst)). The earlier release runs of
+commits 1d653da and c982c04, before the lead patch, are in
+[runs/a22-release.rst](runs/a22-release.rst) and
+[runs/a23-release.rst](runs/a23-release.rst). Release 4.0's figures below
 are those of run d02 (the layout built from the files of commit 32d6026,
 with the configuration and bench of 90bb213), rebuilt to their digits by
-both release runs; the mutant figures are those of runs d03, d04 and d06.
-The lead patch, its benches and the landing check's new steps came after
-that commit (3d501eb to 0e3ba91), and no release run of them is recorded
-yet.
+all three release runs, since the lead patch leaves the synthesized netlist
+as it was; the mutant figures are those of runs d03, d04, d06 and d08.
 
 Open:
 
-- Sign-off's mutant draw leaves one survivor (runs d03, d04 and d06:
+- Sign-off's mutant draw leaves one survivor (runs d03, d04, d06 and d08:
   29 of 30): byte 6's bit of lane 2's used-halfword mask. Only a bit flip
   in a memory model reaches that halfword, and flips run in the flip build of `make bench-40`
   (which catches a hand-made copy of the mutant), not in the bench that
@@ -109,7 +109,7 @@ beside release 3.1's run c11.
 | M5 straps on every macro (own check) | two of each net | 2 to 7 | |
 | equivalence with release 3.1 (own check) | register by register, checks held at 0 | equivalent, 34,454 points | |
 | gate proof (own check) | each gate's enable equals its macro's `ce_in` | 22 of 22 | 14 of 14 |
-| coverage, mutants | 90%; 85% and 70% | 100%; 29 of 30 and 20 of 20 (runs d03, d04, d06) | 100%; 30 of 30 and 20 of 20 |
+| coverage, mutants | 90%; 85% and 70% | 100%; 29 of 30 and 20 of 20 (runs d03, d04, d06, d08) | 100%; 30 of 30 and 20 of 20 |
 | placed cells | about 54,000 | 54,205, with 476 spares and ties | 48,983 |
 
 ## Earlier releases
@@ -118,7 +118,7 @@ All stay delivered, and `make signoff` still gives their figures to the
 digits of `runs/signoff.csv`.
 
 - **Release 3.1** (runs c11, c12; release run a21/b18/c13 on commit
-  ce7cb21, and again in the release runs of 1d653da and c982c04): revision
+  ce7cb21, and again in the release runs of 1d653da, c982c04 and 0e3ba91): revision
   C with each macro's clock gated by its chip enable, 60.555 mW on the
   workload.
 - **Release 3.0** (runs c02, c03; commit 4bfa907): revision C, release
