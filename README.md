@@ -47,6 +47,8 @@ are those of run d02 (the layout built from the files of commit 32d6026,
 with the configuration and bench of 90bb213), rebuilt to their digits by
 all three release runs, since the lead patch leaves the synthesized netlist
 as it was; the mutant figures are those of runs d03, d04, d06 and d08.
+The commits after 0e3ba91 change only the README, the run records and a
+Makefile comment.
 
 Open:
 
